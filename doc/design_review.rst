@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+who worked concrete cases through it. A second set of cases was found later by
+reading the plan against the requirements. Each row below gives the failing
+case, its severity, the change made to the specification and the test or run
+that shows it fixed. The names of bench runs are those of design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A hybrid pattern leaves an open word (count 40 leaves 8 LLRs), which is
+       written only when the next beat completes it, so an idle beat after it
+       gives 11 cycles against the 10-cycle budget.
+     - high
+     - The open word is written padded in every cycle in which no beat reaches
+       the window, and rewritten when it completes. Trees, select and saturation
+       share one stage, so the pipeline is 8 edges plus at most one cycle of
+       wait.
+     - latency test (every count 32 to 48, idle beats after residue beats),
+       bench run ``test=residue``
+   * - DR-2
+     - At 10 lanes a beat of 60 LLRs on a residue of 15 flushes four words, and
+       the flush was three wide.
+     - high
+     - Flush and write steering are four words wide, and each of the 16 banks
+       has its own write register.
+     - RTL assertion that no bank is written twice in a cycle, unit runs at 6,
+       8 and 10 lanes
+   * - DR-3
+     - Clock gates block the synchronous reset, so gated TX flops stay unknown
+       after reset while ``tx_enable`` is 0.
+     - high
+     - Each gate's enable is its functional enable OR the synchronized reset.
+     - four-state test with both enables at 0 through reset
+   * - DR-4
+     - A reset of one domain alone corrupts the configuration crossing (a
+       toggle that looks like an apply, zero weights loaded).
+     - high
+     - A four-phase request and acknowledge. The synchronized APB reset
+       freezes the core's request detector, and the core reloads after
+       ``rst_n``.
+     - bench runs ``test=core_reset`` and ``test=apb_reset``
+   * - DR-5
+     - Frame closes go wrong at both ends: an aligned frame closes an empty
+       half, and a slip drains stale words.
+     - medium
+     - Superseded by DR-8: markers no longer close halves. The receive disable
+       close drains every word at or past the closing count as erasures, and a
+       drain starts only after the half's last write.
+     - bench run ``test=rx_disable`` (a close at each *s* mod 4)
+   * - DR-6
+     - The TX unpack pointer is a second one-cycle loop with a fan-out of about
+       128 selects a bit.
+     - low
+     - The pointer is computed a cycle ahead and its selects are replicated.
+     - placed timing at SS
+   * - DR-7
+     - The die was sized from area before scan, leaving no margin.
+     - low
+     - The core is sized from cells after scan, taps and macros at 47%, and
+       the die adds its margin.
+     - floorplan check on the placed DEF
+   * - DR-8
+     - With half the slots on 16QAM a frame holds 2.5 halves, so a marker that
+       closes the fill half cuts the FEC framing in every frame, while the far
+       transmitter neither pads nor restarts.
+     - high
+     - Only the first marker after reset or a receive enable aligns the
+       halves. Later markers restart the pattern and leave the fill position
+       alone.
+     - bench run ``test=frames``
+   * - DR-9
+     - Releasing ``presetn`` alone lets the register file's reset enables (0)
+       reach the core through the enable synchronizers, which stops both paths.
+     - high
+     - The enables are part of the applied configuration and reach the core
+       only through a load.
+     - bench run ``test=apb_reset``
+   * - DR-10
+     - A TX disable stops the gated clock on the edge that would have cleared
+       ``enc_ready`` and ``tx_valid``, so both stay high.
+     - high
+     - The TX gate stays enabled while ``tx_valid`` or ``enc_ready`` is high.
+     - bench run ``test=tx_disable``
+   * - DR-11
+     - A core reset during staging reloads half-written registers that were
+       never applied.
+     - high
+     - An applied copy in the APB domain, changed only by an apply, serves
+       every load.
+     - bench run ``test=apply``
+   * - DR-12
+     - A weight update in traffic lets products formed with the old weight meet
+       breakpoints of the new one (outer point taken for inner).
+     - medium
+     - Weights and constants are adopted at the marker with the pattern and
+       travel down the pipeline with the beat.
+     - bench run ``test=apply``
+
+Not changed: choosing ``LANES`` from the throughput rather than the cell count.
+The requirements set it after trial synthesis within 6 to 10, and throughput is
+held per lane.

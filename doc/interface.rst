@@ -1,0 +1,223 @@
+mdm_slice interface
+===================
+
+This is what is seen at the ports and registers of ``mdm_slice``. The function
+behind them is given in the *mdm_slice specification*.
+
+Ports
+-----
+
+Widths are given for ``LANES`` lanes. Every input is sampled and every output
+launched on the rising edge of the clock named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     -
+     - north
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - async
+     - north
+     - core reset, active low
+   * - ``pclk``
+     - in
+     -
+     - north
+     - APB clock, 10 ns
+   * - ``presetn``
+     - in
+     - async
+     - north
+     - APB reset, active low
+   * - ``rx_data[16*LANES-1:0]``
+     - in
+     - clk
+     - west, upper
+     - lane *k*: I in bits 16\ *k*\ +7 to 16\ *k*, Q in bits 16\ *k*\ +15 to 16\ *k*\ +8
+   * - ``rx_valid``
+     - in
+     - clk
+     - west, upper
+     - the cycle carries a beat
+   * - ``rx_frame``
+     - in
+     - clk
+     - west, upper
+     - the beat's first symbol time is slot 0
+   * - ``tx_data[8*LANES-1:0]``
+     - out
+     - clk
+     - west, lower
+     - lane *k*: I level in bits 8\ *k*\ +3 to 8\ *k*, Q level in bits 8\ *k*\ +7 to 8\ *k*\ +4
+   * - ``tx_valid``
+     - out
+     - clk
+     - west, lower
+     - ``tx_data`` carries a step
+   * - ``llr_data[255:0]``
+     - out
+     - clk
+     - east, upper
+     - 64 LLRs of a FEC word beat, LLR *i* in bits 4\ *i*\ +3 to 4\ *i*
+   * - ``llr_valid``
+     - out
+     - clk
+     - east, upper
+     - ``llr_data`` carries a beat
+   * - ``llr_start``
+     - out
+     - clk
+     - east, upper
+     - beat 0 of a FEC word
+   * - ``enc_data[63:0]``
+     - in
+     - clk
+     - east, lower
+     - 64 bits of a FEC word, bit 0 first
+   * - ``enc_valid``
+     - in
+     - clk
+     - east, lower
+     - the encoder offers a beat
+   * - ``enc_ready``
+     - out
+     - clk
+     - east, lower
+     - a beat is taken when both are high; driven by a flop
+   * - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``
+     - in
+     - pclk
+     - north
+     - APB3 request
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     - pclk
+     - north
+     - APB3 response
+   * - ``scan_en``
+     - in
+     -
+     - south, east half
+     - shift enable, 0 in functional mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - clk, pclk
+     - south, east half
+     - chains 0 to 14 on ``clk``, chain 15 on ``pclk``; ``scan_out`` is low until the chains are stitched
+
+Outputs in idle cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+``llr_data`` is zero while ``llr_valid`` is low, ``tx_data`` is zero while
+``tx_valid`` is low, and ``prdata`` is zero except in the access phase of a read.
+While ``rst_n`` is asserted, ``llr_valid``, ``llr_start``, ``tx_valid`` and
+``enc_ready`` are low. While the APB domain is in reset (``presetn`` asserted and
+two ``pclk`` edges after its release), ``pready`` is low and no access completes.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+   * - ``rx_data``, ``rx_valid``, ``rx_frame``
+     - input delay 547 ps (rev 2: 613 ps)
+   * - ``tx_data``, ``tx_valid``
+     - output delay 424 ps
+   * - ``llr_data``, ``llr_valid``, ``llr_start``
+     - output delay 396 ps (rev 2: 472 ps)
+   * - ``enc_data``, ``enc_valid``, ``enc_ready``
+     - input delay 377 ps, ``enc_ready`` leaves a flop
+   * - APB
+     - 4 ns in and out (40% of ``pclk``)
+
+APB registers
+-------------
+
+The APB3 slave has no wait states. ``paddr[11:2]`` selects a 32-bit register and
+``paddr[1:0]`` is ignored. Every register below resets on ``presetn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - bit 0 ``rx_enable``, bit 1 ``tx_enable`` (staged)
+   * - 0x004
+     - ``WEIGHTS``
+     - RW
+     - bits 7:0 ``w16``, bits 15:8 ``w64`` (staged, unsigned)
+   * - 0x008
+     - ``APPLY``
+     - RW
+     - write bit 0 = 1 to apply; reads bit 0 = apply pending
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - bit 0 apply pending, bit 1 core configured, bit 2 receive aligned, bit 3 transmit running
+   * - 0x010
+     - ``UNDERRUNS``
+     - RO
+     - bits 15:0 underrun cycles since ``rst_n``, saturating
+   * - 0x020 to 0x03C
+     - ``PATTERN0`` to ``PATTERN7``
+     - RW
+     - ``PATTERNn`` bit *i* is pattern bit 32\ *n* + *i* (staged)
+
+Unused bits read as zero and ignore writes. Every register resets to zero.
+Transmit running is set while transmit is enabled and has emitted its first
+step. The status bits and the underrun count reach ``pclk`` through
+synchronizers, so they lag the core by up to three ``pclk`` cycles.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read or write of an offset that is not listed
+     - ``pslverr`` high, no register changes, ``prdata`` zero
+   * - write to ``STATUS`` or ``UNDERRUNS``
+     - ``pslverr`` high, nothing changes
+   * - write to ``APPLY`` with bit 0 = 1 while an apply is pending
+     - ``pslverr`` high, the write is refused and the applied copy is unchanged
+   * - write to ``APPLY`` with bit 0 = 0
+     - no effect, no error
+   * - write to a staged register while an apply is pending
+     - taken; the handshake in flight carries the applied copy, not the new value
+   * - apply in the same cycle as a reload request after ``rst_n``
+     - the apply wins, and its load also ends the reload
+   * - apply while ``rst_n`` is asserted
+     - taken; the core loads it when it leaves reset
+   * - ``rx_frame`` on a cycle with ``rx_valid`` low
+     - ignored
+   * - marker before alignment while the fill half waits to drain
+     - ignored, the beats are discarded and the next marker is tried
+   * - marker after alignment
+     - restarts the pattern at slot 0 and adopts the shadow configuration; the FEC framing goes on
+   * - receive disabled in traffic
+     - beats in the pipeline complete, the fill half closes with erasures and is drained
+   * - transmit disabled in traffic
+     - ``enc_ready`` and ``tx_valid`` low from the next cycle, buffered bits discarded
+   * - encoder slower than the symbols
+     - underrun cycles with ``tx_valid`` low, each counted in ``UNDERRUNS``
+   * - ``enc_valid`` high while ``enc_ready`` is low
+     - no transfer

@@ -1,0 +1,450 @@
+mdm_slice specification
+=======================
+
+mdm_slice is one slice of the constellation stage of a coherent transponder DSP.
+The receive path takes ``LANES`` dual-polarization samples a cycle from carrier
+recovery, computes 4-bit max-log LLRs for 16QAM or 64QAM symbols, packs them into
+FEC framing and hands whole FEC words to the decoder as 256-bit beats. The
+transmit path takes hard bits from the FEC encoder, reads them back interleaved
+and maps them to 4-bit I and Q levels for the pulse shaper. An APB3 register
+file holds the pattern, the noise weights and the enables. The block is built in
+ASAP7 and signed off flat as one level named ``mdm_slice`` at 1.06 GHz.
+
+Ports and registers are specified in the interface description
+(*mdm_slice interface*). This document gives the function, the pipeline, the
+floorplan and the clocking.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - datapath, sequencers, SRAM banks, shadow configuration
+   * - ``pclk``
+     - 10 ns
+     - APB register file, the APB half of the configuration crossing
+
+The two clocks are asynchronous. In the mode ``func`` the input ``scan_en`` is
+held at 0. In the mode ``shift`` it is held at 1 and both clocks run at 10 ns.
+No other mode is signed off.
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``presetn``
+for ``pclk``. Each is asserted asynchronously and released through a two-flop
+reset synchronizer of its own domain. Every other flop takes the synchronizer's
+output as a synchronous reset, which keeps every other flop scannable because
+the kit's scan flops have no asynchronous reset. Registers that hold only data
+(products, LLRs, window contents, SRAM write data) have no reset. Their contents
+never reach an output while the matching valid is low.
+
+Clock gates (``ICGx1``, test enable on ``scan_en``) sit at the root of each group
+of four demapper lanes and at the root of the transmit path. A gate's enable is
+its functional enable OR the synchronized reset of ``clk``, so gated flops see
+the reset. The lane gates are enabled while receive is enabled or a beat is in
+the lanes. The transmit gate is enabled while transmit is enabled, and also
+while ``tx_valid`` or ``enc_ready`` is still high, so that a disable always
+reaches the idle state of the outputs before the clock stops.
+
+Sizing parameter
+----------------
+
+``LANES`` (even, 6 to 10) sets the number of demapper lanes and so the symbols per
+cycle in each direction. ``rx_data`` is 16 x ``LANES`` bits and ``tx_data`` is
+8 x ``LANES`` bits. A beat carries ``LANES`` symbols, ``LANES``/2 symbol times on
+both polarizations, and brings 4 x ``LANES`` to 6 x ``LANES`` LLRs. The first
+synthesis is at 8 lanes. ``LANES`` is then set once, to the even value whose
+placed cell count (after scan and repair) comes nearest 50,000.
+
+Receive path
+------------
+
+Samples
+~~~~~~~
+
+Lane *k* of a beat is ``rx_data[16k+15:16k]``, with I in the low byte and Q in the
+high byte, both 8-bit two's complement. Lane 2\ *t* carries polarization X and
+lane 2\ *t*\ +1 polarization Y of symbol time *t* of the beat. A beat is a cycle
+with ``rx_valid`` high. ``rx_frame`` is read only on a beat.
+
+Pattern and sequencer
+~~~~~~~~~~~~~~~~~~~~~
+
+The pattern has 128 slots, one symbol time each. Slot *s* holds two format bits,
+pattern bit 2\ *s* for X and bit 2\ *s*\ +1 for Y, where 0 selects 16QAM and 1
+selects 64QAM. A beat consumes ``LANES``/2 slots. Lane 2\ *t* of a beat at slot
+position *p* takes pattern bit 2((\ *p*\ +\ *t*) mod 128) and lane 2\ *t*\ +1 takes
+bit 2((\ *p*\ +\ *t*) mod 128)+1. The position advances by ``LANES``/2, modulo
+128, on every accepted beat. An accepted beat with ``rx_frame`` high is slot 0
+(its first symbol time takes slot 0).
+
+The receive sequencer adopts the shadow configuration (pattern, both weights and
+their derived constants) on every accepted beat that carries ``rx_frame``. That
+beat and every later one use the adopted set through the whole pipeline, and
+earlier beats still in the pipeline keep theirs. A configuration load therefore
+reaches the receive path at the next frame marker.
+
+Demapper
+~~~~~~~~
+
+A symbol's I and Q are demapped alike, as two Gray-coded PAM dimensions. Let *y*
+be the 8-bit sample, *w* the weight of the symbol's format (``w16`` or ``w64``,
+unsigned 8 bits) and *p* = *w* x *y* the product. Let *u* = \|\ *p*\ \|. The
+constellation's decision levels, in sample units, are 0 and +-40 for 16QAM
+(points at +-20 and +-60) and 0, +-32, +-64 and +-96 for 64QAM (points at
++-16, +-48, +-80 and +-112). Every constant below is a weight times a decision
+level or offset and is derived once, when the shadow configuration loads.
+
+16QAM, per dimension, with *K* = 40 x ``w16``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LLR
+     - *u* <= *K*
+     - *u* > *K*
+   * - b0 (sign)
+     - *u*
+     - 2\ *u* - *K*
+   * - b1
+     - *u* - *K*
+     - *u* - *K*
+
+64QAM, per dimension, with *K2*, *K4*, *K6*, *K10* and *K12* equal to 32, 64,
+96, 160 and 192 times ``w64``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LLR
+     - *u* <= *K2*
+     - *K2* < *u* <= *K4*
+     - *K4* < *u* <= *K6*
+     - *u* > *K6*
+   * - b0 (sign)
+     - *u*
+     - 2\ *u* - *K2*
+     - 3\ *u* - *K6*
+     - 4\ *u* - *K12*
+   * - b1
+     - 2\ *u* - *K6*
+     - *u* - *K4*
+     - *u* - *K4*
+     - 2\ *u* - *K10*
+   * - b2
+     - *u* - *K2*
+     - *u* - *K2*
+     - *K6* - *u*
+     - *K6* - *u*
+
+The b0 value is negated when *p* < 0. The other bits depend on *u* only. Every
+piece is continuous at its breakpoints, so the comparison at a breakpoint may
+take either side. The scaled value *v* is then reduced to the 4-bit LLR
+*L* = min(7, max(-7, floor(*v* / 256))), an arithmetic shift right by 8 followed
+by saturation. The code -8 is never produced.
+
+A positive LLR means that the bit is more likely 0. These are the max-log LLRs
+of Gray PAM, divided by 4*A* (*A* being the point spacing) and scaled by the
+weight. The bits of a dimension are labelled as follows. b0 is 0 for a positive
+level. For 16QAM b1 is 0 for the outer levels (+-60). For 64QAM b1 b2 is 11,
+10, 00 and 01 for the magnitudes 16, 48, 80 and 112.
+
+A symbol's LLRs are in this order: 16QAM I.b0, I.b1, Q.b0, Q.b1, and 64QAM I.b0,
+I.b1, I.b2, Q.b0, Q.b1, Q.b2. Both formats are computed for every symbol and the
+lane's format selects at the end.
+
+Stream and compaction
+~~~~~~~~~~~~~~~~~~~~~
+
+The LLRs of an accepted beat form a contiguous vector in lane order, lane 0
+first, each lane giving 4 or 6 LLRs. The vectors of successive accepted beats
+form the LLR stream. Stream word *s* holds stream LLRs 16\ *s* to 16\ *s*\ +15,
+LLR *i* of the word in bits 4\ *i*\ +3 to 4\ *i* of the 64-bit SRAM word.
+
+The stream is written into a 96-LLR window at its fill level. Every complete
+word is written to the realign buffer, up to four a cycle, and the residue of
+fewer than 16 LLRs stays as the open word. In every cycle in which no beat
+reaches the window and the open word holds at least one LLR, the open word is
+written padded with zero LLRs, and it is written again, whole, when it
+completes. The SRAM has no write mask, so the whole word is always written.
+
+Realign buffer and FEC framing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds two halves. A half holds 1,024 stream words: 8 FEC words of
+2,048 LLRs, or 256 chunks of 64 LLRs. Chunk *c* = *s* div 4 of a half goes to
+FEC word *f* = *c* mod 8 as its beat *b* = *c* div 8. Word *s* is stored in
+group *j* = *s* mod 4, in bank (half, *f* mod 2) of that group, at address
+(*f* div 2) x 32 + *b*. There are 16 banks of 128 x 64 bits (4 groups, 2 halves,
+2 parities). Four consecutive words of one half go to four groups, and words of
+different halves go to different banks, so no bank is written twice in a cycle.
+Each bank has its own write register.
+
+After reset the fill half is half 0. A half is closed by count when its word
+1,023 has been written, and the stream goes on in the other half. It is closed
+by a receive disable when it holds at least one LLR (see below). A closed half
+is drained, starting after its last write: 256 beats back to back, FEC word 0 to
+7, beats 0 to 31 of each. Beat *b* of FEC word *f* carries chunk *c* = 8\ *b* +
+*f*, which is stream words 4\ *c* to 4\ *c*\ +3, word 4\ *c*\ +\ *j* in
+``llr_data[64j+63:64j]``. ``llr_start`` is high on beat 0 of each FEC word. A
+word whose stream index is at or past the number of words written before the
+close is drained as zero LLRs (erasures). The decoder has no ready, and
+``llr_data`` is zero while ``llr_valid`` is low.
+
+Filling a half takes at least 16,384 / (6 x ``LANES``) cycles (342 at 8 lanes,
+273 at 10) and draining it takes 256, so a half is always drained before the
+stream returns to it.
+
+Alignment and frame markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame marker re-arms the pattern and never moves the FEC framing, because the
+far transmitter neither pads nor restarts FEC words at a frame. The receive path
+is aligned by the first marker it accepts after reset or after a receive enable.
+Before that marker, beats are discarded. The alignment beat is stream word 0,
+LLR 0 of the fill half. After alignment every beat is accepted, and markers only
+restart the pattern at slot 0 and adopt the shadow configuration. Software
+realigns after a slip by clearing and setting ``rx_enable``.
+
+When receive is disabled (``rx_enable`` 0 in the shadow configuration), no new
+beat is accepted. Beats already in the pipeline are completed. The fill half is
+then closed if it holds at least one LLR: its open word is written padded, the
+half is drained with erasures from the closing count on, and the other half
+becomes the fill half. An alignment marker is taken only when the previous
+close has been written and the fill half is not waiting to drain. Markers seen
+earlier are ignored. With the 2 x 2 synchronizer delays of the configuration
+crossing, a disable followed by an enable is always longer than one drain, so in
+practice the first marker after an enable aligns.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+A sample presented in cycle 0 is written into its bank at the clock edge that
+ends cycle 7 (8 edges after the sample).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 1
+     - capture at the west pins, no logic ahead
+   * - 2
+     - sequencer lookup, first product stage
+   * - 3
+     - products
+   * - 4
+     - both LLR trees, format select, saturation
+   * - 5
+     - compacted vector, total count
+   * - 6
+     - window, complete words and residue
+   * - 7
+     - bank write registers (data, address, enable)
+   * - 8
+     - SRAM write
+
+LLRs left in the open word are written padded at the next cycle in which no beat
+reaches the window, or whole with the next beat, so they wait at most one more
+cycle. The bound from sample to bank write is therefore 9 cycles against the
+10-cycle budget of the decoder's frame timer. The project's latency test
+measures every LLR on the RTL.
+
+The window's fill level is a one-cycle loop that drives every rotator select. It
+is computed a cycle ahead from the registered count, decoded into select
+registers and replicated so that no register drives more than about 64 mux
+selects.
+
+Transmit path
+-------------
+
+Encoder writes
+~~~~~~~~~~~~~~
+
+The encoder writes FEC words contiguously, 64 bits a beat, 32 beats a FEC word,
+bit 0 of ``enc_data`` first. A beat is a cycle with ``enc_valid`` and
+``enc_ready`` both high. The transmit buffer has two halves of 8 FEC words (256
+beats) in four banks. Beat *b* of FEC word *f* of the fill half goes to bank
+(half, *f* mod 2) at address (*f* div 2) x 32 + *b*. ``enc_ready`` is high while
+transmit is enabled, the core is configured and the fill half has room. After
+reset or a transmit enable the fill half is half 0, and the halves alternate.
+
+Reads and unpack
+~~~~~~~~~~~~~~~~
+
+A full half is read once the previous half has been read completely. Chunk *c*
+(0 to 255) of a half is the word of FEC word *c* mod 8, beat *c* div 8, one SRAM
+read a chunk. The transmitted bit stream is these chunks in order, bit 0 of
+each first. A half becomes free for the encoder when its last chunk has been
+read.
+
+The unpack window holds at least 128 bits. Each cycle in which it holds enough
+bits for the step, it cuts ``LANES`` groups in lane order, 4 bits for a 16QAM
+lane and 6 for a 64QAM lane, and registers the mapped levels on ``tx_data``
+with ``tx_valid`` high. A group's bits are, in stream order, I.b0, I.b1, Q.b0,
+Q.b1 (16QAM) or I.b0, I.b1, I.b2, Q.b0, Q.b1, Q.b2 (64QAM). Symbols that
+straddle two halves take bits from both. Lane *k* of ``tx_data`` is
+``tx_data[8k+7:8k]``, the I level in the low nibble and the Q level in the
+high nibble, 4-bit two's complement. ``tx_data`` is zero while ``tx_valid`` is
+low.
+
+.. list-table:: Gray map
+   :header-rows: 1
+
+   * - format
+     - bits (b0 b1 or b0 b1 b2)
+     - level
+   * - 16QAM
+     - 00, 01, 11, 10
+     - +3, +1, -1, -3
+   * - 64QAM
+     - 001, 000, 010, 011
+     - +7, +5, +3, +1
+   * - 64QAM
+     - 111, 110, 100, 101
+     - -1, -3, -5, -7
+
+This is the labelling of the demapper, so a level sent as *y* = level x 20
+(16QAM) or level x 16 (64QAM) comes back with LLR signs that give the sent bits.
+
+The transmit sequencer uses the receive sequencer's slot rule. It starts at slot
+0 with the first step after reset or a transmit enable, advances ``LANES``/2
+slots a step and adopts the shadow pattern at the start and at each step that
+begins at or wraps past slot 0. The read pointer of the unpack window is a
+one-cycle loop like the receive fill level, and is built the same way.
+
+Steady state and underrun
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A step takes 32 to 48 bits at 8 lanes against the encoder's 64, so once the
+first half is full ``tx_valid`` stays high in every cycle as long as the encoder
+keeps up. A cycle after the first step in which the window lacks the bits of the
+next step is an underrun: ``tx_valid`` is low, nothing is consumed, the
+sequencer holds its slot and the underrun count increases by one. The count
+saturates at 65,535 and is cleared only by ``rst_n``.
+
+When transmit is disabled (``tx_enable`` 0 in the shadow configuration), the path
+returns to its reset state: ``enc_ready`` and ``tx_valid`` are low from the
+next cycle on, every buffered bit is discarded and the sequencer returns to slot
+0. A later enable starts afresh, and the encoder must then start a new FEC word.
+
+Configuration
+-------------
+
+The register file keeps three copies of the configuration (``rx_enable``,
+``tx_enable``, ``w16``, ``w64`` and the 256-bit pattern). The staged copy is
+what software writes and reads. The applied copy, in the APB domain, is loaded
+from the staged copy by an accepted write to ``APPLY`` and by nothing else. The
+shadow copy, in the core, is loaded from the applied copy by a four-phase
+request and acknowledge. The request rises after an apply, the core loads its
+shadow on the request's synchronized rising edge, derives the tree constants in
+the following cycle and then raises the acknowledge. The request falls when the
+acknowledge has been seen, and the handshake ends when the acknowledge has
+fallen. An apply is pending from the write until that end, and ``APPLY``
+refuses a second apply while one is pending. The applied copy is held stable
+throughout, which makes the shadow load a qualified crossing of the synchronized
+request.
+
+The enables take effect when the shadow loads. The pattern, weights and
+constants are adopted by the receive path at its next accepted marker and the
+pattern by the transmit path at its next step at slot 0, so that every symbol
+uses one consistent set.
+
+After ``rst_n`` the core is unconfigured. It requests a reload, which the APB
+domain serves from the applied copy with the same handshake once no apply is in
+flight. Until the shadow has loaded, the core accepts no traffic. A half-written
+staged configuration therefore never reaches the core.
+
+Status flags (core configured, receive aligned, transmit running) cross into
+``pclk`` through two-flop synchronizers. The underrun count crosses in Gray code,
+one synchronizer a bit. The synchronized APB reset freezes the core's request
+detector, so the reset of the APB domain alone never loads or unloads the
+shadow.
+
+Reset outcomes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` alone, in traffic
+     - ``llr_valid``, ``tx_valid`` and ``enc_ready`` are low while it is asserted
+       and ``rx_valid`` is ignored. Every buffered LLR and bit, the drain in
+       progress and the underrun count are lost. After release the core reloads
+       the applied configuration, the receive path waits for a marker and the
+       transmit path starts at half 0 and slot 0. The APB domain is unaffected,
+       and an apply in flight completes.
+   * - first cycle after ``rst_n``
+     - a beat on ``rx_data`` is discarded and ``enc_ready`` is low.
+   * - ``presetn`` alone, in traffic
+     - traffic goes on unchanged on the shadow configuration. The staged and
+       applied copies return to their reset values, an apply in flight is
+       abandoned (the core keeps what it loaded) and ``pready`` is low while the
+       domain is in reset. The core keeps its configuration until the next apply.
+   * - first access after ``presetn``
+     - completes with no wait state and sees the reset values.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1, long east to west. The core is sized for
+47% utilization of cells after scan, taps and macros, and the die adds its
+margin. The flow derives the size from the synthesized area.
+
+::
+
+   north: APB, clocks, resets
+   +---------------------------------------------------------------+
+   | apb_regs, config_sync          | realign group 0: [B B][B B]  |
+   | rx_capture | demap lanes | pack| realign group 1: [B B][B B]  | east:
+   |  (west     | 0..7        | win-| realign group 2: [B B][B B]  | llr_* beside
+   |   pins)    | sequencer   | dow | realign group 3: [B B][B B]  | their group
+   |-----------------------------------------------------------------|
+   | tx_data regs (SW) | tx_unpack, TX sequencer | tx banks [B B][B B] | enc_*
+   +---------------------------------------------------------------+
+   south: west half free for the rev 2 TX pins, scan in the east half
+
+Each realign group is a row of four banks in two facing pairs (MY then R0), so
+each pair shares a channel of at least 14 um for both banks' write and read
+registers. The gather for output slot *j* is a 4:1 choice inside group *j*,
+registered next to ``llr_data[64j+63:64j]``. The transmit banks form the same
+kind of row in the south-east corner, beside ``enc_*``. The ``tx_data``
+registers sit in the south-west corner, within reach of both the rev 1 and the
+rev 2 pins.
+
+Power grid and clock tree
+-------------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps and M7 and M8 straps, with the
+supply pins on the top strap layer. M5 straps cross each SRAM's M4 supply pins.
+Signals route on M2 to M7. Static IR drop is judged at 3% per rail with each
+SRAM counted at 3 mW.
+
+One tree serves ``clk`` and one ``pclk``. SRAM clock pins hang on the register
+tree and are clocked early enough to meet the SRAMs' 50 ps hold. Registers on
+port paths are balanced to within 30 ps of their mean arrival.
+
+Scan
+----
+
+Sixteen chains are stitched by location after global placement. Chains 0 to 14
+hold ``clk`` flops and chain 15 holds ``pclk`` flops, so no chain crosses
+domains and no lockup latch is needed. No chain ends on a synchronizer's first
+stage. The reset synchronizers' flops have an asynchronous reset and stay out
+of the chains.
+
+SRAM model
+----------
+
+Each bank is a ``fakeram7_128x64`` (16.72 x 21.6 um, single port, pins on its
+west edge on M4). Its Liberty view is typical only, with 218 ps clock-to-output
+and 50 ps setup and hold, so every figure that rests on it is an estimate. The
+project's simulation model writes when ``ce_in`` and ``we_in`` are high, reads
+into ``rd_out`` when ``ce_in`` is high and ``we_in`` low, and otherwise holds
+``rd_out``.
