@@ -205,6 +205,8 @@ Where requests meet
      - taken; the handshake in flight carries the applied copy, not the new value
    * - apply in the same cycle as a reload request after ``rst_n``
      - the apply wins, and its load also ends the reload
+   * - apply while the reload after ``rst_n`` is in flight (about 80 ns after the release)
+     - ``pslverr`` high, refused as an apply while pending
    * - apply while ``rst_n`` is asserted
      - taken; the core loads it when it leaves reset
    * - ``rx_frame`` on a cycle with ``rx_valid`` low

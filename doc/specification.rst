@@ -165,9 +165,15 @@ first, each lane giving 4 or 6 LLRs. The vectors of successive accepted beats
 form the LLR stream. Stream word *s* holds stream LLRs 16\ *s* to 16\ *s*\ +15,
 LLR *i* of the word in bits 4\ *i*\ +3 to 4\ *i* of the 64-bit SRAM word.
 
-The stream is written into a 96-LLR window at its fill level. Every complete
-word is written to the realign buffer, up to four a cycle, and the residue of
-fewer than 16 LLRs stays as the open word. In every cycle in which no beat
+Counts are always even, so the stream moves in pairs of LLRs and the fill level
+is a pair index from 0 to 7. The stream is written into the window at its fill
+level. The window holds the residue of at most 14 LLRs and the largest vector,
+so it is four words (64 LLRs) at 6 and 8 lanes and five words at 10 lanes. The
+requirements' 96-LLR window is an upper bound that no lane count in the range
+fills, and a larger window would hold only unused registers. Every complete
+word is written to the realign buffer, up to four a cycle, and the residue
+stays as the open word, which is moved back to word 0 of the window each
+cycle. In every cycle in which no beat
 reaches the window and the open word holds at least one LLR, the open word is
 written padded with zero LLRs, and it is written again, whole, when it
 completes. The SRAM has no write mask, so the whole word is always written.
@@ -340,9 +346,13 @@ The register file keeps three copies of the configuration (``rx_enable``,
 what software writes and reads. The applied copy, in the APB domain, is loaded
 from the staged copy by an accepted write to ``APPLY`` and by nothing else. The
 shadow copy, in the core, is loaded from the applied copy by a four-phase
-request and acknowledge. The request rises after an apply, the core loads its
-shadow on the request's synchronized rising edge, derives the tree constants in
-the following cycle and then raises the acknowledge. The request falls when the
+request and acknowledge. The request rises after an apply. The core loads the
+pattern and the weights on the request's synchronized rising edge, and the
+enables and the tree constants, derived from the loaded weights, one cycle
+later, when it also raises the acknowledge. The receive path adopts the
+weights with its marker beat and the constants one cycle later, as that beat
+leaves the first product stage, so a load in any cycle around a marker gives
+the beat one matching set. The request falls when the
 acknowledge has been seen, and the handshake ends when the acknowledge has
 fallen. An apply is pending from the write until that end, and ``APPLY``
 refuses a second apply while one is pending. The applied copy is held stable
@@ -356,7 +366,8 @@ uses one consistent set.
 
 After ``rst_n`` the core is unconfigured. It requests a reload, which the APB
 domain serves from the applied copy with the same handshake once no apply is in
-flight. Until the shadow has loaded, the core accepts no traffic. A half-written
+flight. The reload counts as a pending apply, so an apply written during it is
+refused like any other apply while one is pending. Until the shadow has loaded, the core accepts no traffic. A half-written
 staged configuration therefore never reaches the core.
 
 Status flags (core configured, receive aligned, transmit running) cross into
