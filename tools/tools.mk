@@ -1,0 +1,10 @@
+# synthesis, place and route, and equivalence, with their versions for the stage hashes
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIS := gatesyn $(SYNTHESIS_SCRIPT)
+PLACE_ROUTE := laypnr -threads 4 -no_init -exit
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
+EQUIVALENCE := $(EQUIVALENCE_SCRIPT)
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; eqcheck --version 2>&1)
+
+.PHONY: eqcheck
+eqcheck: equivalence
