@@ -1,0 +1,26 @@
+source flow/load.tcl
+
+load_stage $build_dir/stitched.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# ports and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+
+# setup repair on ideal clocks; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+check_supplies
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def

@@ -1,0 +1,113 @@
+source flow/load.tcl
+source flow/macro_plan.tcl
+
+set out_dir $build_dir/floorplan
+file mkdir $out_dir
+
+read_libraries
+read_physical_libraries
+read_verilog $build_dir/synth/$design_top.v
+link_design $design_top
+if {[read_constraints constraints/mdm_slice.func.sdc]} {
+  fail "constraints name objects that the netlist lacks"
+}
+
+set block [ord::get_db_block]
+proc master_area {master} {
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { fail "no master $name" }
+  return $master
+}
+
+# areas from the netlist
+set cell_area 0.0
+set macro_area 0.0
+set macro_count 0
+set scan_growth 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    incr macro_count
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} [$master getName] -> flop flavour]} {
+    set scan [dict get $scan_flops $flop]_ASAP7_75t_$flavour
+    set scan_growth [expr {$scan_growth + [master_area [find_master $scan]] - [master_area $master]}]
+    incr flop_count
+  }
+}
+
+# core and die at the target utilization, taps estimated from the rows
+set site_width 0.054
+set row_height 0.27
+set tap_area [master_area [find_master $tap_master]]
+set tap_area_estimate 0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set needed [expr {($cell_area + $scan_growth + $tap_area_estimate + $macro_area) / $target_utilization}]
+  # the die is a times as wide as high and the core lies m inside it, so the core
+  # area (a h - 2 m)(h - 2 m) gives a quadratic in the die height h
+  set a $aspect_ratio
+  set m $die_margin
+  set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) ** 2 - 4 * $a * (4 * $m * $m - $needed))) / (2 * $a)}]
+  set core_height [expr {$die_height - 2 * $m}]
+  set core_width [expr {$aspect_ratio * $die_height - 2 * $m}]
+  set rows [expr {$core_height / $row_height}]
+  set tap_area_estimate [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+}
+
+# the east column holds four realign groups and the tx row, each one macro high
+set stack_height [macro_column_height]
+if {$core_height < $stack_height} {
+  puts "core height raised from [format %.1f $core_height] to [format %.1f $stack_height] um for the macro column"
+  set core_height $stack_height
+}
+
+# snap to the macro grid of eight rows and to whole sites
+set rows [expr {8 * int(ceil($core_height / $macro_grid - 1e-6))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+set die_width [expr {$site_width * round($aspect_ratio * $die_height / $site_width)}]
+set core_width [expr {$die_width - 2 * $die_margin}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $scan_growth + $tap_area_estimate + $macro_area) / $core_area}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
+source $tracks_script
+
+# sizes for the documents
+set note [open $out_dir/sizes.rst w]
+puts $note "Floorplan sizes"
+puts $note "==============="
+puts $note ""
+puts $note "The die is sized by the floorplan step from the synthesized netlist."
+puts $note ""
+puts $note ".. list-table::"
+puts $note "   :header-rows: 1"
+puts $note ""
+puts $note "   * - quantity"
+puts $note "     - value"
+foreach {label value} [list \
+    "standard cells (synthesis)" [format "%.1f um2, %d cells" $cell_area [expr {[llength [$block getInsts]] - $macro_count}]] \
+    "scan flops, growth" [format "%.1f um2, %d flops" $scan_growth $flop_count] \
+    "tap cells, estimate" [format "%.1f um2" $tap_area_estimate] \
+    "SRAM macros" [format "%.1f um2, %d macros" $macro_area $macro_count] \
+    "target utilization" [format "%.0f%%" [expr {100 * $target_utilization}]] \
+    "core" [format "%.3f x %.3f um, %.0f um2" $core_width $core_height $core_area] \
+    "die margin" [format "%.2f um each side" $die_margin] \
+    "die" [format "%.3f x %.3f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]] \
+    "utilization at the floorplan" [format "%.1f%%" [expr {100 * $utilization}]]] {
+  puts $note "   * - $label"
+  puts $note "     - $value"
+}
+close $note
+puts [exec cat $out_dir/sizes.rst]
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,69 @@
+# macro column along the east edge: realign groups 0..3 from north to south,
+# then the tx row in the south-east corner, each a row of two facing pairs
+
+# rows and the macro pins' M4 tracks repeat every 2.16 um
+set macro_grid 2.16
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }
+}
+
+proc snap {value pitch origin} {
+  expr {$origin + $pitch * floor(($value - $origin) / $pitch + 1e-6)}
+}
+
+proc grid_ceil {value} {
+  global macro_grid
+  expr {$macro_grid * ceil($value / $macro_grid - 1e-6)}
+}
+
+proc macro_size {} {
+  global macro_master
+  set master [[ord::get_db] findMaster $macro_master]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# least distance between row bottoms, and the least core height for five rows
+proc macro_row_step {} {
+  global macro_halo macro_gap
+  lassign [macro_size] width height
+  grid_ceil [expr {$height + 2 * $macro_halo + $macro_gap}]
+}
+
+proc macro_column_height {} {
+  global macro_halo
+  lassign [macro_size] width height
+  expr {[grid_ceil [expr {$height + $macro_halo}]] + 4 * [macro_row_step] + [grid_ceil $macro_halo]}
+}
+
+# {row {bottom top} ...} in um, rows named group0..group3 and tx
+proc macro_row_spans {} {
+  global macro_halo macro_grid
+  lassign [core_box] x0 y0 x1 y1
+  lassign [macro_size] width height
+  set top [expr {$y1 - [grid_ceil [expr {$height + $macro_halo}]]}]
+  set bottom [expr {$y0 + [grid_ceil $macro_halo]}]
+  if {$top - $bottom < 4 * [macro_row_step] - 1e-6} {
+    fail "the core is too low for the macro column"
+  }
+  set spans {}
+  foreach row {group0 group1 group2 group3 tx} index {0 1 2 3 4} {
+    set row_bottom [snap [expr {$top - $index * ($top - $bottom) / 4.0}] $macro_grid $y0]
+    dict set spans $row [list $row_bottom [expr {$row_bottom + $height}]]
+  }
+  return $spans
+}
+
+# left edges of the four banks of a row, west to east, in um
+proc macro_row_columns {} {
+  global macro_halo channel_width gather_strip
+  lassign [core_box] x0 y0 x1 y1
+  lassign [macro_size] width height
+  set east [expr {$x1 - $gather_strip - $macro_halo}]
+  set bank3 [snap [expr {$east - $width}] 0.054 $x0]
+  set bank2 [snap [expr {$bank3 - $channel_width - $width}] 0.054 $x0]
+  set bank1 [snap [expr {$bank2 - 2 * $macro_halo - $width}] 0.054 $x0]
+  set bank0 [snap [expr {$bank1 - $channel_width - $width}] 0.054 $x0]
+  list $bank0 $bank1 $bank2 $bank3
+}

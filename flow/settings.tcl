@@ -1,0 +1,66 @@
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set design_top mdm_slice
+set thread_count 4
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+
+# threshold flavours
+set vt_flavours {R L SL}
+set vt_names {R RVT L LVT SL SLVT}
+
+proc corner_libs {corner} {
+  global lib_dir vt_flavours vt_names
+  set libs {}
+  foreach flavour $vt_flavours {
+    set vt [dict get $vt_names $flavour]
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    }
+  }
+  lappend libs $lib_dir/fakeram7_128x64.lib
+  return $libs
+}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavour $vt_flavours { string cat $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+set macro_lefs [list $platform_dir/lef/fakeram7_128x64.lef]
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# cells kept out of mapping and repair
+# DFFHQx4 and the falling-edge flops have no scan twin, and the small xp cells crowd pin access.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# floorplan
+set site asap7sc7p5t
+set aspect_ratio 1.6
+set target_utilization 0.47
+set utilization_tolerance 0.03
+set die_margin 2.16
+set macro_master fakeram7_128x64
+set macro_halo 1.0
+set channel_width 14.0
+set macro_gap 2.16
+set gather_strip 8.0
+set mouth_depth 2.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chain_count 16
+set scan_pclk_chain 15
