@@ -1,5 +1,5 @@
 module mdm_slice #(
-  parameter int LANES = 8
+  parameter int LANES = 10
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
