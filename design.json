@@ -52,7 +52,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=residue",
+      "+test=frames",
+      "+test=close",
+      "+test=apply",
+      "+test=transmit",
+      "+test=core_reset",
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,8 +33,8 @@ that shows it fixed. The names of bench runs are those of design.json.
      - high
      - Flush and write steering are four words wide, and each of the 16 banks
        has its own write register.
-     - RTL assertion that no bank is written twice in a cycle, unit runs at 6,
-       8 and 10 lanes
+     - RTL assertion that no bank is written twice in a cycle, all-64QAM
+       traffic at 10 lanes in bench runs ``test=residue`` and ``test=workload``
    * - DR-3
      - Clock gates block the synchronous reset, so gated TX flops stay unknown
        after reset while ``tx_enable`` is 0.
@@ -56,7 +56,7 @@ that shows it fixed. The names of bench runs are those of design.json.
      - Superseded by DR-8: markers no longer close halves. The receive disable
        close drains every word at or past the closing count as erasures, and a
        drain starts only after the half's last write.
-     - bench run ``test=rx_disable`` (a close at each *s* mod 4)
+     - bench run ``test=close`` (a close at each *s* mod 4)
    * - DR-6
      - The TX unpack pointer is a second one-cycle loop with a fan-out of about
        128 selects a bit.
@@ -90,14 +90,14 @@ that shows it fixed. The names of bench runs are those of design.json.
        ``enc_ready`` and ``tx_valid``, so both stay high.
      - high
      - The TX gate stays enabled while ``tx_valid`` or ``enc_ready`` is high.
-     - bench run ``test=tx_disable``
+     - bench run ``test=transmit``
    * - DR-11
      - A core reset during staging reloads half-written registers that were
        never applied.
      - high
      - An applied copy in the APB domain, changed only by an apply, serves
        every load.
-     - bench run ``test=apply``
+     - bench run ``test=core_reset``
    * - DR-12
      - A weight update in traffic lets products formed with the old weight meet
        breakpoints of the new one (outer point taken for inner).

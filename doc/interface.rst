@@ -118,10 +118,13 @@ Outputs in idle cycles
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``llr_data`` is zero while ``llr_valid`` is low, ``tx_data`` is zero while
-``tx_valid`` is low, and ``prdata`` is zero except in the access phase of a read.
-While ``rst_n`` is asserted, ``llr_valid``, ``llr_start``, ``tx_valid`` and
-``enc_ready`` are low. While the APB domain is in reset (``presetn`` asserted and
-two ``pclk`` edges after its release), ``pready`` is low and no access completes.
+``tx_valid`` is low, ``prdata`` is zero except in the access phase of a read,
+and ``pslverr`` is low except in the access phase of a refused access.
+``pready`` is high whenever the APB domain is out of reset. While ``rst_n`` is
+asserted, and for the two ``clk`` edges of the reset synchronizer after its
+release, ``llr_valid``, ``llr_start``, ``tx_valid`` and ``enc_ready`` are low.
+While the APB domain is in reset (``presetn`` asserted and two ``pclk`` edges
+after its release), ``pready`` is low and no access completes.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -180,9 +183,12 @@ The APB3 slave has no wait states. ``paddr[11:2]`` selects a 32-bit register and
      - RW
      - ``PATTERNn`` bit *i* is pattern bit 32\ *n* + *i* (staged)
 
-Unused bits read as zero and ignore writes. Every register resets to zero.
-Transmit running is set while transmit is enabled and has emitted its first
-step. The status bits and the underrun count reach ``pclk`` through
+Unused bits read as zero and ignore writes. Every read-write register
+resets to zero. ``STATUS`` and ``UNDERRUNS`` show the live state, so
+``STATUS`` bit 1 reads 1 once the core has reloaded after its reset. ``APPLY``
+bit 0 and ``STATUS`` bit 0 also read 1 while the reload after ``rst_n`` is in
+flight. Transmit running is set while transmit is enabled and has emitted its
+first step. The status bits and the underrun count reach ``pclk`` through
 synchronizers, so they lag the core by up to three ``pclk`` cycles.
 
 Where requests meet

@@ -220,11 +220,13 @@ When receive is disabled (``rx_enable`` 0 in the shadow configuration), no new
 beat is accepted. Beats already in the pipeline are completed. The fill half is
 then closed if it holds at least one LLR: its open word is written padded, the
 half is drained with erasures from the closing count on, and the other half
-becomes the fill half. An alignment marker is taken only when the previous
-close has been written and the fill half is not waiting to drain. Markers seen
-earlier are ignored. With the 2 x 2 synchronizer delays of the configuration
-crossing, a disable followed by an enable is always longer than one drain, so in
-practice the first marker after an enable aligns.
+becomes the fill half. Beats accepted before the shadow load that disables
+receive are completed, and later beats are not accepted. An alignment marker is
+taken only when the previous close has been written and the fill half is
+neither queued for its drain nor draining. Markers seen earlier are ignored. A
+disable and an enable applied back to back take about 130 cycles, less than one
+drain, so after a close the first markers can be ignored for up to 512 cycles
+(a close queued behind another drain).
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +322,8 @@ This is the labelling of the demapper, so a level sent as *y* = level x 20
 The transmit sequencer uses the receive sequencer's slot rule. It starts at slot
 0 with the first step after reset or a transmit enable, advances ``LANES``/2
 slots a step and adopts the shadow pattern at the start and at each step that
-begins at or wraps past slot 0. The read pointer of the unpack window is a
+begins at or wraps past slot 0. A step that wraps takes all its slots from the
+newly adopted pattern. At 8 lanes every step that wraps begins at slot 0. The read pointer of the unpack window is a
 one-cycle loop like the receive fill level, and is built the same way.
 
 Steady state and underrun
@@ -331,7 +334,9 @@ first half is full ``tx_valid`` stays high in every cycle as long as the encoder
 keeps up. A cycle after the first step in which the window lacks the bits of the
 next step is an underrun: ``tx_valid`` is low, nothing is consumed, the
 sequencer holds its slot and the underrun count increases by one. The count
-saturates at 65,535 and is cleared only by ``rst_n``.
+saturates at 65,535 and is cleared only by ``rst_n``. Cycles after the
+``APPLY`` write that disables transmit and before the shadow load are still
+counted.
 
 When transmit is disabled (``tx_enable`` 0 in the shadow configuration), the path
 returns to its reset state: ``enc_ready`` and ``tx_valid`` are low from the

@@ -118,7 +118,8 @@ module rx_control #(
     .total        (step_total)
   );
 
-  step_total_even: assert property (@(posedge clk) disable iff (reset) !step_total[0]);
+  // the pattern is unknown until the first load, so only a consumed step is checked
+  step_total_even: assert property (@(posedge clk) disable iff (reset) product_valid |-> !step_total[0]);
 
   // lane placement, one-hot in pairs of llrs
   logic [PLACE_BITS-1:0] place_decoded;
