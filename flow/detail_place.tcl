@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 load_stage $build_dir/stitched.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 
 # ports and electrical repair
 estimate_parasitics -placement

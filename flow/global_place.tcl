@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 load_stage $build_dir/scan.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 
 global_placement -timing_driven -routability_driven -density $place_density
 

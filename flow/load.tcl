@@ -7,6 +7,16 @@ proc read_libraries {} {
   }
 }
 
+# slow and fast corners in one session, for repair after the clock tree
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach {corner name} {slow SS fast FF} {
+    foreach lib [corner_libs $name] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc read_physical_libraries {} {
   global tech_lef cell_lefs macro_lefs
   read_lef $tech_lef
@@ -50,9 +60,13 @@ proc unconstrained_endpoints {} {
   return $count
 }
 
-proc load_stage {odb {sdc constraints/mdm_slice.func.sdc}} {
+proc load_stage {odb {sdc constraints/mdm_slice.func.sdc} {corners slow}} {
   global rc_script dont_use_cells
-  read_libraries
+  if {$corners eq "slow"} {
+    read_libraries
+  } else {
+    read_corner_libraries
+  }
   read_db $odb
   if {[read_constraints $sdc]} {
     fail "$sdc names objects that the design lacks"
@@ -82,6 +96,41 @@ proc check_supplies {{legal 1}} {
     if {[catch {check_power_grid -net $net} message]} {
       fail "supply net $net: $message"
     }
+  }
+}
+
+# options that only the installed place-and-route tool takes, kept beside it
+proc tool_options {command} {
+  if {![info exists ::tool_options]} {
+    set ::tool_options {}
+    set ::tool_steps {}
+    if {[info exists ::env(TOOL_OPTIONS)]} {
+      uplevel #0 [list source $::env(TOOL_OPTIONS)]
+    }
+  }
+  if {[dict exists $::tool_options $command]} {
+    return [dict get $::tool_options $command]
+  }
+  return {}
+}
+
+# hold at the input ports against an earlier reference, then the mode's own budgets again
+proc guard_port_hold {} {
+  global hold_margin
+  if {[read_constraints constraints/mdm_slice.hold_guard.sdc]} {
+    fail "the hold guard names objects that the design lacks"
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[read_constraints constraints/mdm_slice.func.sdc]} {
+    fail "constraints name objects that the design lacks"
+  }
+}
+
+# steps that only the installed tool offers, run where the flow names them
+proc tool_step {name} {
+  tool_options {}
+  if {[dict exists $::tool_steps $name]} {
+    uplevel #0 [dict get $::tool_steps $name]
   }
 }
 

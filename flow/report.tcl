@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 load_stage $build_dir/placed.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
 set out_dir $build_dir/report
 file mkdir $out_dir

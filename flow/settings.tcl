@@ -15,8 +15,8 @@ proc corner_libs {corner} {
   foreach flavour $vt_flavours {
     set vt [dict get $vt_names $flavour]
     lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issue}.lib.gz
     }
   }
   lappend libs $lib_dir/fakeram7_128x64.lib
@@ -56,11 +56,34 @@ set pin_layer_vertical M5
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+set min_clock_layer M5
+set max_clock_layer M6
 
 # placement
 set place_density 0.62
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_levels 2
+
+# repair after the clock tree
+set hold_margin 8
+set setup_margin 10
+
 # scan
 set scan_chain_count 16
 set scan_pclk_chain 15
+
+# finishing
+set filler_cells {}
+foreach flavour $vt_flavours {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavour
+  }
+}
+set cell_gds [lmap flavour $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
+set layer_map $platform_dir/KLayout/asap7.lyt

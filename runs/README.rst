@@ -4,7 +4,12 @@ Runs
 ``runs.csv`` holds one line for each run of the flow that decided something.
 Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5%
 derates and 28 ps of setup uncertainty. At placement the clocks are ideal, so
-hold slack is only indicative. Overflow is counted by a global route of the
+hold slack is only indicative. Lines of the clock tree stage give the flow's
+own estimates after repair at SS and FF, with hold at its worst corner.
+Lines of routed layouts give sign-off's figures from its own extraction:
+setup at SS and hold at the worst of SS, TT and FF. Their DRC count is the
+router's, with the deck's markers beyond those of stock blocks where the deck
+was run. Overflow is counted by a global route of the
 placement, and area is that of the standard cells without taps. Figures that
 involve the SRAM rest on its typical-only model and are estimates.
 
@@ -21,3 +26,12 @@ change that each record describes.
        bottom edges, so that the column no longer sets the core height.
    * - ``lane_count.rst``
      - Placed cell counts at 8 and 10 lanes, for the choice of ``LANES``.
+   * - ``sram_clock.rst``
+     - Each SRAM gets its own clock buffer, fed two levels above the leaf
+       buffers of its nearest registers.
+   * - ``port_hold.rst``
+     - Input ports are repaired for hold against an arrival 15 ps ahead of
+       their budget, for the reference register that sign-off picks.
+   * - ``first_signoff.rst``
+     - The first whole sign-off of the routed layout, with the items left
+       open. ``layout.png`` shows that layout.

@@ -3,7 +3,15 @@ design = "design.json"
 
 [files]
 synth = "build/synth/mdm_slice.v"
-def = "build/stitched.def"
+def = "build/routed.def"
+gds = "build/mdm_slice.gds"
+
+# each SRAM is counted with 3 mW on top of what its typical-only Liberty gives
+[power]
+macro_mw = { fakeram7_128x64 = 3.0 }
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -42,3 +50,48 @@ name = "*"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# registers are 32-bit words, so the byte offset within a word is not decoded
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB registers are word-wide and paddr[1:0] is ignored, as the interface description states"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_n", "u_core_reset.stage2_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released by its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1_n", "u_apb_reset.stage2_n"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released by its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stage2_n"]
+modes = ["func"]
+reason = "the synchronized APB reset freezes the core's request detector through a two-flop synchronizer in clk"
+
+# status and handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.acknowledge", "u_config_sync.cfg_configured", "u_config_sync.reload_wanted", "u_config_sync.request", "u_config_sync.underrun_gray", "u_rx_control.rx_aligned", "u_tx_unpack.tx_running"]
+reason = "request and acknowledge of the four-phase handshake, the reload request and the status flags are levels; the underrun count is Gray coded"
+
+# shadow configuration
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.applied_pattern", "u_apb_regs.applied_w16", "u_apb_regs.applied_w64", "u_apb_regs.applied_rx_enable", "u_apb_regs.applied_tx_enable"]
+reason = "the applied copy is held stable from the apply until the acknowledge returns, and the shadow loads on the synchronized request's rising edge"
+
+# the latency test must catch a pipeline two stages longer
+[[fault]]
+patch = "tests/faults/latency_extra_stages.patch"
+command = "tests/run_latency.sh"
+says = "above 10"

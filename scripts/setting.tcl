@@ -1,0 +1,2 @@
+source flow/settings.tcl
+puts [join [set [lindex $argv 0]] " "]
