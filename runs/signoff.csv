@@ -13,7 +13,7 @@ mdm_slice,exceptions,14
 mdm_slice,hold_slack_ns,0.008927
 mdm_slice,max_delays_ns,1.943
 mdm_slice,period_ns,0.943
-mdm_slice,power_mw,142.134
+mdm_slice,power_mw,148.497
 mdm_slice,rx_symbols_per_lane,1
 mdm_slice,setup_slack_ns,0.032701
 mdm_slice,synth_cells,39643
