@@ -118,7 +118,11 @@ port-skew-bad: $(BUILD)/handoff/$(DESIGN).spef
 # continuous integration: the flow through global placement and scan stitching,
 # whose scripts stop on unconstrained endpoints, unmatched constraints, illegal
 # macros and unconnected supplies
-ci: signoff-bench ci-flow check-floorplan check-floorplan-bad equivalence early own-checks
+CI_STEPS := signoff-bench ci-flow check-floorplan check-floorplan-bad equivalence early $(OWN_CHECKS)
+
+# make stops at the first failing step, so reaching the end means every step passed
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench

@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and
 who worked concrete cases through it. A second set of cases was found later by
 reading the plan against the requirements. Each row below gives the failing
 case, its severity, the change made to the specification and the test or run
-that shows it fixed. The names of bench runs are those of design.json.
+that shows it fixed. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1

@@ -35,3 +35,6 @@ change that each record describes.
    * - ``first_signoff.rst``
      - The first whole sign-off of the routed layout, with the items left
        open. ``layout.png`` shows that layout.
+   * - ``second_signoff.rst``
+     - The whole sign-off passes once the crossings and the unread address
+       bits are listed.

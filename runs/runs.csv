@@ -11,3 +11,4 @@ route-1,10,routed,34.1,0.0,1.7,0,0,not recorded,not recorded,not recorded,9.0,po
 route-2,10,routed,36.4,0.0,-1.9,0,0,6571.7,45346,48.0,not recorded,port_hold.rst
 route-3,10,routed,26.2,0.0,8.6,0,0,not recorded,not recorded,not recorded,8.8,port_hold.rst
 signoff-1,10,routed (whole sign-off),32.7,0.0,8.9,0,0,6608.3,45904,48.1,9.0,first_signoff.rst
+signoff-2,10,routed (whole sign-off),32.7,0.0,8.9,0,0,6608.3,45904,48.1,9.0,second_signoff.rst
