@@ -431,9 +431,15 @@ Reset outcomes
 Floorplan
 ---------
 
-The die is a rectangle of about 1.6:1, long east to west. The core is sized for
-47% utilization of cells after scan, taps and macros, and the die adds its
-margin. The flow derives the size from the synthesized area.
+The die is a rectangle of 1.6:1, long east to west. The core is sized for 47%
+utilization of cells after scan, taps and macros, and the die adds a margin of
+2.16 um on each side. The floorplan step derives the size from the synthesized
+netlist. At 10 lanes the standard cells take 5,574 um2, the swap to scan flops
+adds 517 um2 for 7,095 flops, the taps about 158 um2 and the 20 SRAMs
+7,223 um2. At 47% this asks for 28,665 um2 of core. The core is made
+216.864 x 133.92 um (29,042 um2), whose height is a whole number of macro rows
+on the 2.16 um grid, so utilization starts at 46.4%, and the die is
+221.184 x 138.24 um.
 
 ::
 
