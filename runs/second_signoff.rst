@@ -45,3 +45,10 @@ workload's steady phase (``steady_from_ns`` to ``steady_to_ns``), the first the
 whole run with its start-up, which is the likely cause of the higher figure. The survivor among the mutants inverts bit 0 of a comparison with 7 in
 ``demap_lane``, which changes no output because 2k and 2k+1 lie on the same
 side of 7.5. It is listed, not mended.
+
+The same ``make signoff`` was then run in a fresh clone of commit 44c2551,
+whose build folder held only the stages of a CI run. It rebuilt a
+routed DEF and a GDS equal byte for byte to those above, all own scripts
+passed, and the whole sign-off ended SIGNOFF PASS with the ``record`` check
+holding every figure within 2% of ``runs/signoff.csv`` (30 passed, 15 min 53 s
+for the whole target).
