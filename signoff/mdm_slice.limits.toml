@@ -85,3 +85,8 @@ min = 1.0
 figure = "bench_lanes"
 min = 6
 max = 10
+
+# outline at the starting utilization of 47%, 1.6:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 30600
