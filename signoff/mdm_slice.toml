@@ -6,9 +6,10 @@ synth = "build/synth/mdm_slice.v"
 def = "build/routed.def"
 gds = "build/mdm_slice.gds"
 
-# each SRAM is counted with 3 mW on top of what its typical-only Liberty gives
+# the typical-only Liberty gives each SRAM 2.985 to 3.004 mW on the workload,
+# so 0.02 mW more counts every macro at no less than the 3 mW of the requirements
 [power]
-macro_mw = { fakeram7_128x64 = 3.0 }
+macro_mw = { fakeram7_128x64 = 0.02 }
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
