@@ -1,20 +1,75 @@
 #!/bin/bash
 # Sample-to-bank-write latency of every LLR on the RTL. Optional arguments: an RTL folder and a build folder.
+# On a flat netlist: [--bad] --netlist NETLIST [BUILD_FOLDER], where --bad first ties a realign bank's write enable low.
+# Exit status 1 means the test failed, 2 that it gave no result.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=$(realpath "${1:-$root/rtl}")
-out=$(realpath -m "${2:-$root/build/latency}")
+
+bad=0
+if [ "${1:-}" = "--bad" ]; then
+  bad=1
+  shift
+fi
+netlist=
+if [ "${1:-}" = "--netlist" ]; then
+  [ $# -ge 2 ] || { echo "--netlist needs a netlist"; exit 2; }
+  netlist=$(realpath -m "$2")
+  [ -f "$netlist" ] || { echo "missing $netlist"; exit 2; }
+  rtl=$root/rtl
+  out=$(realpath -m "${3:-$root/build/latency_netlist}")
+elif [ $bad = 1 ]; then
+  echo "--bad needs --netlist"
+  exit 2
+else
+  rtl=$(realpath "${1:-$root/rtl}")
+  out=$(realpath -m "${2:-$root/build/latency}")
+fi
 mkdir -p "$out"
 cd "$root"
 
 lanes=$(sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' "$rtl/mdm_slice.sv" | head -1)
-files=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + f[3:] for f in json.load(open("design.json"))["files"]))' "$rtl")
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  --top-module latency_tb -GLANES="$lanes" -o latency --Mdir "$out/obj" \
-  tests/models/icg_cell.sv sim/fakeram7_128x64.sv $files model/mdm_model_pkg.sv tests/latency/latency_tb.sv \
-  > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }
 
-"$out/obj/latency" > "$out/run.log" 2>&1 || true
+if [ -z "$netlist" ]; then
+  files=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + f[3:] for f in json.load(open("design.json"))["files"]))' "$rtl")
+  verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    --top-module latency_tb -GLANES="$lanes" -o latency --Mdir "$out/obj" \
+    tests/models/icg_cell.sv sim/fakeram7_128x64.sv $files model/mdm_model_pkg.sv tests/latency/latency_tb.sv \
+    > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }
+  "$out/obj/latency" > "$out/run.log" 2>&1 || true
+else
+  grep -Eq "^ *input \[$((16 * ${lanes:-0} - 1)):0\] rx_data;" "$netlist" ||
+    { echo "rx_data of $netlist is not $lanes lanes wide"; exit 2; }
+
+  # broken copy: one realign bank never writes
+  if [ $bad = 1 ]; then
+    out=$out/bad
+    mkdir -p "$out"
+    python3 tests/latency/tie_pins.py "$netlist" tests/cases/latency_write_tied_low.txt "$out/mdm_slice.v" || exit 2
+    netlist=$out/mdm_slice.v
+  fi
+
+  python3 tests/scan/cell_models.py "$netlist" "$out/cells.v" --model fakeram7_128x64 > "$out/cells.log" 2>&1 ||
+    { cat "$out/cells.log"; exit 2; }
+  printf '%s\n' "$out/cells.v" "$root/sim/fakeram7_128x64.sv" "$netlist" "$root/model/mdm_model_pkg.sv" \
+    "$root/tests/latency/latency_tb.sv" > "$out/files.f"
+
+  # an empty SIMULATOR selects the Verilator build
+  simulator=${SIMULATOR-$(sed -n 's/^SIMULATOR *:\?= *//p' tools/tools.mk 2>/dev/null | head -1)}
+  if [ -n "$simulator" ]; then
+    # the simulator starts a thread for every CPU it may use, so it is given four of them
+    cpus=$(python3 -c 'import os; print(",".join(str(c) for c in sorted(os.sched_getaffinity(0))[:4]))')
+    taskset -c "$cpus" $simulator -f "$out/files.f" --top latency_tb --timescale 1ns/1ps --seed 1 \
+      -GLANES="$lanes" -DNETLIST > "$out/run.log" 2>&1 || true
+  else
+    # unoptimized C++ builds in under two minutes against three, and still runs in seconds
+    verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      --x-assign unique --x-initial unique --top-module latency_tb -GLANES="$lanes" -DNETLIST -o latency \
+      --Mdir "$out/obj" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -f "$out/files.f" \
+      > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }
+    "$out/obj/latency" +verilator+rand+reset+2 > "$out/run.log" 2>&1 || true
+  fi
+fi
+
 grep -m20 "^latency test:" "$out/run.log" || true
-grep "^worst latency" "$out/run.log" || { echo "latency test gave no result, see $out/run.log"; exit 1; }
+grep "^worst latency" "$out/run.log" || { echo "latency test gave no result, see $out/run.log"; exit 2; }
 grep -q "^LATENCY PASS" "$out/run.log"

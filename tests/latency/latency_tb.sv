@@ -114,6 +114,31 @@ module latency_tb;
     end
   endfunction
 
+`ifdef NETLIST
+  // The flat netlist keeps each macro under an escaped name, which no generate index reaches,
+  // so the pins of the sixteen macros are probed one by one.
+  `define MACRO_PROBE(group, bank, macro) \
+    always @(negedge clk) begin \
+      if (macro .ce_in && macro .we_in) bank_write(group, bank, macro .addr_in, macro .wd_in); \
+    end
+
+  `MACRO_PROBE(0, 0, dut.\u_realign.g_group[0].g_bank[0].u_bank.u_macro )
+  `MACRO_PROBE(0, 1, dut.\u_realign.g_group[0].g_bank[1].u_bank.u_macro )
+  `MACRO_PROBE(0, 2, dut.\u_realign.g_group[0].g_bank[2].u_bank.u_macro )
+  `MACRO_PROBE(0, 3, dut.\u_realign.g_group[0].g_bank[3].u_bank.u_macro )
+  `MACRO_PROBE(1, 0, dut.\u_realign.g_group[1].g_bank[0].u_bank.u_macro )
+  `MACRO_PROBE(1, 1, dut.\u_realign.g_group[1].g_bank[1].u_bank.u_macro )
+  `MACRO_PROBE(1, 2, dut.\u_realign.g_group[1].g_bank[2].u_bank.u_macro )
+  `MACRO_PROBE(1, 3, dut.\u_realign.g_group[1].g_bank[3].u_bank.u_macro )
+  `MACRO_PROBE(2, 0, dut.\u_realign.g_group[2].g_bank[0].u_bank.u_macro )
+  `MACRO_PROBE(2, 1, dut.\u_realign.g_group[2].g_bank[1].u_bank.u_macro )
+  `MACRO_PROBE(2, 2, dut.\u_realign.g_group[2].g_bank[2].u_bank.u_macro )
+  `MACRO_PROBE(2, 3, dut.\u_realign.g_group[2].g_bank[3].u_bank.u_macro )
+  `MACRO_PROBE(3, 0, dut.\u_realign.g_group[3].g_bank[0].u_bank.u_macro )
+  `MACRO_PROBE(3, 1, dut.\u_realign.g_group[3].g_bank[1].u_bank.u_macro )
+  `MACRO_PROBE(3, 2, dut.\u_realign.g_group[3].g_bank[2].u_bank.u_macro )
+  `MACRO_PROBE(3, 3, dut.\u_realign.g_group[3].g_bank[3].u_bank.u_macro )
+`else
   for (genvar group = 0; group < 4; group++) begin : g_group_probe
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank_probe
       always @(negedge clk) begin
@@ -124,6 +149,7 @@ module latency_tb;
       end
     end
   end
+`endif
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     @(negedge pclk);
