@@ -23,6 +23,7 @@ export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan pins macros power scan global stitch place report \
 	clock groute droute gds handoff port-skew port-skew-bad routed-picture check-routed signoff \
+	signoff-rev1 signoff-rev2 rev2 rev1-handoff rev2-handoff rev2-checks rev2-instances rev2-routed rev2-port-skew \
 	ci signoff-bench ci-flow equivalence early check-floorplan check-placed check-floorplan-bad slvt picture clean FORCE
 
 all: report slvt check-placed
@@ -42,7 +43,7 @@ clock: $(BUILD)/clocked.odb
 groute: $(BUILD)/routed_global.odb
 droute: $(BUILD)/routed.odb
 gds: $(GDS)
-handoff: $(BUILD)/handoff/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff/$(DESIGN)_$(corner).lib)
+handoff: rev1-handoff rev2-handoff
 
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTHESIS_SCRIPT) flow/settings.tcl $(SDC)
 $(STAMPS)/synth: FORCE $(SYNTH_INPUTS)
@@ -71,37 +72,69 @@ $(eval $(call stage,groute,$(BUILD)/clocked.odb flow/global_route.tcl $(COMMON) 
 $(eval $(call stage,droute,$(BUILD)/routed_global.odb flow/detail_route.tcl $(COMMON) $(SDC),$(BUILD)/routed.odb,flow/detail_route.tcl))
 $(eval $(call stage,report,$(BUILD)/placed.odb flow/report.tcl $(COMMON) $(SDC),$(BUILD)/report/summary.txt,flow/report.tcl))
 
-# the GDS merge, with the kit's drawn cells and the SRAMs left as empty views
-GDS_INPUTS := $(BUILD)/routed.def scripts/stream_gds.py flow/settings.tcl
-$(STAMPS)/gds: FORCE $(BUILD)/routed.odb
-	@scripts/stamp.sh $@ $(GDS_INPUTS)
-$(GDS): $(STAMPS)/gds
-	scripts/run_stage.sh $(LOGS) gds klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/routed.def \
-	  -rd out_file=$@ -rd layer_map=$(call setting,layer_map) \
+# the GDS merge of a routed revision, with the kit's drawn cells and the SRAMs
+# left as empty views: $(1) stage name, $(2) folder of routed.def, $(3) GDS
+define stream_gds
+$(STAMPS)/$(1): FORCE $(2)/routed.odb
+	@scripts/stamp.sh $$@ $(2)/routed.def scripts/stream_gds.py flow/settings.tcl
+$(3): $(STAMPS)/$(1)
+	scripts/run_stage.sh $(LOGS) $(1) klayout -zz -r scripts/stream_gds.py -rd def_file=$(2)/routed.def \
+	  -rd out_file=$$@ -rd layer_map=$(call setting,layer_map) \
 	  -rd lefs="$(call setting,tech_lef) $(call setting,cell_lefs) $(call setting,macro_lefs)" \
 	  -rd gds="$(call setting,cell_gds)" -rd empty="$(call setting,macro_master)"
-
-# hand-off views: netlist, SPEF, SDC and LEF of the routed block, and its
-# Liberty at each corner from constraints without the port drivers
-$(eval $(call stage,extract,$(BUILD)/routed.odb flow/extract.tcl $(COMMON) $(SDC),$(BUILD)/handoff/$(DESIGN).spef,flow/extract.tcl))
-$(BUILD)/handoff/views.sdc: $(SDC)
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-define timing_view
-$(STAMPS)/view_$(1): FORCE $(BUILD)/handoff/$(DESIGN).spef $(BUILD)/handoff/views.sdc flow/timing_view.tcl $(COMMON)
-	@scripts/stamp.sh $$@ $(BUILD)/handoff/$(DESIGN).spef $(BUILD)/handoff/views.sdc flow/timing_view.tcl $(COMMON)
-$(BUILD)/handoff/$(DESIGN)_$(1).lib: $(STAMPS)/view_$(1)
-	VIEW_CORNER=$(1) scripts/run_stage.sh $(LOGS) view_$(1) $(PLACE_ROUTE) flow/timing_view.tcl
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
-$(BUILD)/handoff/$(DESIGN).gds: $(GDS)
-	mkdir -p $(@D)
-	cp $< $@
+$(eval $(call stream_gds,gds,$(BUILD),$(GDS)))
+
+# hand-off views of a routed revision: GDS, LEF, netlist, SPEF, SDC of each
+# mode, Liberty at each corner from constraints without the port drivers, and
+# the routed database: $(1) stage prefix, $(2) revision folder, $(3) GDS,
+# $(4) functional SDC, $(5) target
+define handoff_views
+$(STAMPS)/$(1)extract: FORCE $(2)/routed.odb flow/extract.tcl $(COMMON)
+	@scripts/stamp.sh $$@ $(2)/routed.odb flow/extract.tcl $(COMMON)
+$(2)/handoff/$(DESIGN).spef: $(STAMPS)/$(1)extract
+	BUILD_DIR=$(2) scripts/run_stage.sh $(LOGS) $(1)extract $(PLACE_ROUTE) flow/extract.tcl
+$(2)/handoff/views.sdc: $(4)
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+$(2)/handoff/$(DESIGN).gds: $(3)
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(2)/handoff/$(DESIGN).odb: $(2)/routed.odb
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(5): $(2)/handoff/$(DESIGN).gds $(2)/handoff/$(DESIGN).odb \
+	$(foreach corner,$(VIEW_CORNERS),$(2)/handoff/$(DESIGN)_$(corner).lib $(2)/handoff/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,func shift,$(2)/handoff/$(DESIGN)_$(mode).sdc)
+endef
+
+# one corner a session
+define timing_view
+$(STAMPS)/$(1)view_$(3): FORCE $(2)/handoff/$(DESIGN).spef $(2)/handoff/views.sdc flow/timing_view.tcl $(COMMON)
+	@scripts/stamp.sh $$@ $(2)/handoff/$(DESIGN).spef $(2)/handoff/views.sdc flow/timing_view.tcl $(COMMON)
+$(2)/handoff/$(DESIGN)_$(3).lib: $(STAMPS)/$(1)view_$(3)
+	BUILD_DIR=$(2) VIEW_CORNER=$(3) scripts/run_stage.sh $(LOGS) $(1)view_$(3) $(PLACE_ROUTE) flow/timing_view.tcl
+# the kit's extraction rules hold one RC corner, so every corner gets the same parasitics
+$(2)/handoff/$(DESIGN)_$(3).spef: $(2)/handoff/$(DESIGN).spef
+	cp $$< $$@
+endef
+
+define mode_sdc
+$(STAMPS)/$(1)sdc_$(3): FORCE $(2)/routed.odb flow/mode_sdc.tcl $(4) $(COMMON)
+	@scripts/stamp.sh $$@ $(2)/routed.odb flow/mode_sdc.tcl $(4) $(COMMON)
+$(2)/handoff/$(DESIGN)_$(3).sdc: $(STAMPS)/$(1)sdc_$(3)
+	BUILD_DIR=$(2) MODE=$(3) MODE_SDC=$(4) scripts/run_stage.sh $(LOGS) $(1)sdc_$(3) $(PLACE_ROUTE) flow/mode_sdc.tcl
+endef
+
+$(eval $(call handoff_views,,$(BUILD),$(GDS),$(SDC),rev1-handoff))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,,$(BUILD),$(corner))))
+$(eval $(call mode_sdc,,$(BUILD),func,$(SDC)))
+$(eval $(call mode_sdc,,$(BUILD),shift,constraints/$(DESIGN).shift.sdc))
 
 # port registers within 30 ps of their clock's mean arrival, on the routed
 # layout at the slow and fast corners
 PORT_SKEW_LIMIT := 30
-port_skew = PORT_SKEW_DB=$(BUILD)/routed.odb PORT_SKEW_CORNER=$(1) PORT_SKEW_SPEF=$(2) \
+port_skew = PORT_SKEW_DB=$(or $(5),$(BUILD)/routed.odb) PORT_SKEW_CORNER=$(1) PORT_SKEW_SPEF=$(2) \
 	PORT_SKEW_LIMIT=$(3) PORT_SKEW_OUT=$(4)
 $(BUILD)/report/port_skew_%.tsv: $(BUILD)/handoff/$(DESIGN).spef scripts/port_skew.tcl
 	mkdir -p $(@D)
@@ -114,6 +147,59 @@ port-skew-bad: $(BUILD)/handoff/$(DESIGN).spef
 	grep -q 'FLOW FAIL: cannot read' $(LOGS)/port_skew_missing.log
 	! $(call port_skew,FF,$<,1,/dev/null) $(PLACE_ROUTE) scripts/port_skew.tcl > $(LOGS)/port_skew_tight.log 2>&1
 	grep -q 'FLOW FAIL: .* ps from their mean arrival' $(LOGS)/port_skew_tight.log
+
+# rev 2: the budget and pin ECO, a script on the rev 1 routed database
+REV2 := $(BUILD)/rev2
+REV2_SDC := constraints/$(DESIGN)_rev2.func.sdc
+REV2_GDS := $(REV2)/$(DESIGN).gds
+REV2_CONFIG := signoff/$(DESIGN)_rev2.toml
+REV2_NETLIST := $(REV2)/route/$(DESIGN).v
+rev2: $(REV2_GDS)
+$(eval $(call stage,rev2_pins,$(BUILD)/routed.odb eco/pins.tcl $(COMMON),$(REV2)/pins.odb,eco/pins.tcl))
+$(eval $(call stage,rev2_route,$(REV2)/pins.odb eco/route.tcl $(COMMON) $(REV2_SDC),$(REV2)/routed.odb,eco/route.tcl))
+$(eval $(call stream_gds,rev2_gds,$(REV2),$(REV2_GDS)))
+$(eval $(call handoff_views,rev2_,$(REV2),$(REV2_GDS),$(REV2_SDC),rev2-handoff))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,rev2_,$(REV2),$(corner))))
+$(eval $(call mode_sdc,rev2_,$(REV2),func,$(REV2_SDC)))
+$(eval $(call mode_sdc,rev2_,$(REV2),shift,constraints/$(DESIGN).shift.sdc))
+
+# the ECO's scripts go with its database
+rev2-handoff: $(REV2)/handoff/eco/route.tcl
+$(REV2)/handoff/eco/route.tcl: eco/pins.tcl eco/route.tcl
+	mkdir -p $(@D)
+	cp $^ $(@D)
+
+# clock arrival at every register and SRAM clock pin of a revision, from its own extraction
+define clock_arrival_dump
+$(1)/report/clock_arrival_$(2).tsv: $(1)/handoff/$(DESIGN).spef scripts/clock_arrival.tcl
+	mkdir -p $$(@D)
+	CLOCK_ARRIVAL_DB=$(1)/routed.odb CLOCK_ARRIVAL_CORNER=$(2) CLOCK_ARRIVAL_SPEF=$$< CLOCK_ARRIVAL_OUT=$$@ \
+	  scripts/run_stage.sh $(LOGS) $(3)clock_arrival_$(2) $(PLACE_ROUTE) scripts/clock_arrival.tcl
+endef
+$(foreach corner,SS FF,$(eval $(call clock_arrival_dump,$(BUILD),$(corner),)))
+$(foreach corner,SS FF,$(eval $(call clock_arrival_dump,$(REV2),$(corner),rev2_)))
+
+# rev 2 against rev 1: instances added and moved, clock arrivals within 5 ps,
+# the moved bus on its edge in order, port registers near the mean arrival
+rev2-instances: $(REV2)/routed.odb
+	mkdir -p $(REV2)/report
+	scripts/own_check.sh rev2-instances python3 scripts/eco_instances.py --before $(BUILD)/routed.def \
+	  --after $(REV2)/routed.def --limit 2500 --report $(REV2)/report/instances.txt
+rev2-arrival-%: $(BUILD)/report/clock_arrival_%.tsv $(REV2)/report/clock_arrival_%.tsv
+	scripts/own_check.sh rev2-arrival-$* python3 scripts/clock_arrival_diff.py --before $(word 1,$^) --after $(word 2,$^) \
+	  --limit 5 --report $(REV2)/report/clock_arrival_diff_$*.txt
+rev2-routed: $(REV2)/routed.odb
+	python3 scripts/check_floorplan.py --def $(REV2)/routed.def --settings flow/settings.tcl --legal --revision 2
+	python3 scripts/slvt_share.py --def $(REV2)/routed.def --limit 25
+$(REV2)/report/port_skew_%.tsv: $(REV2)/handoff/$(DESIGN).spef scripts/port_skew.tcl
+	mkdir -p $(@D)
+	$(call port_skew,$*,$<,$(PORT_SKEW_LIMIT),$@,$(REV2)/routed.odb) scripts/run_stage.sh $(LOGS) rev2_port_skew_$* $(PLACE_ROUTE) scripts/port_skew.tcl
+rev2-port-skew: $(REV2)/report/port_skew_SS.tsv $(REV2)/report/port_skew_FF.tsv
+REV2_CHECKS := rev2-routed rev2-instances rev2-arrival-SS rev2-arrival-FF rev2-port-skew
+rev2-checks: $(REV2_CHECKS)
+	$(MAKE) latency-netlist LATENCY_NETLIST=$(REV2_NETLIST) LATENCY_NETLIST_DIR=$(REV2)/latency_netlist \
+	  LATENCY_KEY=rev2-latency-netlist
+	$(MAKE) scan SCAN_NETLIST=$(REV2_NETLIST) SCAN_DIR=$(REV2)/scan SCAN_KEY=rev2-scan
 
 # continuous integration: the flow through global placement and scan stitching,
 # whose scripts stop on unconstrained endpoints, unmatched constraints, illegal
@@ -147,10 +233,13 @@ check-floorplan: $(BUILD)/stitched.odb
 check-placed: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings flow/settings.tcl --legal
 
-# the check passes the good pin case and must reject a pin on the wrong edge
+# the check passes the good pin cases and must reject a pin on the wrong edge
+# and a moved bus out of order
 check-floorplan-bad:
 	python3 scripts/check_floorplan.py --only pins --def tests/cases/pins_on_their_edges.def --settings flow/settings.tcl
 	! python3 scripts/check_floorplan.py --only pins --def tests/cases/pin_on_wrong_edge.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --only pins --revision 2 --def tests/cases/pins_rev2_in_order.def --settings flow/settings.tcl
+	! python3 scripts/check_floorplan.py --only pins --revision 2 --def tests/cases/pins_rev2_out_of_order.def --settings flow/settings.tcl
 
 slvt: $(BUILD)/placed.odb
 	python3 scripts/slvt_share.py --def $(BUILD)/placed.def --limit 25
@@ -170,10 +259,16 @@ check-routed: $(BUILD)/routed.odb
 
 # the whole sign-off from a clean build, with the project's own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
-signoff: $(GDS) handoff routed-picture check-routed port-skew port-skew-bad
-	python3 scripts/slvt_share.py --def $(BUILD)/routed.def --limit 25
+signoff: signoff-rev1 signoff-rev2
+
+signoff-rev1: $(GDS) rev1-handoff routed-picture check-routed port-skew port-skew-bad
 	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/route/$(DESIGN).v
+	$(MAKE) latency-netlist latency-netlist-bad LATENCY_NETLIST=$(BUILD)/route/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+
+# the rev 2 ECO with its own checks, after rev 1
+signoff-rev2: $(REV2_GDS) rev2-handoff rev2-checks eco-checks-bad | signoff-rev1
+	signoff run $(REV2_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-rev2
 
 clean:
 	rm -rf $(BUILD)/*

@@ -10,5 +10,4 @@ write_spef $out_dir/$design_top.spef
 
 # views of the routed block
 write_verilog $out_dir/$design_top.v
-write_sdc $out_dir/$design_top.sdc
 write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef

@@ -170,7 +170,8 @@ class Design:
 
 
 class Checker:
-    def __init__(self, design, settings, masters, legal):
+    def __init__(self, design, settings, masters, legal, revision=1):
+        self.revision = revision
         self.design = design
         self.legal = legal
         self.settings = settings
@@ -357,6 +358,8 @@ class Checker:
         base, index = (bit.group(1), int(bit.group(2))) if bit else (name, None)
         if base in ("rx_data", "rx_valid", "rx_frame"):
             return "west", (y0 + height / 2, y1), "upper west"
+        if base in ("tx_data", "tx_valid") and self.revision == 2:
+            return "south", (x0, x0 + width / 2), "south west half"
         if base in ("tx_data", "tx_valid"):
             return "west", (y0, y0 + height / 2), "lower west"
         if base == "llr_data" or base in ("llr_valid", "llr_start"):
@@ -374,6 +377,7 @@ class Checker:
 
     def check_pins(self):
         x0, y0, x1, y1 = self.design.die
+        self.check_pin_order()
         for name, pin in sorted(self.design.pins.items()):
             if pin["supply"]:
                 continue
@@ -388,10 +392,30 @@ class Checker:
             along = pin["location"][1] if side in ("west", "east") else pin["location"][0]
             inside = span is not None and span[0] <= along <= span[1]
             self.expect(actual == side and inside, f"pin {name} lies {actual} at {self.design.um(along):.1f} um, planned {label}")
-            if actual == "south":
+            if actual == "south" and label != "south west half":
                 self.expect(pin["location"][0] >= (x0 + x1) / 2, f"pin {name} lies in the south-west half, kept free")
             layer = self.settings["pin_layer_vertical"] if side in ("north", "south") else self.settings["pin_layer_horizontal"]
             self.expect(pin["layer"] == layer, f"pin {name} is on {pin['layer']}, {layer} expected")
+
+    # the tx bus keeps one order: tx_valid, then tx_data from the top bit down,
+    # from north to south on the west edge and from west to east on the south edge
+    def check_pin_order(self):
+        bits = sorted((int(re.fullmatch(r"tx_data\[(\d+)\]", name).group(1)), name)
+                      for name in self.design.pins if re.fullmatch(r"tx_data\[\d+\]", name))
+        expected = ["tx_valid"] + [name for _, name in reversed(bits)]
+        placed = [name for name in expected if self.design.pins.get(name, {}).get("location") is not None]
+        if len(placed) != len(expected) or len(bits) == 0:
+            self.failures.append(f"tx bus: {len(placed)} of {len(expected)} pins placed")
+            return
+        if self.revision == 2:
+            actual = sorted(expected, key=lambda name: self.design.pins[name]["location"][0])
+            direction = "west to east"
+        else:
+            actual = sorted(expected, key=lambda name: -self.design.pins[name]["location"][1])
+            direction = "north to south"
+        wrong = [(index, want, got) for index, (want, got) in enumerate(zip(expected, actual)) if want != got]
+        self.expect(not wrong, f"tx bus out of order from {direction}: position {wrong[0][0]} holds {wrong[0][2]}, "
+                    f"{wrong[0][1]} expected" if wrong else "")
 
     # scan chains: count, domains, ends
     def driver(self, net):
@@ -481,11 +505,12 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--only", action="append", choices=GROUPS)
     parser.add_argument("--legal", action="store_true", help="the placement is legalized")
+    parser.add_argument("--revision", type=int, choices=[1, 2], default=1, help="pin plan of this layout revision")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
-    checker = Checker(Design(args.def_file), settings, read_lef(lefs), args.legal)
+    checker = Checker(Design(args.def_file), settings, read_lef(lefs), args.legal, args.revision)
     for group in args.only or GROUPS:
         getattr(checker, f"check_{group}")()
     for failure in checker.failures:
