@@ -25,6 +25,11 @@ global_route -end_incremental -congestion_report_file $out_dir/route/congestion.
 detailed_route -output_drc $out_dir/route/drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
+set antenna_violations [check_antennas -report_file $out_dir/route/antenna.rpt]
+if {$antenna_violations} {
+  fail "$antenna_violations nets break antenna rules"
+}
+
 set violations 0
 if {[file exists $out_dir/route/drc.rpt]} {
   set violations [regexp -all {violation type} [exec cat $out_dir/route/drc.rpt]]
