@@ -23,8 +23,8 @@ export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan pins macros power scan global stitch place report \
 	clock groute droute gds handoff port-skew port-skew-bad routed-picture check-routed signoff \
-	signoff-rev1 signoff-rev2 rev2 rev1-handoff rev2-handoff rev2-checks rev2-instances rev2-routed rev2-port-skew \
-	ci signoff-bench ci-flow equivalence early check-floorplan check-placed check-floorplan-bad slvt picture clean FORCE
+	signoff-rev1 signoff-rev2 signoff-rev2-lock rev2 rev2-picture rev1-handoff rev2-handoff rev2-checks rev2-instances rev2-routed rev2-port-skew \
+	ci signoff-bench signoff-rev2-lock ci-flow equivalence early check-floorplan check-placed check-floorplan-bad slvt picture clean FORCE
 
 all: report slvt check-placed
 
@@ -204,7 +204,7 @@ rev2-checks: $(REV2_CHECKS)
 # continuous integration: the flow through global placement and scan stitching,
 # whose scripts stop on unconstrained endpoints, unmatched constraints, illegal
 # macros and unconnected supplies
-CI_STEPS := signoff-bench ci-flow check-floorplan check-floorplan-bad equivalence early $(OWN_CHECKS)
+CI_STEPS := signoff-bench signoff-rev2-lock ci-flow check-floorplan check-floorplan-bad equivalence early $(OWN_CHECKS)
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)
@@ -212,6 +212,12 @@ ci: $(CI_STEPS)
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+
+# the rev 2 configuration is read and its lock compared; its layout is built by make signoff
+signoff-rev2-lock:
+	signoff validate signoff/$(DESIGN)_rev2.limits.toml
+	signoff validate $(REV2_CONFIG)
+	signoff run $(REV2_CONFIG) --only lock --out $(BUILD)/signoff-rev2-lock
 
 ci-flow: $(BUILD)/stitched.odb $(BUILD)/stitch/shift_check.txt
 
@@ -266,8 +272,12 @@ signoff-rev1: $(GDS) rev1-handoff routed-picture check-routed port-skew port-ske
 	$(MAKE) latency-netlist latency-netlist-bad LATENCY_NETLIST=$(BUILD)/route/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
+rev2-picture: $(REV2)/routed.odb
+	PICTURE_DEF=$(REV2)/routed.def PICTURE_PNG=$(REV2)/routed.png PICTURE_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit scripts/picture.tcl
+
 # the rev 2 ECO with its own checks, after rev 1
-signoff-rev2: $(REV2_GDS) rev2-handoff rev2-checks eco-checks-bad | signoff-rev1
+signoff-rev2: $(REV2_GDS) rev2-handoff rev2-picture rev2-checks eco-checks-bad | signoff-rev1
 	signoff run $(REV2_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-rev2
 
 clean:
