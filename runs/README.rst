@@ -9,8 +9,9 @@ own estimates after repair at SS and FF, with hold at its worst corner.
 Lines of routed layouts give sign-off's figures from its own extraction:
 setup at SS and hold at the worst of SS, TT and FF. Their DRC count is the
 router's, with the deck's markers beyond those of stock blocks where the deck
-was run. Overflow is counted by a global route of the
-placement, and area is that of the standard cells without taps. Figures that
+was run. Overflow is counted by a global route of the placement, and for a
+routed layout it is what the flow's global route (or the ECO's incremental
+route) left. Area is that of the standard cells without taps. Figures that
 involve the SRAM rest on its typical-only model and are estimates.
 
 The RTL changed between runs, so neighbouring lines differ by more than the
@@ -38,3 +39,14 @@ change that each record describes.
    * - ``second_signoff.rst``
      - The whole sign-off passes once the crossings and the unread address
        bits are listed.
+   * - ``clock_tree.rst``
+     - The depth of the core clock tree against its span and sinks, and two
+       trials that did not shorten it. The tree stays as built.
+   * - ``third_signoff.rst``
+     - The whole sign-off passes with the locked outline and each SRAM at
+       3 mW. The worst paths of the routed layout and what limits them.
+   * - ``rev2_eco.rst``
+     - The rev 2 budgets met on the rev 1 layout, then the pin move and the
+       reroute of 81 nets, with no instance touched.
+   * - ``release_signoff.rst``
+     - Both revisions from a fresh clone: the release run.

@@ -12,3 +12,8 @@ route-2,10,routed,36.4,0.0,-1.9,0,0,6571.7,45346,48.0,not recorded,port_hold.rst
 route-3,10,routed,26.2,0.0,8.6,0,0,not recorded,not recorded,not recorded,8.8,port_hold.rst
 signoff-1,10,routed (whole sign-off),32.7,0.0,8.9,0,0,6608.3,45904,48.1,9.0,first_signoff.rst
 signoff-2,10,routed (whole sign-off),32.7,0.0,8.9,0,0,6608.3,45904,48.1,9.0,second_signoff.rst
+clock-tree-a,10,clock tree,26.7,0.0,8.5,not routed,not routed,6635.4,45952,48.2,6.6,clock_tree.rst
+clock-tree-b,10,clock tree,23.4,0.0,8.2,not routed,not routed,6558.2,45196,48.0,6.4,clock_tree.rst
+signoff-3,10,routed (whole sign-off),32.7,0.0,8.9,0,0,6608.3,45904,48.1,9.0,third_signoff.rst
+rev2-whatif,10,rev 1 routed against the rev 2 budgets (sign-off slack),8.9,0.0,8.9,0,not run,6608.3,45904,48.1,9.0,rev2_eco.rst
+rev2-eco-1,10,rev 2 routed (whole sign-off),8.9,0.0,8.9,0,0,6608.3,45904,48.1,9.0,rev2_eco.rst
