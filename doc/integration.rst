@@ -16,8 +16,129 @@ configuration after ``rst_n``, which takes about 80 ns of ``pclk`` handshake.
 
 The port budgets count from the mean clock arrival at the block's port
 registers. Inputs on ``rx_*`` are captured in flops at the west pins with no
-logic ahead of them, and ``llr_*`` leave flops through a buffer alone, so the
-rev 2 budgets (613 ps in, 472 ps out) are met by the rev 1 layout.
+logic ahead of them, and ``llr_*`` leave flops through a buffer alone.
+
+Clock latency and skew
+----------------------
+
+The chip's tree sees the insertion delays below, from the ``clk`` and
+``pclk`` pins to the register clock pins, midway between early and late with
+the 5% derates, on the routed layout's extraction. Both revisions have the
+same tree, and their arrivals differ by 0.09 ps at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - mean
+     - earliest to latest
+     - spread
+   * - ``clk``, 6,506 registers
+     - SS
+     - 291.8 ps
+     - 278.5 to 302.2 ps
+     - 23.7 ps
+   * - ``clk``, 6,506 registers
+     - TT
+     - 211.7 ps
+     - 203.0 to 218.9 ps
+     - 15.9 ps
+   * - ``clk``, 6,506 registers
+     - FF
+     - 166.4 ps
+     - 157.8 to 171.8 ps
+     - 14.1 ps
+   * - ``clk``, 20 SRAM clock pins
+     - SS / TT / FF
+     - 256.2 / 185.5 / 145.3 ps
+     - 246.7 to 262.9 ps at SS
+     - 16.2 ps at SS
+   * - ``pclk``, 593 registers
+     - SS / TT / FF
+     - 139.4 / 105.7 / 86.4 ps
+     - 136.7 to 140.9 ps at SS
+     - 4.2 ps at SS
+
+Sign-off gives a setup skew of 22.1 ps on ``clk`` and puts every port
+register within 10.2 ps of the mean arrival. The Liberty views carry these
+latencies in their arcs.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - rev 1 place
+     - rev 2 place
+   * - ``rx_data[159:0]``, ``rx_valid``, ``rx_frame``
+     - west, M4
+     - y = 75.6 to 91.0 um
+     - unchanged
+   * - ``tx_valid``, ``tx_data[79:0]``
+     - west, M4 (rev 1); south, M5 (rev 2)
+     - y = 49.3 down to 41.6 um, ``tx_valid`` northmost
+     - x = 2.268 to 9.948 um, ``tx_valid`` westmost, 0.096 um pitch
+   * - ``llr_data[255:0]``, ``llr_valid``, ``llr_start``
+     - east, M4
+     - y = 40.9 to 118.9 um, each 64-bit slot beside its realign group
+     - unchanged
+   * - ``enc_data[63:0]``, ``enc_valid``, ``enc_ready``
+     - east, M4
+     - y = 19.6 to 25.8 um
+     - unchanged
+   * - APB
+     - north, M5
+     - x = 91.8 to 99.5 um
+     - unchanged
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - north, M5
+     - x = 106.2 to 114.9 um
+     - unchanged
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south, M5
+     - x = 131.1 to 134.1 um
+     - unchanged
+
+The TX bus keeps one order on both edges. Walked counterclockwise from the
+north-west corner, it runs ``tx_valid``, ``tx_data[79]``, down to
+``tx_data[0]``.
+
+Power and IR drop
+-----------------
+
+On the bench's workload at TT and 1.06 GHz, the block takes 88.9 mW: 28.6 mW
+in logic, registers and the clock tree, and 60.3 mW in the 20 SRAMs, each at
+its typical-only Liberty's power (2.985 to 3.004 mW) plus 0.02 mW, so that no
+SRAM counts below the 3 mW of the requirements. The static IR drop at that
+power is 0.84% (5.9 mV) on the worst rail. With each SRAM at about 6 mW
+(Liberty plus 3 mW), the block took 148.5 mW and dropped 1.51% (10.6 mV).
+The SRAM figures are estimates. The drop is the block's own, fed at its M8
+pins, and the chip's drop above them adds to it.
+
+Rev 2
+-----
+
+Rev 2 is built from the rev 1 routed database by the script in ``eco/``. It
+differs from rev 1 in the sample input budget (613 ps), the LLR output budget
+(472 ps) and the TX pins alone. The 81 TX nets are routed again, and no
+instance is added, moved, resized or removed. Every register and SRAM clock
+pin keeps its rev 1 arrival within 0.09 ps at SS and 0.06 ps at FF. The
+netlist, the Liberty timing arcs apart from the TX outputs, and every latency
+in cycles are those of rev 1.
+
+Building each revision
+----------------------
+
+``make droute`` builds the rev 1 routed database from the RTL, ``make rev2``
+the rev 2 database from it, and ``make handoff`` the views of both:
+``build/handoff/`` for rev 1 and ``build/rev2/handoff/`` for rev 2, each with
+the GDS, LEF, netlist, routed database, Liberty at SS, TT and FF, SPEF per
+corner and SDC per mode, and for rev 2 the ECO scripts. The kit's extraction
+rules have one RC corner, so the three SPEF files of a revision are the same.
 
 Bring-up sequence
 -----------------

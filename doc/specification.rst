@@ -282,12 +282,19 @@ LLRs left in the open word are written padded at the next cycle in which no beat
 reaches the window, or whole with the next beat, so they wait at most one more
 cycle. The bound from sample to bank write is therefore 9 cycles against the
 10-cycle budget of the decoder's frame timer. The project's latency test
-measures every LLR on the RTL.
+measures every LLR on the RTL and on the routed netlist of each layout
+revision.
 
 The window's fill level is a one-cycle loop that drives every rotator select. It
 is computed a cycle ahead from the registered count, decoded into select
 registers and replicated so that no register drives more than about 64 mux
-selects.
+selects. Because the residue moves back to word 0 each cycle, the fill level
+has 8 values and every window slot chooses among 8 pairs of the incoming
+vector. A 96-LLR circular window would give the fill level 48 values, so that
+every slot would choose among up to 30 pairs (at 10 lanes) and every flushed
+word among 6 window words. It would lengthen this loop and widen the crossbar,
+not shorten them. In the routed layout the crossbar and window paths keep
+141 ps of setup slack at SS.
 
 Transmit path
 -------------
@@ -482,6 +489,23 @@ hold ``clk`` flops and chain 15 holds ``pclk`` flops, so no chain crosses
 domains and no lockup latch is needed. No chain ends on a synchronizer's first
 stage. The reset synchronizers' flops have an asynchronous reset and stay out
 of the chains.
+
+Layout revision 2
+-----------------
+
+Revision 2 comes with the top level's floorplan revision 2. The sample inputs
+get 613 ps of input delay and the LLR outputs 472 ps of output delay, in mode
+``func``. ``tx_valid`` and ``tx_data`` move to the west half of the south edge
+in the same order: on the west edge they run from ``tx_valid`` in the north
+through ``tx_data[79]`` down to ``tx_data[0]``, and on the south edge they run
+in that order from west to east. Every other pin stays where it is.
+
+Revision 2 is an ECO on the revision 1 routed database and is built by a
+script from it, so both revisions share the netlist, the placement and the
+clock tree. No clock cell is added, resized or moved, and every register and
+SRAM clock pin keeps its arrival within 5 ps at SS and FF. At most 2,500
+instances may be added or moved, and no macro moves. The latency at every port
+is that of revision 1.
 
 SRAM model
 ----------

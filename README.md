@@ -10,37 +10,72 @@ the 128-slot format pattern, the noise weights and the enables.
 
 ![layout](runs/layout.png)
 
-The design is signed off: the whole sign-off (`make signoff`) ended
-SIGNOFF PASS on the layout built from commit 475f86d, with every project
-script passing. The RTL is frozen from that commit on. Figures below come from
-that run (`build/signoff/report.json`, recorded in `runs/signoff.csv`) unless
-the last column names another source. Figures that involve the SRAMs rest on
-their typical-only model and are estimates.
+The block is delivered in two layout revisions. Rev 1 is the layout built
+from the frozen RTL (commit 475f86d). Rev 2 is an ECO on the rev 1 routed
+database for the top level's floorplan revision 2: 613 ps sample input
+delay, 472 ps LLR output delay and the TX symbol bus moved to the west half of
+the south edge (`runs/layout_rev2.png`, pins in the south-west corner). Both
+are signed off: the whole sign-off ended SIGNOFF PASS for `mdm_slice` and for
+`mdm_slice_rev2`, with every project script passing. RELEASE
 
-| target | limit | measured | source |
+Figures come from the whole sign-off of each revision (`build/signoff` and
+`build/signoff-rev2`, recorded in `runs/signoff.csv`, records
+`runs/third_signoff.rst` and `runs/rev2_eco.rst`) unless the last column names
+another source. Figures that involve the SRAMs rest on their typical-only
+model and are estimates.
+
+| target | limit | rev 1 | rev 2 | source |
+|---|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +32.7 ps | +8.9 ps | sign-off, func and shift |
+| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +26.2 / +16.8 / +8.9 ps | +26.2 / +16.8 / +8.9 ps | sign-off |
+| sample inputs, at SS | 547 ps (rev 1), 613 ps (rev 2) | +74.9 ps | +8.9 ps | sign-off |
+| LLR outputs, at SS | 396 ps (rev 1), 472 ps (rev 2) | +237.9 ps | +161.9 ps | sign-off |
+| TX outputs, at SS | 424 ps | +211.7 ps | +195.0 ps | sign-off |
+| registers on port paths, from their mean arrival | <= 30 ps | 10.2 ps | 10.2 ps | sign-off |
+| clock pin slew at TT | <= 60 ps | 30.0 ps | 30.0 ps | sign-off |
+| clock arrival, rev 2 against rev 1, SS / FF | <= 5 ps | | 0.09 / 0.06 ps, 0 pins over | own script, 7,119 clock pins |
+| instances added plus moved | <= 2,500 | | 0 (0 resized, 0 removed, 81 nets rerouted) | sign-off frozen check, own script |
+| macros moved, clock cells changed | none | | none | sign-off frozen check, own script |
+| TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | own floorplan check |
+| SLVT cells | <= 25% | 9.0% (4,126 of 45,904) | 9.0% | own script on the routed DEF |
+| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.84% (5.9 mV), estimate | 0.84%, estimate | sign-off |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
+| outline | 1.6:1, <= 30,600 um2 | 221.184 x 138.24 um, 30,576 um2 | the same | sign-off goal |
+| starting utilization | 47% | 47.2% at placement, 48.1% final | 48.1% | flow report, sign-off |
+| sample to LLR written | <= 10 cycles | 9 cycles (RTL and routed netlist) | 9 cycles (routed netlist) | own latency test |
+| throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | bench workload |
+| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 45,904 placed cells | 45,904 | sign-off |
+| router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | sign-off |
+| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | sign-off |
+| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | sign-off |
+| scan chains | 16, chain 15 on pclk | 16 shift through, 433 to 591 flops | 16 shift through | own scan simulation on the routed netlist |
+| power on the workload at TT | | 88.9 mW, 60.3 mW of it SRAM, estimate | 88.9 mW, estimate | sign-off |
+
+The tightest figure of rev 2 is the sample input paths, +8.9 ps at SS: each
+sample passes an input buffer and hold buffers that the flow added against
+the 0 ps least input delay, and rev 2 takes 66 ps more of the period at the
+input. The clock tree keeps a mean insertion delay of 291.7 ps at SS and
+166.5 ps at FF; the *Integration notes* give latency and skew per corner.
+
+## Where the design differs from the requirements' wording
+
+| requirements | design | reason | specification section |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +32.7 ps | sign-off, func and shift |
-| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +26.2 / +16.8 / +8.9 ps | sign-off |
-| registers on port paths, from their mean arrival | <= 30 ps | 10.2 ps | sign-off |
-| clock pin slew at TT | <= 60 ps | 30.0 ps | sign-off |
-| rev 2 budgets (613 ps in, 472 ps out), what-if at placement | >= 0 ps | +110.4 ps (rx), +170.3 ps (llr) | flow report, placement |
-| SLVT cells | <= 25% | 9.0% (4,126 of 45,904) | own script on the routed DEF |
-| static IR drop per rail, 3 mW added per SRAM | <= 3% | 1.51% (10.6 mV), estimate | sign-off |
-| signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| starting utilization | 47% | 47.2% at placement, 48.1% final | flow report, sign-off |
-| outline | 1.6:1, long east-west | 221.184 x 138.24 um | sign-off |
-| sample to LLR written | <= 10 cycles | 9 cycles, over 196,390 LLRs | own latency test |
-| throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | bench workload |
-| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 45,904 placed cells | sign-off |
-| router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | sign-off |
-| coverage, lines and branches | >= 90% | 100%, 100% | sign-off |
-| mutants, all / control | >= 85% / 70% | 96.7% / 100% | sign-off |
-| scan chains | 16, chain 15 on pclk | 16 shift through, 433 to 591 flops | own scan simulation |
-| power on the workload at TT | | 148.5 mW, 119.9 mW of it SRAM, estimate | sign-off |
+| eight symbols a cycle each way | 10 symbols a cycle each way | the lane count is 10, the even value in the accepted range 6 to 10 nearest to 50,000 placed cells; throughput is one symbol a lane a cycle | Sizing parameter |
+| samples 128 bits, TX symbols 64 bits | `rx_data` 160 bits, `tx_data` 80 bits | the port widths follow the lane count (16 and 8 bits a lane) | Sizing parameter |
+| crossbar compacts 32 to 48 LLRs a cycle | 40 to 60 LLRs a cycle | 4 or 6 LLRs a lane at 10 lanes | Sizing parameter |
+| a 96-LLR window | 64 LLRs at 6 and 8 lanes, 80 at 10 lanes | the window holds the residue of at most 14 LLRs and the largest vector; a 96-LLR circular window would lengthen the fill-level loop and widen the crossbar | Stream and compaction, Pipeline and latency |
 
-What is not measured: the rev 2 ECO itself, which is not built yet, and the
-rev 2 what-if on the routed layout (it was run at placement only). The design
-is flat, so no flat timing across a hierarchy is needed.
+## Open items
+
+- One mutant survives (demap_lane, bit 0 of `level > 7`). It is equivalent by
+  reasoning, since 2k and 2k+1 lie on the same side of 7.5, but no tool proved
+  it. It is listed, not mended.
+- The plan puts clock nets on M5 and M6. The trunks run there, and the leaf
+  nets run on M2 to M4.
+- The three SPEF files of each revision's hand-off are the same, because the
+  kit's extraction rules have one RC corner.
+- Power and IR rest on the SRAMs' typical-only Liberty and are estimates.
 
 ## Documents
 
@@ -54,16 +89,18 @@ the tools' versions and which one runs each step.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow through
+command's lock, design, bench, coverage and mutant checks, the lock and
+validation of the rev 2 configuration, the flow through
 global placement and scan stitching, the equivalence proof of that netlist
 against the RTL, the early sign-off check on the stitched layout, the
 floorplan and scan check (and its bad case), and the project's own tests:
 latency (and its planted fault), the four-state reset test, the model check
 and the scan shift simulation (and its bad case).
 
-`make signoff` rebuilds every result from a clean checkout to GDS and runs the
-whole sign-off with the project's own scripts. `make handoff` writes the
-hand-off views.
+`make signoff` rebuilds every result from a clean checkout to GDS, rev 1 and
+then the rev 2 ECO (`make rev2`, scripts in `eco/`), and runs the whole
+sign-off of each revision with the project's own scripts. `make handoff`
+writes the hand-off views of both revisions.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD and KLayout (pictures and the GDS merge), Verilator, Python 3, and
