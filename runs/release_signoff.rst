@@ -1,0 +1,75 @@
+Release sign-off of both revisions
+==================================
+
+Commit 3f24726 was cloned afresh, with ``build/`` an empty folder, and built
+with ``make signoff SIGNOFF_FLAGS=--release``. The one run rebuilt rev 1 from
+the RTL to GDS, its hand-off views and own checks, then the rev 2 ECO, its
+views and own checks, and ran the whole sign-off of each configuration with
+the release bars. It took 32 min 13 s.
+
+::
+
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS mdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  frozen       10 of 10 items passed, 174 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS mdm_slice_rev2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both reports give ``"release": true`` and no check left unrun. The rebuilt
+rev 1 DEF and GDS are byte for byte those of the earlier sign-offs, and the
+rev 2 DEF is that of the ECO record.
+
+Own checks
+----------
+
+Every one passed in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rev 1
+     - rev 2
+   * - floorplan and scan targets on the routed DEF
+     - 1,792 passed, 0 failed
+     - 1,792 passed, 0 failed, TX bus on the south edge in order
+   * - SLVT share
+     - 9.0%
+     - 9.0%
+   * - port registers from their mean arrival, SS and FF (limit 30 ps)
+     - 10.9 and 8.6 ps
+     - 10.9 and 8.6 ps
+   * - latency on the RTL, and its planted fault
+     - 9 cycles; the fault gives 11 and fails
+     -
+   * - latency on the routed netlist, and a bank never written
+     - 9 cycles; the broken copy fails
+     - 9 cycles
+   * - four-state reset test, model check
+     - passed
+     -
+   * - scan shift on the routed netlist, and broken chains
+     - 16 of 16 chains; the broken copy fails
+     - 16 of 16 chains
+   * - instances added plus moved against rev 1
+     -
+     - 0, no macro or clock cell changed
+   * - clock arrival against rev 1, SS and FF
+     -
+     - 7,119 pins, largest +0.09 ps (SS) and +0.06 ps (FF), none over 5 ps
+   * - bad cases of the comparison checks and of the pin check
+     - every case failed as it must
+     -
+
+The hand-off views of both revisions were built in the same run
+(``build/handoff`` and ``build/rev2/handoff``: GDS, LEF, netlist, routed
+database, Liberty at SS, TT and FF, SPEF per corner, SDC per mode, and the
+ECO scripts for rev 2).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 684efba (the next commit, which adds
+only the list of own tests to ``tests/README.rst``), with an empty HOME,
+ended ``ci: 13 passed, 0 failed`` in 5 min 45 s.

@@ -16,13 +16,20 @@ database for the top level's floorplan revision 2: 613 ps sample input
 delay, 472 ps LLR output delay and the TX symbol bus moved to the west half of
 the south edge (`runs/layout_rev2.png`, pins in the south-west corner). Both
 are signed off: the whole sign-off ended SIGNOFF PASS for `mdm_slice` and for
-`mdm_slice_rev2`, with every project script passing. RELEASE
+`mdm_slice_rev2`, with every project script passing.
 
-Figures come from the whole sign-off of each revision (`build/signoff` and
-`build/signoff-rev2`, recorded in `runs/signoff.csv`, records
-`runs/third_signoff.rst` and `runs/rev2_eco.rst`) unless the last column names
-another source. Figures that involve the SRAMs rest on their typical-only
-model and are estimates.
+**Release 1.0 is declared at commit 3f24726.** One `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit rebuilt both
+revisions from the RTL and gave SIGNOFF PASS with the release bars for both
+configurations, with every own script passing, in 32 minutes
+(`runs/release_signoff.rst`). The figures below are those of that run.
+
+Figures come from the whole sign-off of each revision in that run
+(`build/signoff` and `build/signoff-rev2`, recorded in `runs/signoff.csv`,
+records `runs/third_signoff.rst`, `runs/rev2_eco.rst` and
+`runs/release_signoff.rst`) unless the last column names another source.
+Figures that involve the SRAMs rest on their typical-only model and are
+estimates.
 
 | target | limit | rev 1 | rev 2 | source |
 |---|---|---|---|---|
