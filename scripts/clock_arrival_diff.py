@@ -82,7 +82,7 @@ def main():
     summary.append(f"only in rev 2\t{len(new)}")
 
     full = []
-    brief = []
+    listing = []
     lists = [
         ("over the limit", [f"{pin}\t{clock}\t{before[pin, clock][0]}\t{difference:+.2f}"
                             for difference, (pin, clock) in over]),
@@ -95,9 +95,9 @@ def main():
         if not rows:
             continue
         full += ["", title] + rows
-        brief += ["", title] + rows[:SHOWN]
+        listing += ["", title] + rows[:SHOWN]
         if len(rows) > SHOWN:
-            brief.append(f"... {len(rows) - SHOWN} more in the report")
+            listing.append(f"... {len(rows) - SHOWN} more in the report")
 
     if args.report:
         table = ["", "pin\tclock\tkind\tbefore_ps\tafter_ps\tdifference_ps"]
@@ -106,7 +106,7 @@ def main():
                          f"{after[pin, clock][1]:.2f}\t{difference:+.2f}")
         with open(args.report, "w") as report:
             report.write("\n".join(summary + full + table) + "\n")
-    print("\n".join(summary + brief))
+    print("\n".join(summary + listing))
 
     failures = []
     if over:

@@ -254,7 +254,7 @@ def main():
 
     listed = {}
     full = []
-    brief = []
+    listing = []
     for title, group in (("macro changes", ("macro",)), ("clock cell changes", CLOCK_KINDS)):
         rows = []
         for change, kind, name in changes:
@@ -265,14 +265,14 @@ def main():
             rows.append(f"{change}\t{kind}\t{name}\t{was}\t{now}")
         listed[title] = rows
         full += ["", f"{title}\t{len(rows)}"] + rows
-        brief += ["", f"{title}\t{len(rows)}"] + rows[:SHOWN]
+        listing += ["", f"{title}\t{len(rows)}"] + rows[:SHOWN]
         if len(rows) > SHOWN:
-            brief.append(f"... {len(rows) - SHOWN} more in the report")
+            listing.append(f"... {len(rows) - SHOWN} more in the report")
 
     if args.report:
         with open(args.report, "w") as report:
             report.write("\n".join(lines + full) + "\n")
-    print("\n".join(lines + brief))
+    print("\n".join(lines + listing))
 
     failures = []
     if counted > args.limit:
