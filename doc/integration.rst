@@ -127,8 +127,10 @@ differs from rev 1 in the sample input budget (613 ps), the LLR output budget
 (472 ps) and the TX pins alone. The 81 TX nets are routed again, and no
 instance is added, moved, resized or removed. Every register and SRAM clock
 pin keeps its rev 1 arrival within 0.09 ps at SS and 0.06 ps at FF. The
-netlist, the Liberty timing arcs apart from the TX outputs, and every latency
-in cycles are those of rev 1.
+netlist and every latency in cycles are those of rev 1. In the Liberty views
+the TX outputs leave about 15 ps later at SS, through their longer wires to
+the south edge, and six scan ports move by 0.02 ps. Every other arc is the
+same.
 
 Building each revision
 ----------------------
