@@ -1,11 +1,13 @@
 Release sign-off of both revisions
 ==================================
 
-Commit 3f24726 was cloned afresh, with ``build/`` an empty folder, and built
+Commit 6d79ef7 was cloned afresh, with ``build/`` an empty folder, and built
 with ``make signoff SIGNOFF_FLAGS=--release``. The one run rebuilt rev 1 from
 the RTL to GDS, its hand-off views and own checks, then the rev 2 ECO, its
 views and own checks, and ran the whole sign-off of each configuration with
-the release bars. It took 32 min 13 s.
+the release bars. It took 29 min 42 s. The same run on commit 3f24726, which
+differs in documents and in the names of two scripts' variables, had given
+the same verdicts and figures in 32 min 13 s.
 
 ::
 
@@ -70,6 +72,5 @@ ECO scripts for rev 2).
 CI
 --
 
-``.ci/run`` on a fresh clone of commit 684efba (the next commit, which adds
-only the list of own tests to ``tests/README.rst``), with an empty HOME,
-ended ``ci: 13 passed, 0 failed`` in 5 min 45 s.
+``.ci/run`` on a fresh clone of commit 684efba, with an empty HOME, ended
+``ci: 13 passed, 0 failed`` in 5 min 45 s.

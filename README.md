@@ -18,10 +18,10 @@ the south edge (`runs/layout_rev2.png`, pins in the south-west corner). Both
 are signed off: the whole sign-off ended SIGNOFF PASS for `mdm_slice` and for
 `mdm_slice_rev2`, with every project script passing.
 
-**Release 1.0 is declared at commit 3f24726.** One `make signoff
+**Release 1.0 is declared at commit 6d79ef7.** One `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of that commit rebuilt both
 revisions from the RTL and gave SIGNOFF PASS with the release bars for both
-configurations, with every own script passing, in 32 minutes
+configurations, with every own script passing, in 30 minutes
 (`runs/release_signoff.rst`). The figures below are those of that run.
 
 Figures come from the whole sign-off of each revision in that run
