@@ -90,3 +90,10 @@ max = 10
 [[goal]]
 figure = "die_area_um2"
 max = 30600
+
+# the logic's power on the workload at TT, SRAMs aside: at most 90% of the
+# 28.6 mW of release 1.0
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.7
