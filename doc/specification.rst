@@ -54,6 +54,67 @@ the lanes. The transmit gate is enabled while transmit is enabled, and also
 while ``tx_valid`` or ``enc_ready`` is still high, so that a disable always
 reaches the idle state of the outputs before the clock stops.
 
+Registers that hold their value for most cycles have gates of their own, each
+enabled exactly in the cycles in which its registers load. These registers have
+no reset, except the sequencers' pattern copies, whose gate is also enabled by
+the reset because they load during reset. Every gate has its test enable on
+``scan_en``, so each chain shifts through them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enabled when
+     - registers
+   * - realign, one a bank (16)
+     - ``clk``
+     - the bank is written
+     - write data, 64 bits
+   * - realign, one a bank (16)
+     - ``clk``
+     - the bank is written or read
+     - address, 7 bits
+   * - transmit, one a bank (4)
+     - transmit
+     - the bank is written or read
+     - address, 7 bits
+   * - transmit queue, one an entry (4)
+     - transmit
+     - the entry is written
+     - chunk, 64 bits
+   * - shadow load
+     - ``clk``
+     - the shadow loads
+     - pattern and both weights, 272 bits
+   * - shadow constants
+     - ``clk``
+     - one cycle after the shadow loads
+     - derived constants, 90 bits
+   * - receive weights
+     - ``clk``
+     - a marker beat is accepted
+     - adopted weights, 16 bits
+   * - receive constants
+     - ``clk``
+     - the marker beat leaves the first product stage
+     - adopted constants, 90 bits
+   * - demapper 16QAM magnitudes, one a lane (10)
+     - lane group
+     - the lane's beat is 16QAM
+     - magnitudes, 30 bits
+   * - demapper 64QAM magnitudes, one a lane (10)
+     - lane group
+     - the lane's beat is 64QAM
+     - magnitudes and their triples, 64 bits
+   * - receive and transmit sequencer, one each
+     - ``clk``, transmit
+     - reset, a restart, or a wrap is due (transmit)
+     - pattern copy, 256 bits
+
+The pattern copies do not rotate. Each sequencer reads the presented slots
+from its copy at its slot position (see *Pattern and sequencer*).
+
 Sizing parameter
 ----------------
 
@@ -176,8 +237,9 @@ level. For 16QAM b1 is 0 for the outer levels (+-60). For 64QAM b1 b2 is 11,
 10, 00 and 01 for the magnitudes 16, 48, 80 and 112.
 
 A symbol's LLRs are in this order: 16QAM I.b0, I.b1, Q.b0, Q.b1, and 64QAM I.b0,
-I.b1, I.b2, Q.b0, Q.b1, Q.b2. Both formats are computed for every symbol and the
-lane's format selects at the end.
+I.b1, I.b2, Q.b0, Q.b1, Q.b2. Both formats' products are formed for every symbol.
+From the magnitudes on, only the symbol's own format is loaded, so the other
+format's trees hold their last inputs, and the lane's format selects at the end.
 
 Stream and compaction
 ~~~~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,7 @@ module config_sync (
 
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic         rx_aligned,
   input  logic         tx_running,
   input  logic         tx_underrun,
@@ -111,12 +112,20 @@ module config_sync (
   end
 
   // shadow load, a qualified crossing of the applied copy
-  always_ff @(posedge clk) begin
-    if (load) begin
-      cfg_pattern <= applied_pattern;
-      cfg_w16 <= applied_w16;
-      cfg_w64 <= applied_w64;
-    end
+  logic shadow_clk;
+  logic constant_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    cfg_pattern <= applied_pattern;
+    cfg_w16 <= applied_w16;
+    cfg_w64 <= applied_w64;
   end
 
   always_ff @(posedge clk) begin
@@ -130,15 +139,20 @@ module config_sync (
   end
 
   // tree constants and enables one cycle later
-  always_ff @(posedge clk) begin
-    if (load_delayed) begin
-      cfg_k16 <= 14'({cfg_w16, 5'd0}) + 14'({cfg_w16, 3'd0});
-      cfg_k64_2 <= {cfg_w64, 5'd0};
-      cfg_k64_4 <= {cfg_w64, 6'd0};
-      cfg_k64_6 <= 15'({cfg_w64, 6'd0}) + 15'({cfg_w64, 5'd0});
-      cfg_k64_10 <= 16'({cfg_w64, 7'd0}) + 16'({cfg_w64, 5'd0});
-      cfg_k64_12 <= 16'({cfg_w64, 7'd0}) + 16'({cfg_w64, 6'd0});
-    end
+  clock_gate u_constant_gate (
+    .clk         (clk),
+    .enable      (load_delayed),
+    .test_enable (test_enable),
+    .gated_clk   (constant_clk)
+  );
+
+  always_ff @(posedge constant_clk) begin
+    cfg_k16 <= 14'({cfg_w16, 5'd0}) + 14'({cfg_w16, 3'd0});
+    cfg_k64_2 <= {cfg_w64, 5'd0};
+    cfg_k64_4 <= {cfg_w64, 6'd0};
+    cfg_k64_6 <= 15'({cfg_w64, 6'd0}) + 15'({cfg_w64, 5'd0});
+    cfg_k64_10 <= 16'({cfg_w64, 7'd0}) + 16'({cfg_w64, 5'd0});
+    cfg_k64_12 <= 16'({cfg_w64, 7'd0}) + 16'({cfg_w64, 6'd0});
   end
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,6 @@
 module demap_lane (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic [15:0] sample,
   input  logic [7:0]  weight16,
   input  logic [7:0]  weight64,
@@ -74,13 +75,38 @@ module demap_lane (
   logic        magnitude_sign_q;
   logic        magnitude_format;
 
-  always_ff @(posedge clk) begin
+  // Only the beat's own format loads its magnitudes, so the other format's tree
+  // holds still. Its llr is never selected.
+  logic square_clk;
+  logic wide_clk;
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (!format),
+    .test_enable (test_enable),
+    .gated_clk   (square_clk)
+  );
+
+  clock_gate u_wide_gate (
+    .clk         (clk),
+    .enable      (format),
+    .test_enable (test_enable),
+    .gated_clk   (wide_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     magnitude_i16 <= 15'(low_i16) + {high_i16, 4'd0};
-    magnitude_i64 <= 15'(low_i64) + {high_i64, 4'd0};
     magnitude_q16 <= 15'(low_q16) + {high_q16, 4'd0};
+  end
+
+  always_ff @(posedge wide_clk) begin
+    magnitude_i64 <= 15'(low_i64) + {high_i64, 4'd0};
     magnitude_q64 <= 15'(low_q64) + {high_q64, 4'd0};
     triple_i64 <= 17'(low_i64) + 17'({low_i64, 1'b0}) + 17'({high_i64, 4'd0}) + {high_i64, 5'd0};
     triple_q64 <= 17'(low_q64) + 17'({low_q64, 1'b0}) + 17'({high_q64, 4'd0}) + {high_q64, 5'd0};
+  end
+
+  always_ff @(posedge clk) begin
     magnitude_sign_i <= product_sign_i;
     magnitude_sign_q <= product_sign_q;
     magnitude_format <= format;

@@ -127,6 +127,7 @@ module mdm_slice #(
     .status_underruns  (status_underruns),
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (scan_en),
     .rx_aligned        (rx_aligned),
     .tx_running        (tx_running),
     .tx_underrun       (tx_underrun),
@@ -185,6 +186,7 @@ module mdm_slice #(
   ) u_rx_control (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (scan_en),
     .capture_valid     (capture_valid),
     .capture_frame     (capture_frame),
     .cfg_configured    (cfg_configured),
@@ -233,18 +235,19 @@ module mdm_slice #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     demap_lane u_lane (
-      .clk      (lane_clk[lane/4]),
-      .sample   (capture_data[16*lane +: 16]),
-      .weight16 (beat_w16),
-      .weight64 (beat_w64),
-      .format   (beat_format[lane]),
-      .k16      (beat_k16),
-      .k64_2    (beat_k64_2),
-      .k64_4    (beat_k64_4),
-      .k64_6    (beat_k64_6),
-      .k64_10   (beat_k64_10),
-      .k64_12   (beat_k64_12),
-      .llr      (lane_llr[24*lane +: 24])
+      .clk         (lane_clk[lane/4]),
+      .test_enable (scan_en),
+      .sample      (capture_data[16*lane +: 16]),
+      .weight16    (beat_w16),
+      .weight64    (beat_w64),
+      .format      (beat_format[lane]),
+      .k16         (beat_k16),
+      .k64_2       (beat_k64_2),
+      .k64_4       (beat_k64_4),
+      .k64_6       (beat_k64_6),
+      .k64_10      (beat_k64_10),
+      .k64_12      (beat_k64_12),
+      .llr         (lane_llr[24*lane +: 24])
     );
   end
 
@@ -278,6 +281,7 @@ module mdm_slice #(
   realign_buffer u_realign (
     .clk           (clk),
     .reset         (reset),
+    .test_enable   (scan_en),
     .window_words  (window_words),
     .group_select  (group_select),
     .window_index  (window_index),
@@ -306,6 +310,7 @@ module mdm_slice #(
   tx_buffer u_tx_buffer (
     .clk           (tx_clk),
     .reset         (reset),
+    .test_enable   (scan_en),
     .cfg_tx_enable (cfg_tx_enable),
     .enc_data      (enc_data),
     .enc_valid     (enc_valid),
@@ -320,6 +325,7 @@ module mdm_slice #(
   ) u_tx_unpack (
     .clk             (tx_clk),
     .reset           (reset),
+    .test_enable     (scan_en),
     .cfg_tx_enable   (cfg_tx_enable),
     .cfg_pattern     (cfg_pattern),
     .chunk_data      (chunk_data),

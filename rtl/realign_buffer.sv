@@ -1,6 +1,7 @@
 module realign_buffer (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic [255:0] window_words,
   input  logic [15:0]  group_select,
   input  logic [10:0]  window_index,
@@ -75,13 +76,30 @@ module realign_buffer (
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (write_here) begin
-          bank_address <= write_address;
-          bank_data <= group_data;
-        end else if (read_here) begin
-          bank_address <= read_address;
-        end
+      // address and write data hold between accesses, on clocks of their own
+      logic address_clk;
+      logic data_clk;
+
+      clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (write_here || read_here),
+        .test_enable (test_enable),
+        .gated_clk   (address_clk)
+      );
+
+      clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (write_here),
+        .test_enable (test_enable),
+        .gated_clk   (data_clk)
+      );
+
+      always_ff @(posedge address_clk) begin
+        bank_address <= write_here ? write_address : read_address;
+      end
+
+      always_ff @(posedge data_clk) begin
+        bank_data <= group_data;
       end
 
       sram_128x64 u_bank (

@@ -3,6 +3,7 @@ module rx_control #(
 ) (
   input  logic                           clk,
   input  logic                           reset,
+  input  logic                           test_enable,
   input  logic                           capture_valid,
   input  logic                           capture_frame,
   input  logic                           cfg_configured,
@@ -75,11 +76,19 @@ module rx_control #(
   logic [7:0] adopted_w16;
   logic [7:0] adopted_w64;
 
-  always_ff @(posedge clk) begin
-    if (accept_marker) begin
-      adopted_w16 <= cfg_w16;
-      adopted_w64 <= cfg_w64;
-    end
+  logic weight_clk;
+  logic constant_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (accept_marker),
+    .test_enable (test_enable),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    adopted_w16 <= cfg_w16;
+    adopted_w64 <= cfg_w64;
   end
 
   // a discarded marker beat may take the new weights, since its products are never used
@@ -89,15 +98,20 @@ module rx_control #(
   // The constants are adopted one cycle after the weights, when the marker
   // leaves the first product stage. They settle one cycle after the weights
   // on a shadow load, so a marker in that cycle still takes a matching set.
-  always_ff @(posedge clk) begin
-    if (product_marker) begin
-      beat_k16 <= cfg_k16;
-      beat_k64_2 <= cfg_k64_2;
-      beat_k64_4 <= cfg_k64_4;
-      beat_k64_6 <= cfg_k64_6;
-      beat_k64_10 <= cfg_k64_10;
-      beat_k64_12 <= cfg_k64_12;
-    end
+  clock_gate u_constant_gate (
+    .clk         (clk),
+    .enable      (product_marker),
+    .test_enable (test_enable),
+    .gated_clk   (constant_clk)
+  );
+
+  always_ff @(posedge constant_clk) begin
+    beat_k16 <= cfg_k16;
+    beat_k64_2 <= cfg_k64_2;
+    beat_k64_4 <= cfg_k64_4;
+    beat_k64_6 <= cfg_k64_6;
+    beat_k64_10 <= cfg_k64_10;
+    beat_k64_12 <= cfg_k64_12;
   end
 
   // slot sequencer
@@ -110,6 +124,7 @@ module rx_control #(
   ) u_rx_sequencer (
     .clk          (clk),
     .reset        (reset),
+    .test_enable  (test_enable),
     .pattern_next (cfg_pattern),
     .restart      (accept_marker),
     .step         (product_valid),

@@ -1,6 +1,7 @@
 module tx_buffer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
   input  logic        cfg_tx_enable,
   input  logic [63:0] enc_data,
   input  logic        enc_valid,
@@ -128,14 +129,26 @@ module tx_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (write_hit[k]) begin
-        bank_address[k] <= write_address;
-      end else if (read_hit[k]) begin
-        bank_address[k] <= read_address;
-      end
+  for (genvar k = 0; k < 4; k++) begin : g_address
+    logic       address_clk;
+    logic [6:0] address;
+
+    // an address holds between accesses to its bank
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (write_hit[k] || read_hit[k]),
+      .test_enable (test_enable),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      address <= write_hit[k] ? write_address : read_address;
     end
+
+    assign bank_address[k] = address;
+  end
+
+  always_ff @(posedge clk) begin
     if (accept) begin
       write_data <= enc_data;
     end
@@ -153,10 +166,23 @@ module tx_buffer (
   end
 
   // chunk queue ahead of the unpack window
-  always_ff @(posedge clk) begin
-    if (read_stage2_valid) begin
-      fifo_data[fifo_write_pointer] <= read_data[read_stage2_bank];
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] data;
+
+    // an entry holds from its write until the next pass of the pointer
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (read_stage2_valid && fifo_write_pointer == 2'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= read_data[read_stage2_bank];
     end
+
+    assign fifo_data[entry] = data;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module tx_unpack #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 test_enable,
   input  logic                 cfg_tx_enable,
   input  logic [255:0]         cfg_pattern,
   input  logic [63:0]          chunk_data,
@@ -73,6 +74,7 @@ module tx_unpack #(
   ) u_tx_sequencer (
     .clk         (clk),
     .reset       (reset),
+    .test_enable (test_enable),
     .pattern_next(cfg_pattern),
     .restart     (~started),
     .step        (emit),
