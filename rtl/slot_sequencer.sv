@@ -4,6 +4,7 @@ module slot_sequencer #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               test_enable,
   input  logic [255:0]       pattern_next,
   input  logic               restart,
   input  logic               step,
@@ -13,6 +14,9 @@ module slot_sequencer #(
 );
 
   localparam int SLOTS_PER_STEP = LANES / 2;
+
+  // bits of the upper word that a step starting at slot 7 of the lower word reaches
+  localparam int HIGH_BITS = LANES - 2;
 
   // lane offsets and step total from the lane formats
   function automatic logic [LANES*6+5:0] place(input logic [LANES-1:0] formats);
@@ -25,42 +29,105 @@ module slot_sequencer #(
     place[6*LANES +: 6] = 6'(4 * LANES) + 6'(2 * wide_lanes);
   endfunction
 
-  // active pattern, rotated so that bits 1:0 hold the presented slot
-  logic [255:0] active;
-  logic [255:0] advanced;
-  logic         wrap_adopt;
-  logic [255:0] wrap_pattern;
+  // slot position of the presented step
+  logic [6:0] position;
+  logic [6:0] position_stepped;
+  logic       wrap_due;
+  logic       wrap_adopt;
 
-  assign advanced = {active[LANES-1:0], active[255:LANES]};
+  assign position_stepped = position + 7'(SLOTS_PER_STEP);
+
+  always_ff @(posedge clk) begin
+    if (reset || restart) begin
+      position <= '0;
+    end else if (step) begin
+      position <= position_stepped;
+    end
+  end
+
+  // adopted pattern
+  logic         pattern_load;
+  logic         pattern_clk;
+  logic [255:0] adopted;
+
+  // The copy also loads while a wrap is due and the step has not come, which is
+  // harmless because only a step away from the wrap reads it. That keeps the late
+  // step out of the gate's enable.
+  assign pattern_load = reset || restart || wrap_due;
+
+  clock_gate u_pattern_gate (
+    .clk         (clk),
+    .enable      (pattern_load),
+    .test_enable (test_enable),
+    .gated_clk   (pattern_clk)
+  );
+
+  always_ff @(posedge pattern_clk) begin
+    adopted <= pattern_next;
+  end
+
+  // slots of the next step, from two adjacent 8-slot words
+  logic                  word_carry;
+  logic [15:0]           word_hit;
+  logic [15:0]           low_word;
+  logic [HIGH_BITS-1:0]  high_word;
+  logic [HIGH_BITS+15:0] word_pair;
+  logic [LANES-1:0]      advanced_format;
+
+  // The word of the stepped position is decoded from the position and its carry, which keeps
+  // the adder out of the word selects.
+  assign word_carry = position[2:0] >= 3'(8 - SLOTS_PER_STEP);
+
+  always_comb begin
+    for (int word = 0; word < 16; word++) begin
+      word_hit[word] = position[6:3] == (word_carry ? 4'(word - 1) : 4'(word));
+    end
+  end
+
+  always_comb begin
+    low_word = '0;
+    high_word = '0;
+    for (int word = 0; word < 16; word++) begin
+      low_word |= adopted[16*word +: 16] & {16{word_hit[word]}};
+      high_word |= adopted[16*((word+1)%16) +: HIGH_BITS] & {HIGH_BITS{word_hit[word]}};
+    end
+  end
+
+  assign word_pair = {high_word, low_word};
+
+  always_comb begin
+    advanced_format = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      advanced_format |= word_pair[2*slot +: LANES] & {LANES{position_stepped[2:0] == 3'(slot)}};
+    end
+  end
+
+  // slots of a step that adopts the pattern at the wrap
+  logic [LANES-1:0] wrap_format;
 
   generate
     if (ADOPT_AT_WRAP) begin : g_wrap
-      logic [6:0] position;
-      logic [6:0] position_stepped;
-
-      assign position_stepped = position + 7'(SLOTS_PER_STEP);
+      logic [2*LANES-3:0] wrap_window;
 
       // the next step starts at slot 0 or runs past slot 127
+      assign wrap_due = position_stepped == 7'd0 || position_stepped > 7'(128 - SLOTS_PER_STEP);
+      assign wrap_adopt = step && wrap_due;
+
+      // the last slots of the new pattern, then its first ones
+      assign wrap_window = {pattern_next[LANES-1:0], pattern_next[255 -: LANES-2]};
+
       always_comb begin
-        wrap_adopt = step && (position_stepped == 7'd0 || position_stepped > 7'(128 - SLOTS_PER_STEP));
-        wrap_pattern = pattern_next;
+        wrap_format = pattern_next[LANES-1:0];
         for (int back = 1; back < SLOTS_PER_STEP; back++) begin
           if (position_stepped == 7'(128 - back)) begin
-            wrap_pattern = (pattern_next << (2 * back)) | (pattern_next >> (256 - 2 * back));
+            wrap_format = wrap_window[2 * (SLOTS_PER_STEP - 1 - back) +: LANES];
           end
         end
       end
-
-      always_ff @(posedge clk) begin
-        if (reset || restart) begin
-          position <= '0;
-        end else if (step) begin
-          position <= position_stepped;
-        end
-      end
     end else begin : g_no_wrap
+      assign wrap_due = 1'b0;
       assign wrap_adopt = 1'b0;
-      assign wrap_pattern = '0;
+      assign wrap_format = '0;
     end
   endgenerate
 
@@ -70,22 +137,20 @@ module slot_sequencer #(
   logic [LANES*6+5:0] wrap_place;
 
   assign restart_place = place(pattern_next[LANES-1:0]);
-  assign advanced_place = place(advanced[LANES-1:0]);
-  assign wrap_place = place(wrap_pattern[LANES-1:0]);
+  assign advanced_place = place(advanced_format);
+  assign wrap_place = place(wrap_format);
 
   always_ff @(posedge clk) begin
     if (reset || restart) begin
-      active <= pattern_next;
+      format <= pattern_next[LANES-1:0];
       {total, offset} <= restart_place;
     end else if (wrap_adopt) begin
-      active <= wrap_pattern;
+      format <= wrap_format;
       {total, offset} <= wrap_place;
     end else if (step) begin
-      active <= advanced;
+      format <= advanced_format;
       {total, offset} <= advanced_place;
     end
   end
-
-  assign format = active[LANES-1:0];
 
 endmodule

@@ -1,5 +1,5 @@
 # the project's own checks, each run through scripts/own_check.sh
-OWN_CHECKS := latency latency-fault xprop model-check scan scan-bad
+OWN_CHECKS := latency latency-fault sequencer sequencer-fault xprop model-check scan scan-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -10,6 +10,12 @@ latency:
 
 latency-fault:
 	scripts/own_check.sh latency-fault tests/run_latency_fault.sh
+
+sequencer:
+	scripts/own_check.sh sequencer tests/run_sequencer.sh
+
+sequencer-fault:
+	scripts/own_check.sh sequencer-fault tests/run_sequencer_fault.sh
 
 xprop:
 	scripts/own_check.sh xprop tests/run_xprop.sh
