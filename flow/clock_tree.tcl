@@ -56,6 +56,8 @@ proc tree_leaves {root} {
         if {[$master isBlock]} continue
         if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend next [[[$iterm getInst] findITerm GCLK] getNet]
         } elseif {[register_clock $iterm]} {
           incr registers
         }
@@ -69,14 +71,34 @@ proc tree_leaves {root} {
 
 # each SRAM gets a buffer of its own, fed from the tree net that lies
 # macro_clock_levels stages above the registers nearest its clock pin, so that
-# it is clocked ahead of the registers that write it and meets its hold unpadded
-proc upstream {net levels} {
-  for {set level 0} {$level < $levels} {incr level} {
+# it is clocked ahead of the registers that write it and meets its hold unpadded.
+# A clock gate counts as a stage. The source never lies behind a gate below the
+# SRAM's own clock net, because the SRAM clocks must not stop with their registers.
+proc clock_input {driver} {
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match BUF* $master]} { return [[$driver getInst] findITerm A] }
+  if {[string match ICG* $master]} { return [[$driver getInst] findITerm CLK] }
+  return ""
+}
+
+proc upstream {net levels root} {
+  set chain [list $net]
+  while {$net ne $root} {
     set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
+    if {$driver eq ""} break
+    set input [clock_input $driver]
+    if {$input eq ""} break
+    set net [$input getNet]
+    lappend chain $net
   }
-  return $net
+  set index [expr {min($levels, [llength $chain] - 1)}]
+  for {set step 0} {$step < [llength $chain] - 1} {incr step} {
+    set driver [net_driver [lindex $chain $step]]
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set index [expr {max($index, $step + 1)}]
+    }
+  }
+  return [lindex $chain $index]
 }
 
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
@@ -104,7 +126,7 @@ dict for {name root_name} $macro_clocks {
   if {$nearest eq ""} {
     fail "no register tree below $root_name for $name"
   }
-  set source [upstream $nearest $macro_clock_levels]
+  set source [upstream $nearest $macro_clock_levels [$block findNet $root_name]]
 
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]

@@ -68,7 +68,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_clock_levels 2
+set macro_clock_levels 3
 
 # repair after the clock tree
 set hold_margin 8
