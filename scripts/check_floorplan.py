@@ -458,7 +458,7 @@ class Checker:
                     ended = ended or pin == port
                 elif pin == "SI":
                     following.append(inst)
-                elif pin == "A" and re.match(r"(BUF|HB|INV)", self.design.components[inst]["master"]):
+                elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", self.design.components[inst]["master"]):
                     output = self.design.net_of.get((inst, "Y"))
                     if output:
                         nets.append(output)
