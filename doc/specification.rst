@@ -55,7 +55,10 @@ while ``tx_valid`` or ``enc_ready`` is still high, so that a disable always
 reaches the idle state of the outputs before the clock stops.
 
 Registers that hold their value for most cycles have gates of their own, each
-enabled exactly in the cycles in which its registers load. These registers have
+enabled exactly in the cycles in which its registers load. The demapper's
+magnitude gates are the exception: they follow the lane's format bit from the
+sequencer in every cycle in which the lane group's clock runs, with or without
+a beat in the lanes. These registers have
 no reset, except the sequencers' pattern copies, whose gate is also enabled by
 the reset because they load during reset. Every gate has its test enable on
 ``scan_en``, so each chain shifts through them.
@@ -101,11 +104,11 @@ the reset because they load during reset. Every gate has its test enable on
      - adopted constants, 90 bits
    * - demapper 16QAM magnitudes, one a lane (10)
      - lane group
-     - the lane's beat is 16QAM
+     - the lane's format bit is 0 (16QAM)
      - magnitudes, 30 bits
    * - demapper 64QAM magnitudes, one a lane (10)
      - lane group
-     - the lane's beat is 64QAM
+     - the lane's format bit is 1 (64QAM)
      - magnitudes and their triples, 64 bits
    * - receive and transmit sequencer, one each
      - ``clk``, transmit
