@@ -165,7 +165,7 @@ estimate_parasitics -placement
 report_clock_skew > $out_dir/skew_before_repair.txt
 
 # setup and hold at both corners
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 guard_port_hold

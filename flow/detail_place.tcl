@@ -6,7 +6,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # setup repair on ideal clocks; hold waits for the clock tree

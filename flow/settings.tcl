@@ -74,6 +74,10 @@ set macro_clock_levels 3
 set hold_margin 8
 set setup_margin 10
 
+# percent of each slew limit kept in hand, because sign-off's extraction put
+# scan enable pins 6% over the limit that the flow's estimates met
+set slew_margin 10
+
 # scan
 set scan_chain_count 16
 set scan_pclk_chain 15
