@@ -93,7 +93,7 @@ the reset because they load during reset. Every gate has its test enable on
    * - shadow constants
      - ``clk``
      - one cycle after the shadow loads
-     - derived constants, 90 bits
+     - derived constants, 88 bits
    * - receive weights
      - ``clk``
      - a marker beat is accepted
@@ -101,7 +101,7 @@ the reset because they load during reset. Every gate has its test enable on
    * - receive constants
      - ``clk``
      - the marker beat leaves the first product stage
-     - adopted constants, 90 bits
+     - adopted constants, 88 bits
    * - demapper 16QAM magnitudes, one a lane (10)
      - lane group
      - the lane's format bit is 0 (16QAM)
