@@ -106,6 +106,68 @@ that shows it fixed. Bench runs are named by their plusargs.
        travel down the pipeline with the beat.
      - bench run ``test=apply``
 
+The power changes of release 1.1 were reviewed in two parts, each by a reader
+who had no part in it and who had the requirements, the specification and the
+change: the clock gates on register groups that hold (DR-13 to DR-16), and the
+indexed sequencer with the demapper's format gates (DR-17). The readers ran
+side-by-side simulations of the old and the new RTL, comparing every port and
+every converted register in every cycle, in two and four states and with
+planted faults, and read the gate enables' timing from sign-off. These
+comparisons are not kept in the repository; the rows below name what is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - The clocking table gave the derived and the adopted constants 90 bits,
+       where the RTL holds 88.
+     - low
+     - The table says 88 bits.
+     - the specification
+   * - DR-14
+     - The gates on the holding groups, taken alone, left the transmit unpack's
+       new test enable unread, and the clocking table already listed the
+       sequencers' gates and pattern copies that do not rotate.
+     - low
+     - Both changes were built and signed off together; no layout was made
+       from the first alone except to measure its power.
+     - lint of the design with no new warning, the sequencer test
+   * - DR-15
+     - The search for the register nearest to each SRAM stopped at the new
+       gates, so each realign SRAM took its clock from the net that feeds its
+       bank's gates. At FF it was clocked 10.1 ps ahead of its address
+       registers on average and 6.1 ps at least, against 24.2 and 19.6 ps in
+       release 1.0, and hold repair put 2,169 buffers in front of the SRAM
+       inputs.
+     - medium
+     - The clock tree script walks through gates, counts a gate as a stage and
+       takes the SRAM clock three stages above the nearest register, never
+       below a gate.
+     - SRAM clock lead on the signed-off layout (``runs/power_recovery.rst``),
+       sign-off's hold at FF
+   * - DR-16
+     - The gates on the holding groups alone give 25.86 mW of logic power
+       against the goal of 25.7 mW.
+     - medium
+     - The indexed sequencer and the demapper's format gates were added.
+     - sign-off's ``logic_power_mw`` goal
+   * - DR-17
+     - The clocking table said that a lane's 16QAM and 64QAM magnitude gates
+       open when the lane's beat is of that format. They follow the lane's
+       format bit in every cycle in which the lane group clock runs, beat or
+       no beat (in bench run ``test=residue``, 2,263 loads of lane 0's
+       magnitudes with no beat). No output changes.
+     - low
+     - The specification states the enable as it is. Gating it with the beat
+       would save power only in idle cycles, which traffic seldom has.
+     - the specification, bench runs ``test=workload`` and ``test=residue``
+
 Not changed: choosing ``LANES`` from the throughput rather than the cell count.
 The requirements set it after trial synthesis within 6 to 10, and throughput is
 held per lane.
