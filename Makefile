@@ -13,6 +13,7 @@ NETLIST := $(BUILD)/synth/$(DESIGN).v
 STITCHED_NETLIST := $(BUILD)/stitch/$(DESIGN).v
 COMMON := flow/load.tcl flow/settings.tcl $(TOOL_OPTIONS)
 SDC := constraints/$(DESIGN).func.sdc
+REV2_SDC := constraints/$(DESIGN)_rev2.func.sdc
 GUARD_SDC := constraints/$(DESIGN).hold_guard.sdc
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 GDS := $(BUILD)/$(DESIGN).gds
@@ -66,9 +67,9 @@ $(eval $(call stage,scan,$(BUILD)/power.odb flow/scan_swap.tcl $(COMMON),$(BUILD
 $(eval $(call stage,global,$(BUILD)/scan.odb flow/global_place.tcl $(COMMON) $(SDC),$(BUILD)/global.odb,flow/global_place.tcl))
 $(eval $(call stage,stitch,$(BUILD)/global.odb flow/scan_stitch.tcl $(COMMON) $(SDC),$(BUILD)/stitched.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,shift,$(BUILD)/stitched.odb flow/shift_check.tcl $(COMMON) constraints/$(DESIGN).shift.sdc,$(BUILD)/stitch/shift_check.txt,flow/shift_check.tcl))
-$(eval $(call stage,place,$(BUILD)/stitched.odb flow/detail_place.tcl $(COMMON) $(SDC),$(BUILD)/placed.odb,flow/detail_place.tcl))
-$(eval $(call stage,clock,$(BUILD)/placed.odb flow/clock_tree.tcl $(COMMON) $(SDC) $(GUARD_SDC),$(BUILD)/clocked.odb,flow/clock_tree.tcl))
-$(eval $(call stage,groute,$(BUILD)/clocked.odb flow/global_route.tcl $(COMMON) $(SDC) $(GUARD_SDC),$(BUILD)/routed_global.odb,flow/global_route.tcl))
+$(eval $(call stage,place,$(BUILD)/stitched.odb flow/detail_place.tcl $(COMMON) $(SDC) $(REV2_SDC),$(BUILD)/placed.odb,flow/detail_place.tcl))
+$(eval $(call stage,clock,$(BUILD)/placed.odb flow/clock_tree.tcl $(COMMON) $(REV2_SDC) $(GUARD_SDC),$(BUILD)/clocked.odb,flow/clock_tree.tcl))
+$(eval $(call stage,groute,$(BUILD)/clocked.odb flow/global_route.tcl $(COMMON) $(REV2_SDC) $(GUARD_SDC),$(BUILD)/routed_global.odb,flow/global_route.tcl))
 $(eval $(call stage,droute,$(BUILD)/routed_global.odb flow/detail_route.tcl $(COMMON) $(SDC),$(BUILD)/routed.odb,flow/detail_route.tcl))
 $(eval $(call stage,report,$(BUILD)/placed.odb flow/report.tcl $(COMMON) $(SDC),$(BUILD)/report/summary.txt,flow/report.tcl))
 
@@ -150,7 +151,6 @@ port-skew-bad: $(BUILD)/handoff/$(DESIGN).spef
 
 # rev 2: the budget and pin ECO, a script on the rev 1 routed database
 REV2 := $(BUILD)/rev2
-REV2_SDC := constraints/$(DESIGN)_rev2.func.sdc
 REV2_GDS := $(REV2)/$(DESIGN).gds
 REV2_CONFIG := signoff/$(DESIGN)_rev2.toml
 REV2_NETLIST := $(REV2)/route/$(DESIGN).v

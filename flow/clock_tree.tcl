@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-load_stage $build_dir/placed.odb constraints/mdm_slice.func.sdc {slow fast}
+load_stage $build_dir/placed.odb $repair_sdc {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
 set out_dir $build_dir/clock
@@ -158,14 +158,14 @@ foreach net [$block getNets] {
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
-if {[read_constraints constraints/mdm_slice.func.sdc]} {
+if {[read_constraints $repair_sdc]} {
   fail "constraints name objects that the design lacks"
 }
 estimate_parasitics -placement
 report_clock_skew > $out_dir/skew_before_repair.txt
 
 # setup and hold at both corners
-repair_design -slew_margin $slew_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 guard_port_hold

@@ -1,12 +1,12 @@
 source flow/load.tcl
 
-load_stage $build_dir/stitched.odb
+load_stage $build_dir/stitched.odb $repair_sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -slew_margin $slew_margin
+repair_electrical
 detailed_placement
 
 # setup repair on ideal clocks; hold waits for the clock tree

@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/clocked.odb constraints/mdm_slice.func.sdc {slow fast}
+load_stage $build_dir/clocked.odb $repair_sdc {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set out_dir $build_dir/route
 file mkdir $out_dir
@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 guard_port_hold

@@ -114,14 +114,26 @@ proc tool_options {command} {
   return {}
 }
 
+# Both modes hold scan_en constant, so timing gives its tree no slew and repair
+# would leave it alone. Design repair runs with that case lifted, and the
+# constraints are read again after it.
+proc repair_electrical {} {
+  global repair_sdc
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  if {[read_constraints $repair_sdc]} {
+    fail "constraints name objects that the design lacks"
+  }
+}
+
 # hold at the input ports against an earlier reference, then the mode's own budgets again
 proc guard_port_hold {} {
-  global hold_margin
+  global hold_margin repair_sdc
   if {[read_constraints constraints/mdm_slice.hold_guard.sdc]} {
     fail "the hold guard names objects that the design lacks"
   }
   repair_timing -hold -hold_margin $hold_margin
-  if {[read_constraints constraints/mdm_slice.func.sdc]} {
+  if {[read_constraints $repair_sdc]} {
     fail "constraints name objects that the design lacks"
   }
 }

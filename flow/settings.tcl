@@ -70,13 +70,14 @@ set clock_cluster_diameter 30
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_levels 3
 
+# Repair times the rev 2 functional constraints, which differ from rev 1 only
+# in the tighter sample and LLR budgets. The rev 2 ECO keeps rev 1's cells, so
+# the rev 1 layout must already meet them.
+set repair_sdc constraints/mdm_slice_rev2.func.sdc
+
 # repair after the clock tree
 set hold_margin 8
 set setup_margin 10
-
-# percent of each slew limit kept in hand, because sign-off's extraction put
-# scan enable pins 6% over the limit that the flow's estimates met
-set slew_margin 10
 
 # scan
 set scan_chain_count 16
