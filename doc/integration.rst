@@ -24,7 +24,9 @@ Clock latency and skew
 The chip's tree sees the insertion delays below, from the ``clk`` and
 ``pclk`` pins to the register clock pins, midway between early and late with
 the 5% derates, on the routed layout's extraction. Both revisions have the
-same tree, and their arrivals differ by 0.09 ps at most.
+same tree, and their arrivals differ by 0.41 ps at most. Release 1.1 adds a
+stage of clock gates on most branches, so its insertion delay is about 30 ps
+longer at SS than release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -34,35 +36,35 @@ same tree, and their arrivals differ by 0.09 ps at most.
      - mean
      - earliest to latest
      - spread
-   * - ``clk``, 6,506 registers
+   * - ``clk``, 6,533 registers
      - SS
-     - 291.8 ps
-     - 278.5 to 302.2 ps
-     - 23.7 ps
-   * - ``clk``, 6,506 registers
+     - 322.4 ps
+     - 297.1 to 335.2 ps
+     - 38.1 ps
+   * - ``clk``, 6,533 registers
      - TT
-     - 211.7 ps
-     - 203.0 to 218.9 ps
-     - 15.9 ps
-   * - ``clk``, 6,506 registers
+     - 232.7 ps
+     - 213.0 to 243.9 ps
+     - 30.9 ps
+   * - ``clk``, 6,533 registers
      - FF
-     - 166.4 ps
-     - 157.8 to 171.8 ps
-     - 14.1 ps
+     - 182.3 ps
+     - 166.1 to 193.0 ps
+     - 26.9 ps
    * - ``clk``, 20 SRAM clock pins
      - SS / TT / FF
-     - 256.2 / 185.5 / 145.3 ps
-     - 246.7 to 262.9 ps at SS
-     - 16.2 ps at SS
+     - 269.3 / 196.1 / 155.1 ps
+     - 246.5 to 281.5 ps at SS
+     - 35.0 ps at SS
    * - ``pclk``, 593 registers
      - SS / TT / FF
-     - 139.4 / 105.7 / 86.4 ps
-     - 136.7 to 140.9 ps at SS
-     - 4.2 ps at SS
+     - 112.7 / 81.5 / 64.2 ps
+     - 111.5 to 113.5 ps at SS
+     - 2.0 ps at SS
 
-Sign-off gives a setup skew of 22.1 ps on ``clk`` and puts every port
-register within 10.2 ps of the mean arrival. The Liberty views carry these
-latencies in their arcs.
+Every port register lies within 25.3 ps of the mean arrival at SS (limit
+30 ps), and the worst of them is a transmit bank's address register behind
+its gate. The Liberty views carry these latencies in their arcs.
 
 Pins
 ----
@@ -76,15 +78,15 @@ Pins
      - rev 2 place
    * - ``rx_data[159:0]``, ``rx_valid``, ``rx_frame``
      - west, M4
-     - y = 75.6 to 91.0 um
+     - y = 73.1 to 88.5 um
      - unchanged
    * - ``tx_valid``, ``tx_data[79:0]``
      - west, M4 (rev 1); south, M5 (rev 2)
-     - y = 49.3 down to 41.6 um, ``tx_valid`` northmost
+     - y = 39.5 down to 31.8 um, ``tx_valid`` northmost
      - x = 2.268 to 9.948 um, ``tx_valid`` westmost, 0.096 um pitch
    * - ``llr_data[255:0]``, ``llr_valid``, ``llr_start``
      - east, M4
-     - y = 40.9 to 118.9 um, each 64-bit slot beside its realign group
+     - y = 37.1 to 116.5 um, each 64-bit slot beside its realign group
      - unchanged
    * - ``enc_data[63:0]``, ``enc_valid``, ``enc_ready``
      - east, M4
@@ -92,15 +94,15 @@ Pins
      - unchanged
    * - APB
      - north, M5
-     - x = 91.8 to 99.5 um
+     - x = 90.1 to 97.7 um
      - unchanged
    * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - north, M5
-     - x = 106.2 to 114.9 um
+     - x = 104.6 to 113.2 um
      - unchanged
    * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - south, M5
-     - x = 131.1 to 134.1 um
+     - x = 119.8 to 122.9 um
      - unchanged
 
 The TX bus keeps one order on both edges. Walked counterclockwise from the
@@ -110,14 +112,14 @@ north-west corner, it runs ``tx_valid``, ``tx_data[79]``, down to
 Power and IR drop
 -----------------
 
-On the bench's workload at TT and 1.06 GHz, the block takes 88.9 mW: 28.6 mW
+On the bench's workload at TT and 1.06 GHz, the block takes 82.1 mW: 21.8 mW
 in logic, registers and the clock tree, and 60.3 mW in the 20 SRAMs, each at
 its typical-only Liberty's power (2.985 to 3.004 mW) plus 0.02 mW, so that no
 SRAM counts below the 3 mW of the requirements. The static IR drop at that
-power is 0.84% (5.9 mV) on the worst rail. With each SRAM at about 6 mW
-(Liberty plus 3 mW), the block took 148.5 mW and dropped 1.51% (10.6 mV).
-The SRAM figures are estimates. The drop is the block's own, fed at its M8
-pins, and the chip's drop above them adds to it.
+power is 1.10% (7.7 mV) on the worst rail (VSS). The SRAM figures are
+estimates. The drop is the block's own, fed at its M8 pins, and the chip's
+drop above them adds to it. Release 1.0 took 88.9 mW, 28.6 mW of it in
+logic; the clock gates of release 1.1 make the difference.
 
 Rev 2
 -----
@@ -126,11 +128,12 @@ Rev 2 is built from the rev 1 routed database by the script in ``eco/``. It
 differs from rev 1 in the sample input budget (613 ps), the LLR output budget
 (472 ps) and the TX pins alone. The 81 TX nets are routed again, and no
 instance is added, moved, resized or removed. Every register and SRAM clock
-pin keeps its rev 1 arrival within 0.09 ps at SS and 0.06 ps at FF. The
-netlist and every latency in cycles are those of rev 1. In the Liberty views
-the TX outputs leave about 15 ps later at SS, through their longer wires to
-the south edge, and six scan ports move by 0.02 ps. Every other arc is the
-same.
+pin keeps its rev 1 arrival within 0.41 ps at SS and 0.21 ps at FF. The
+netlist and every latency in cycles are those of rev 1. The rev 1 layout is
+repaired against the rev 2 budgets, so that the ECO needs no new cell. In the
+Liberty views the TX outputs leave 14 to 22 ps later at SS, through their
+longer wires to the south edge, and two scan inputs move by up to 0.8 ps.
+Every other arc is the same.
 
 Building each revision
 ----------------------

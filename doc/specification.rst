@@ -143,7 +143,9 @@ placed cell count (after scan and repair) comes nearest 50,000.
 
 A lane synthesizes to about 2,000 cells rather than the 2,800 first estimated,
 so even 10 lanes falls short of 50,000, and ``LANES`` is 10. The routed layout
-holds 45,904 cells after the clock tree and repair. At 10 lanes ``rx_data`` is
+of release 1.0 held 45,904 cells after the clock tree and repair. The clock
+gates of release 1.1 took out the load multiplexers, and its layout holds
+44,153. At 10 lanes ``rx_data`` is
 160 bits and ``tx_data`` 80 bits, and a beat brings 40 to 60 LLRs.
 
 Receive path
@@ -506,12 +508,12 @@ Floorplan
 The die is a rectangle of 1.6:1, long east to west. The core is sized for 47%
 utilization of cells after scan, taps and macros, and the die adds a margin of
 2.16 um on each side. The floorplan step derives the size from the synthesized
-netlist. At 10 lanes the standard cells take 5,574 um2, the swap to scan flops
-adds 517 um2 for 7,095 flops, the taps about 158 um2 and the 20 SRAMs
-7,223 um2. At 47% this asks for 28,665 um2 of core. The core is made
-216.864 x 133.92 um (29,042 um2), whose height is a whole number of macro rows
-on the 2.16 um grid, so utilization starts at 46.4%, and the die is
-221.184 x 138.24 um.
+netlist. At 10 lanes the standard cells take 5,269 um2, the swap to scan flops
+adds 519 um2 for 7,122 flops, the taps about 156 um2 and the 20 SRAMs
+7,223 um2. At 47% this asks for 28,016 um2 of core. The core is made
+213.408 x 131.76 um (28,119 um2), whose height is a whole number of macro rows
+on the 2.16 um grid, so utilization starts at 46.8%, and the die is
+217.728 x 136.08 um.
 
 ::
 
@@ -542,9 +544,12 @@ supply pins on the top strap layer. M5 straps cross each SRAM's M4 supply pins.
 Signals route on M2 to M7. Static IR drop is judged at 3% per rail with each
 SRAM counted at 3 mW.
 
-One tree serves ``clk`` and one ``pclk``. SRAM clock pins hang on the register
-tree and are clocked early enough to meet the SRAMs' 50 ps hold. Registers on
-port paths are balanced to within 30 ps of their mean arrival.
+One tree serves ``clk`` and one ``pclk``, with the clock gates inside it. Each
+SRAM clock pin has its own buffer on the register tree, three stages above the
+register nearest to it, counting a gate as a stage and never below a gate, so
+that the SRAM is clocked ahead of the registers that write it. Hold repair pads
+the few SRAM pins that still need it. Registers on port paths are balanced to
+within 30 ps of their mean arrival.
 
 Scan
 ----

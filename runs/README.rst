@@ -35,7 +35,7 @@ change that each record describes.
        their budget, for the reference register that sign-off picks.
    * - ``first_signoff.rst``
      - The first whole sign-off of the routed layout, with the items left
-       open. ``layout.png`` shows that layout.
+       open.
    * - ``second_signoff.rst``
      - The whole sign-off passes once the crossings and the unread address
        bits are listed.
@@ -50,3 +50,8 @@ change that each record describes.
        reroute of 81 nets, with no instance touched.
    * - ``release_signoff.rst``
      - Both revisions from a fresh clone: the release run.
+   * - ``power_recovery.rst``
+     - Release 1.1: the power breakdown of release 1.0, four attempts that
+       take the logic from 28.6 to 21.8 mW, and the three faults that the
+       whole sign-off found after them. ``layout.png`` and
+       ``layout_rev2.png`` show the release 1.1 layouts.

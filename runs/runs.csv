@@ -17,3 +17,11 @@ clock-tree-b,10,clock tree,23.4,0.0,8.2,not routed,not routed,6558.2,45196,48.0,
 signoff-3,10,routed (whole sign-off),32.7,0.0,8.9,0,0,6608.3,45904,48.1,9.0,third_signoff.rst
 rev2-whatif,10,rev 1 routed against the rev 2 budgets (sign-off slack),8.9,0.0,8.9,0,not run,6608.3,45904,48.1,9.0,rev2_eco.rst
 rev2-eco-1,10,rev 2 routed (whole sign-off),8.9,0.0,8.9,0,0,6608.3,45904,48.1,9.0,rev2_eco.rst
+power-1,10,routed (flow) with sign-off's power,21.8,0.0,9.3,not recorded,0,not recorded,45314,not recorded,not recorded,power_recovery.rst
+power-2,10,routed (flow) with sign-off's power,24.6,0.0,10.9,not recorded,0,not recorded,43849,not recorded,13.2,power_recovery.rst
+power-3,10,routed (flow) with sign-off's power,23.1,0.0,10.0,1,0,not recorded,43116,not recorded,5.9,power_recovery.rst
+signoff-4,10,routed (whole sign-off),21.6,0.0,11.5,5,0,6450.5,44047,not recorded,13.7,power_recovery.rst
+signoff-5,10,routed (whole sign-off),32.3,0.0,6.8,not recorded,0,6380.9,43200,48.9,not recorded,power_recovery.rst
+rev2-eco-2,10,rev 2 routed (whole sign-off),-9.9,-184.7,6.8,not recorded,0,6380.9,43200,48.9,not recorded,power_recovery.rst
+signoff-6,10,routed (whole sign-off),27.4,0.0,7.1,3,0,6433.4,44153,49.1,9.8,power_recovery.rst
+rev2-eco-3,10,rev 2 routed (whole sign-off),27.9,0.0,7.1,3,0,6433.4,44153,49.1,9.8,power_recovery.rst
