@@ -1,6 +1,76 @@
 Release sign-off of both revisions
 ==================================
 
+Release 1.1
+-----------
+
+Commit 3cb8fce was cloned afresh, with ``build/`` an empty folder, and built
+with ``make signoff SIGNOFF_FLAGS=--release``. The one run rebuilt rev 1 from
+the RTL to GDS, its hand-off views and own checks, then the rev 2 ECO, its
+views and own checks, and ran the whole sign-off of each configuration with
+the release bars. It took 32 min 47 s.
+
+::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS mdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  frozen       10 of 10 items passed, 193 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS mdm_slice_rev2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both reports give ``"release": true`` and no check left unrun, and
+``logic_power_mw`` is 21.778 mW for rev 1 and 21.814 mW for rev 2 (goal at
+most 25.7 mW). The rebuilt rev 1 DEF and GDS and the rev 2 DEF are byte for
+byte those of the recorded sign-off at 2e55b60.
+
+Release 1.0 still builds from its commit: a fresh clone of 6d79ef7 ran ``make
+gds rev2`` in 3 min 41 s, and its rev 1 routed DEF is byte for byte that of
+the release 1.0 run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rev 1
+     - rev 2
+   * - floorplan and scan targets on the routed DEF
+     - 1,792 passed, 0 failed
+     - 1,792 passed, 0 failed, TX bus on the south edge in order
+   * - SLVT share
+     - 9.8%
+     - 9.8%
+   * - port registers from their mean arrival, SS and FF (limit 30 ps)
+     - 25.3 and 16.2 ps
+     - 25.3 and 16.2 ps
+   * - latency on the RTL, and its planted fault
+     - 9 cycles; the fault gives 11 and fails
+     -
+   * - sequencer against the rotating one, and its planted fault
+     - 0 mismatches in 6 configurations; the fault fails
+     -
+   * - latency on the routed netlist, and a bank never written
+     - 9 cycles; the broken copy fails
+     - 9 cycles
+   * - four-state reset test, model check
+     - passed
+     -
+   * - scan shift on the routed netlist, and broken chains
+     - 16 of 16 chains, 7,122 flops; the broken copy fails
+     - 16 of 16 chains
+   * - instances added plus moved against rev 1
+     -
+     - 0, no macro or clock cell changed
+   * - clock arrival against rev 1, SS and FF
+     -
+     - 7,146 pins, largest +0.41 ps (SS) and +0.21 ps (FF), none over 5 ps
+   * - bad cases of the comparison checks and of the pin check
+     - every case failed as it must
+     -
+
+Release 1.0
+-----------
+
 Commit 6d79ef7 was cloned afresh, with ``build/`` an empty folder, and built
 with ``make signoff SIGNOFF_FLAGS=--release``. The one run rebuilt rev 1 from
 the RTL to GDS, its hand-off views and own checks, then the rev 2 ECO, its

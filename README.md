@@ -21,19 +21,27 @@ for `mdm_slice` and for `mdm_slice_rev2`, with every project script passing.
 Release 1.1 lowers the logic's power on the bench's workload from 28.6 to
 21.8 mW through clock gates on the register groups that hold, a sequencer that
 reads its pattern through an index, and lanes that load only their symbol's
-format (`runs/power_recovery.rst`). Nothing else about the block changes.
+format (`runs/power_recovery.rst`). Function, ports, pin sides and cycle
+latencies are those of release 1.0. The floorplan sizes the die from the
+cells, so the die is smaller (29,628 against 30,576 um2) and the pins stand
+at new places along their edges (*Integration notes*, Pins).
 
 ## Releases
 
 | release | commit | logic power | total power (estimate) | setup, SS | hold, SS / TT / FF | placed cells | die area |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 6d79ef7 | 28.6 mW | 88.9 mW | +32.7 ps (rev 1), +8.9 ps (rev 2) | +26.2 / +16.8 / +8.9 ps | 45,904 | 30,576 um2 |
-| 1.1 | see below | 21.8 mW | 82.1 mW | +27.4 ps (rev 1), +27.9 ps (rev 2) | +25.9 / +17.7 / +7.1 ps | 44,153 | 29,628 um2 |
+| 1.1 | 3cb8fce | 21.8 mW | 82.1 mW | +27.4 ps (rev 1), +27.9 ps (rev 2) | +25.9 / +17.7 / +7.1 ps | 44,153 | 29,628 um2 |
 
-Each release builds from its own commit with `make signoff`. Release 1.0's
-figures come from its release run (`runs/release_signoff.rst`), release 1.1's
-from the whole sign-off of both revisions at commit 2e55b60, recorded in
-`runs/signoff.csv`.
+**Release 1.1 is declared at commit 3cb8fce.** One `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit rebuilt both
+revisions from the RTL and gave SIGNOFF PASS with the release bars for both
+configurations, with every own script passing, in 33 minutes
+(`runs/release_signoff.rst`). Its figures equal those of the whole sign-off
+at commit 2e55b60 recorded in `runs/signoff.csv`, which the table below
+gives. Release 1.0's figures come from its own release run. Each release
+builds from its own commit: a fresh clone of 6d79ef7 rebuilt release 1.0's
+routed layout byte for byte.
 
 ## Targets and results
 
