@@ -279,7 +279,8 @@ The realign SRAMs had lost their early clock. Their clock buffers are fed two
 stages above the nearest register leaf, and the walk that finds that leaf
 stopped at the new gates, so each SRAM was clocked from the net that feeds its
 bank's gates, only about 11 ps ahead of its write data at FF against 21 ps
-before. Hold repair padded every data and address pin of the banks.
+before. Hold repair put 2,169 buffers in front of the banks' data and address
+pins.
 
 Attempt 2: SRAM clock source across the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,8 +288,10 @@ Attempt 2: SRAM clock source across the gates
 The clock tree script now walks through clock gates when it looks for the
 register nearest to each SRAM, counts a gate as a stage when it climbs from
 that register, and climbs three stages, never stopping below a gate (the
-SRAMs must not stop with their registers). No hold buffer is left on a bank
-pin. The logic power rose by 0.27 mW all the same, because synthesis and repair
+SRAMs must not stop with their registers). Hold buffers fell from 4,248 to
+2,721. On the final layout 22 hold buffers stand in front of SRAM pins, and
+each realign SRAM is clocked 13.9 ps at least (27.9 ps on average) ahead of its
+address registers at FF. The logic power rose by 0.27 mW all the same, because synthesis and repair
 of the same RTL gave 0.27 mW more in logic gates after the change of the tree.
 This is the spread between two layouts of the same RTL.
 
