@@ -560,6 +560,79 @@ domains and no lockup latch is needed. No chain ends on a synchronizer's first
 stage. The reset synchronizers' flops have an asynchronous reset and stay out
 of the chains.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late functional change can be
+made in the metal and via layers alone. Spares are placed in clusters on a
+grid of 18 um pitch in x and y over the standard-cell area. The first point
+lies 9 um inside the core's south-west corner, and a point is used wherever
+the cluster's box lies on standard-cell rows clear of the SRAMs and their
+halos. Every region of the floorplan above therefore has spares within about
+13 um of any cell: the demapper lanes and the pack crossbar, the realign write
+registers in the channels between the banks, the transmit unpack and Gray map
+in the south-west beside both sites of the ``tx_data`` pins, and the APB
+registers and configuration transfer in the north-west.
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+   * - ``INVx1``
+     - 2
+     - ``TIELOx1``
+   * - ``BUFx2``
+     - 2
+     - ``TIELOx1``
+   * - ``NAND2x1``
+     - 2
+     - ``TIEHIx1``
+   * - ``NOR2x1``
+     - 2
+     - ``TIELOx1``
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - ``TIELOx1``
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - ``TIELOx1``
+   * - ``AO22x1``
+     - 2
+     - ``TIELOx1``
+   * - ``SDFHx1`` on ``clk``
+     - 2
+     - D on ``TIELOx1``
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+
+The gates are LVT, so that a patch driven through a long wire keeps its speed,
+and the flops are RVT like the design's own. The four clusters nearest the
+centre of the APB register file also hold two ``SDFHx1`` on ``pclk`` each.
+Spare gates and ties are kept from optimization, and their outputs are left
+open. Spare flops are clocked from the ungated branch of the tree, have
+``SE`` on ``scan_en`` and are stitched into the scan chains like any other
+flop, so a spare flop put to use is scanned and no chain changes in a
+metal-only change. A register added by such a change is therefore on the
+ungated clock and takes an enable through an ``AO22x1`` instead of a clock
+gate.
+
+The mix covers a register field with its decode and enable (flops, AO22 as
+multiplexers, NAND, NOR and inverters), a sign or bit inversion across the
+lanes (XOR and XNOR), and buffers for a net that must reach across a region.
+One cluster holds 16 spare cells and two ties. The spares add about 1.5% to
+the placed cells, which lies within the 1% to 2% usual for a block of this
+size. Fewer would leave regions such as the channels between the banks with
+one cluster or none, and more would add cell area that the 47% starting
+utilization does not allow for. The spare flops add clock power, which is
+recorded with the sign-off's power breakdown.
+
+A metal-only change must keep every base cell in its place and size, fill
+included. It connects spare inputs and outputs in place of their ties, and
+the patch is taken from the synthesized changed RTL, never edited by hand.
+
 Layout revision 2
 -----------------
 
