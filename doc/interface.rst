@@ -161,7 +161,7 @@ The APB3 slave has no wait states. ``paddr[11:2]`` selects a 32-bit register and
    * - 0x000
      - ``CONTROL``
      - RW
-     - bit 0 ``rx_enable``, bit 1 ``tx_enable`` (staged)
+     - bit 0 ``rx_enable``, bit 1 ``tx_enable``, bit 2 ``rx_invert``, bit 3 ``tx_invert`` (staged; bits 2 and 3 in layout revision 3 only)
    * - 0x004
      - ``WEIGHTS``
      - RW
@@ -183,7 +183,11 @@ The APB3 slave has no wait states. ``paddr[11:2]`` selects a 32-bit register and
      - RW
      - ``PATTERNn`` bit *i* is pattern bit 32\ *n* + *i* (staged)
 
-Unused bits read as zero and ignore writes. Every read-write register
+Unused bits read as zero and ignore writes. Layout revisions 1 and 2 have no
+``rx_invert`` or ``tx_invert``, so there ``CONTROL`` bits 2 and 3 are unused.
+``rx_invert`` demaps each symbol as its complex conjugate and ``tx_invert``
+negates every transmitted Q level (see the specification, *Demapper* and
+*Reads and unpack*). Every read-write register
 resets to zero. ``STATUS`` and ``UNDERRUNS`` show the live state, so
 ``STATUS`` bit 1 reads 1 once the core has reloaded after its reset. ``APPLY``
 bit 0 and ``STATUS`` bit 0 also read 1 while the reload after ``rst_n`` is in

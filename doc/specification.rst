@@ -241,6 +241,25 @@ weight. The bits of a dimension are labelled as follows. b0 is 0 for a positive
 level. For 16QAM b1 is 0 for the outer levels (+-60). For 64QAM b1 b2 is 11,
 10, 00 and 01 for the magnitudes 16, 48, 80 and 112.
 
+Spectral inversion
+^^^^^^^^^^^^^^^^^^
+
+With ``rx_invert`` set (layout revision 3), each symbol is demapped as its
+complex conjugate (I, -Q). The sign of Q is inverted as it enters the first
+product stage, while the magnitude *u* is formed from the sample as received.
+Q.b0 is therefore the LLR of -*y* computed exactly as above, so it is the
+negated LLR up to the floor's rounding (floor(-*v*/256) in place of
+-floor(*v*/256)), and Q.b1 and Q.b2, which depend on *u* only, are unchanged.
+The one sample whose negation 8 bits can't hold is *y* = -128. Its Q.b0 is
+that of a sample of +128 (*u* = 128 *w*), which can exceed that of +127 where
+the LLR does not saturate. I is never changed.
+
+``rx_invert`` is part of the set that the receive path adopts with its marker
+beat, together with the weights. The first symbol demapped with a new value
+is lane 0 of the first accepted beat that carries ``rx_frame`` after the
+shadow configuration has loaded, and every earlier beat keeps the old value
+through the whole pipeline.
+
 A symbol's LLRs are in this order: 16QAM I.b0, I.b1, Q.b0, Q.b1, and 64QAM I.b0,
 I.b1, I.b2, Q.b0, Q.b1, Q.b2. Both formats' products are formed for every symbol.
 From the magnitudes on, only the symbol's own format is loaded, so the other
@@ -412,6 +431,15 @@ low.
      - 111, 110, 100, 101
      - -1, -3, -5, -7
 
+With ``tx_invert`` set (layout revision 3), the Q level of every symbol is
+negated at the pins, after the output registers. A level is odd, so its
+negation inverts bits 3 to 1 of the nibble and keeps bit 0, and the zero that
+stands on ``tx_data`` while ``tx_valid`` is low stays zero. The I level is
+never changed. ``tx_invert`` takes effect with the enables: the levels on
+``tx_data`` are negated from the first cycle in which the core's copy of the
+enables holds the new value, which is the second cycle after the shadow load.
+The first symbol affected is lane 0 of the step presented in that cycle.
+
 This is the labelling of the demapper, so a level sent as *y* = level x 20
 (16QAM) or level x 16 (64QAM) comes back with LLR signs that give the sent bits.
 
@@ -443,7 +471,8 @@ Configuration
 -------------
 
 The register file keeps three copies of the configuration (``rx_enable``,
-``tx_enable``, ``w16``, ``w64`` and the 256-bit pattern). The staged copy is
+``tx_enable``, ``w16``, ``w64``, the 256-bit pattern and, in layout revision 3,
+``rx_invert`` and ``tx_invert``). The staged copy is
 what software writes and reads. The applied copy, in the APB domain, is loaded
 from the staged copy by an accepted write to ``APPLY`` and by nothing else. The
 shadow copy, in the core, is loaded from the applied copy by a four-phase
@@ -463,7 +492,8 @@ request.
 The enables take effect when the shadow loads. The pattern, weights and
 constants are adopted by the receive path at its next accepted marker and the
 pattern by the transmit path at its next step at slot 0, so that every symbol
-uses one consistent set.
+uses one consistent set. ``rx_invert`` loads with the weights and is adopted
+with them. ``tx_invert`` loads with the enables and takes effect with them.
 
 After ``rst_n`` the core is unconfigured. It requests a reload, which the APB
 domain serves from the applied copy with the same handshake once no apply is in
