@@ -22,7 +22,7 @@ VIEW_CORNERS := SS TT FF
 export STAMP_SETTINGS := $(TOOL_VERSIONS)
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pins macros power scan global stitch place report \
+.PHONY: all synth floorplan pins macros power scan global spares stitch place report \
 	clock groute droute gds handoff port-skew port-skew-bad routed-picture check-routed signoff \
 	signoff-rev1 signoff-rev2 signoff-rev2-lock rev2 rev2-picture rev1-handoff rev2-handoff rev2-checks rev2-instances rev2-routed rev2-port-skew \
 	ci signoff-bench signoff-rev2-lock ci-flow equivalence early check-floorplan check-placed check-floorplan-bad slvt picture clean FORCE
@@ -37,6 +37,7 @@ macros: $(BUILD)/macros.odb
 power: $(BUILD)/power.odb
 scan: $(BUILD)/scan.odb
 global: $(BUILD)/global.odb
+spares: $(BUILD)/spares.odb
 stitch: $(BUILD)/stitched.odb
 place: $(BUILD)/placed.odb
 report: $(BUILD)/report/summary.txt
@@ -65,7 +66,8 @@ $(eval $(call stage,macros,$(BUILD)/pins.odb flow/macros.tcl flow/macro_plan.tcl
 $(eval $(call stage,power,$(BUILD)/macros.odb flow/power.tcl $(COMMON),$(BUILD)/power.odb,flow/power.tcl))
 $(eval $(call stage,scan,$(BUILD)/power.odb flow/scan_swap.tcl $(COMMON),$(BUILD)/scan.odb,flow/scan_swap.tcl))
 $(eval $(call stage,global,$(BUILD)/scan.odb flow/global_place.tcl $(COMMON) $(SDC),$(BUILD)/global.odb,flow/global_place.tcl))
-$(eval $(call stage,stitch,$(BUILD)/global.odb flow/scan_stitch.tcl $(COMMON) $(SDC),$(BUILD)/stitched.odb,flow/scan_stitch.tcl))
+$(eval $(call stage,spares,$(BUILD)/global.odb flow/spares.tcl $(COMMON),$(BUILD)/spares.odb,flow/spares.tcl))
+$(eval $(call stage,stitch,$(BUILD)/spares.odb flow/scan_stitch.tcl $(COMMON) $(SDC),$(BUILD)/stitched.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,shift,$(BUILD)/stitched.odb flow/shift_check.tcl $(COMMON) constraints/$(DESIGN).shift.sdc,$(BUILD)/stitch/shift_check.txt,flow/shift_check.tcl))
 $(eval $(call stage,place,$(BUILD)/stitched.odb flow/detail_place.tcl $(COMMON) $(SDC) $(REV2_SDC),$(BUILD)/placed.odb,flow/detail_place.tcl))
 $(eval $(call stage,clock,$(BUILD)/placed.odb flow/clock_tree.tcl $(COMMON) $(REV2_SDC) $(GUARD_SDC),$(BUILD)/clocked.odb,flow/clock_tree.tcl))

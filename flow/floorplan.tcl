@@ -48,8 +48,16 @@ set site_width 0.054
 set row_height 0.27
 set tap_area [master_area [find_master $tap_master]]
 set tap_area_estimate 0.0
+
+# spares counted at one cluster a grid point of the whole core, an upper bound
+set cluster_area [expr {[master_area [find_master $spare_tie_high]] + [master_area [find_master $spare_tie_low]]}]
+foreach {name count tie} $spare_kinds {
+  set cluster_area [expr {$cluster_area + $count * [master_area [find_master $name]]}]
+}
+set pclk_spare_area [expr {$spare_pclk_clusters * $spare_pclk_flops * [master_area [find_master SDFHx1_ASAP7_75t_R]]}]
+set spare_area_estimate 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set needed [expr {($cell_area + $scan_growth + $tap_area_estimate + $macro_area) / $target_utilization}]
+  set needed [expr {($cell_area + $scan_growth + $tap_area_estimate + $spare_area_estimate + $macro_area) / $target_utilization}]
   # the die is a times as wide as high and the core lies m inside it, so the core
   # area (a h - 2 m)(h - 2 m) gives a quadratic in the die height h
   set a $aspect_ratio
@@ -59,6 +67,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_width [expr {$aspect_ratio * $die_height - 2 * $m}]
   set rows [expr {$core_height / $row_height}]
   set tap_area_estimate [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+  set grid_points [expr {int(ceil(($core_width - $spare_offset) / $spare_pitch) * ceil(($core_height - $spare_offset) / $spare_pitch))}]
+  set spare_area_estimate [expr {$grid_points * $cluster_area + $pclk_spare_area}]
 }
 
 # the east column holds four realign groups and the tx row, each one macro high
@@ -75,7 +85,7 @@ set die_height [expr {$core_height + 2 * $die_margin}]
 set die_width [expr {$site_width * round($aspect_ratio * $die_height / $site_width)}]
 set core_width [expr {$die_width - 2 * $die_margin}]
 set core_area [expr {$core_width * $core_height}]
-set utilization [expr {($cell_area + $scan_growth + $tap_area_estimate + $macro_area) / $core_area}]
+set utilization [expr {($cell_area + $scan_growth + $tap_area_estimate + $spare_area_estimate + $macro_area) / $core_area}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -98,6 +108,7 @@ foreach {label value} [list \
     "standard cells (synthesis)" [format "%.1f um2, %d cells" $cell_area [expr {[llength [$block getInsts]] - $macro_count}]] \
     "scan flops, growth" [format "%.1f um2, %d flops" $scan_growth $flop_count] \
     "tap cells, estimate" [format "%.1f um2" $tap_area_estimate] \
+    "spare cells, upper bound" [format "%.1f um2, %d clusters" $spare_area_estimate $grid_points] \
     "SRAM macros" [format "%.1f um2, %d macros" $macro_area $macro_count] \
     "target utilization" [format "%.0f%%" [expr {100 * $target_utilization}]] \
     "core" [format "%.3f x %.3f um, %.0f um2" $core_width $core_height $core_area] \

@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-load_stage $build_dir/global.odb
+load_stage $build_dir/spares.odb
 set block [ord::get_db_block]
 set out_dir $build_dir/stitch
 file mkdir $out_dir

@@ -79,6 +79,28 @@ set repair_sdc constraints/mdm_slice_rev2.func.sdc
 set hold_margin 8
 set setup_margin 10
 
+# spare clusters on a grid over the standard-cell rows; each kind with the tie
+# that holds its inputs, and flops clocked from the ungated root
+set spare_pitch 18.0
+set spare_offset 9.0
+set spare_row_width 4.0
+set spare_kinds {
+  INVx1_ASAP7_75t_L 2 lo
+  BUFx2_ASAP7_75t_L 2 lo
+  NAND2x1_ASAP7_75t_L 2 hi
+  NOR2x1_ASAP7_75t_L 2 lo
+  XOR2x1_ASAP7_75t_L 1 lo
+  XNOR2x1_ASAP7_75t_L 1 lo
+  AOI21x1_ASAP7_75t_L 1 lo
+  OAI21x1_ASAP7_75t_L 1 lo
+  AO22x1_ASAP7_75t_L 2 lo
+  SDFHx1_ASAP7_75t_R 2 clk
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_pclk_clusters 4
+set spare_pclk_flops 2
+
 # scan
 set scan_chain_count 16
 set scan_pclk_chain 15
