@@ -5,42 +5,42 @@ mdm_slice,bench_rx_symbols_per_cycle,10
 mdm_slice,bench_steady_from_ns,1583.6
 mdm_slice,bench_steady_to_ns,3849.2
 mdm_slice,bench_tx_symbols_per_cycle,10
-mdm_slice,cell_area_um2,6433.41
-mdm_slice,core_area_um2,28118.6
-mdm_slice,die_area_um2,29628.4
+mdm_slice,cell_area_um2,6518.03
+mdm_slice,core_area_um2,29042.4
+mdm_slice,die_area_um2,30576.5
 mdm_slice,excepted_endpoints,1204
 mdm_slice,exceptions,14
-mdm_slice,hold_slack_ns,0.007099
-mdm_slice,logic_power_mw,21.7784
+mdm_slice,hold_slack_ns,0.009295
+mdm_slice,logic_power_mw,22.2031
 mdm_slice,max_delays_ns,1.943
 mdm_slice,period_ns,0.943
-mdm_slice,power_mw,82.0907
+mdm_slice,power_mw,82.5108
 mdm_slice,rx_symbols_per_lane,1
-mdm_slice,setup_slack_ns,0.02739
+mdm_slice,setup_slack_ns,0.046643
 mdm_slice,synth_cells,36730
-mdm_slice,timed_endpoints,32228
+mdm_slice,timed_endpoints,32432
 mdm_slice,tx_symbols_per_lane,1
-mdm_slice,wire_length_um,313864
+mdm_slice,wire_length_um,315929
 mdm_slice_rev2,bench_cycles,4324
 mdm_slice_rev2,bench_lanes,10
 mdm_slice_rev2,bench_rx_symbols_per_cycle,10
 mdm_slice_rev2,bench_steady_from_ns,1583.6
 mdm_slice_rev2,bench_steady_to_ns,3849.2
 mdm_slice_rev2,bench_tx_symbols_per_cycle,10
-mdm_slice_rev2,cell_area_um2,6433.41
-mdm_slice_rev2,core_area_um2,28118.6
-mdm_slice_rev2,die_area_um2,29628.4
+mdm_slice_rev2,cell_area_um2,6518.03
+mdm_slice_rev2,core_area_um2,29042.4
+mdm_slice_rev2,die_area_um2,30576.5
 mdm_slice_rev2,eco_cells_touched,0
 mdm_slice_rev2,excepted_endpoints,1204
 mdm_slice_rev2,exceptions,14
-mdm_slice_rev2,hold_slack_ns,0.007099
-mdm_slice_rev2,logic_power_mw,21.8136
+mdm_slice_rev2,hold_slack_ns,0.009295
+mdm_slice_rev2,logic_power_mw,22.2427
 mdm_slice_rev2,max_delays_ns,1.943
 mdm_slice_rev2,period_ns,0.943
-mdm_slice_rev2,power_mw,82.1259
+mdm_slice_rev2,power_mw,82.5504
 mdm_slice_rev2,rx_symbols_per_lane,1
-mdm_slice_rev2,setup_slack_ns,0.027946
+mdm_slice_rev2,setup_slack_ns,0.038975
 mdm_slice_rev2,synth_cells,36730
-mdm_slice_rev2,timed_endpoints,32228
+mdm_slice_rev2,timed_endpoints,32432
 mdm_slice_rev2,tx_symbols_per_lane,1
-mdm_slice_rev2,wire_length_um,316774
+mdm_slice_rev2,wire_length_um,319117

@@ -61,6 +61,8 @@ def read_def(path):
 
 
 def cell_class(name, cell):
+    if name.startswith("spare_"):
+        return "spare"
     if cell.startswith("fakeram"):
         return "SRAM"
     if cell.startswith(REGISTER_PREFIXES):
