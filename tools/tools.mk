@@ -12,3 +12,7 @@ eqcheck: equivalence
 
 # options of the place-and-route tool beyond OpenROAD's, read by the flow's scripts
 export TOOL_OPTIONS := tools/options.tcl
+
+# the patch of a metal-only change, mapped onto the spare kinds
+ECO_MAP_SCRIPT := tools/eco_map.tcl
+ECO_MAP := gatesyn $(ECO_MAP_SCRIPT)
