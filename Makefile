@@ -45,7 +45,7 @@ clock: $(BUILD)/clocked.odb
 groute: $(BUILD)/routed_global.odb
 droute: $(BUILD)/routed.odb
 gds: $(GDS)
-handoff: rev1-handoff rev2-handoff
+handoff: rev1-handoff rev2-handoff rev3-handoff
 
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTHESIS_SCRIPT) flow/settings.tcl $(SDC)
 $(STAMPS)/synth: FORCE $(SYNTH_INPUTS)
@@ -206,7 +206,7 @@ rev2-checks: $(REV2_CHECKS)
 # continuous integration: the flow through global placement and scan stitching,
 # whose scripts stop on unconstrained endpoints, unmatched constraints, illegal
 # macros and unconnected supplies
-CI_STEPS := signoff-bench signoff-rev2-lock ci-flow check-floorplan check-floorplan-bad equivalence early $(OWN_CHECKS)
+CI_STEPS := signoff-bench signoff-rev2-lock signoff-rev3-function ci-flow check-floorplan check-floorplan-bad equivalence early $(OWN_CHECKS)
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)
@@ -266,8 +266,8 @@ check-routed: $(BUILD)/routed.odb
 	python3 scripts/slvt_share.py --def $(BUILD)/routed.def --limit 25
 
 # the whole sign-off from a clean build, with the project's own checks
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
-signoff: signoff-rev1 signoff-rev2
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv), rev 3 included
+signoff: signoff-rev1 signoff-rev2 signoff-rev3
 
 signoff-rev1: $(GDS) rev1-handoff routed-picture check-routed port-skew port-skew-bad
 	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/route/$(DESIGN).v
@@ -284,3 +284,6 @@ signoff-rev2: $(REV2_GDS) rev2-handoff rev2-picture rev2-checks eco-checks-bad |
 
 clean:
 	rm -rf $(BUILD)/*
+
+# rev 3, the metal-only change on the rev 2 database
+include eco/rev3.mk

@@ -44,3 +44,26 @@ mdm_slice_rev2,synth_cells,36730
 mdm_slice_rev2,timed_endpoints,32432
 mdm_slice_rev2,tx_symbols_per_lane,1
 mdm_slice_rev2,wire_length_um,319117
+mdm_slice_rev3,bench_cycles,4324
+mdm_slice_rev3,bench_lanes,10
+mdm_slice_rev3,bench_rx_symbols_per_cycle,10
+mdm_slice_rev3,bench_steady_from_ns,1583.6
+mdm_slice_rev3,bench_steady_to_ns,3849.2
+mdm_slice_rev3,bench_tx_symbols_per_cycle,10
+mdm_slice_rev3,cell_area_um2,6518.03
+mdm_slice_rev3,core_area_um2,29042.4
+mdm_slice_rev3,die_area_um2,30576.5
+mdm_slice_rev3,eco_cells_touched,0
+mdm_slice_rev3,excepted_endpoints,1212
+mdm_slice_rev3,exceptions,14
+mdm_slice_rev3,hold_slack_ns,0.009317
+mdm_slice_rev3,logic_power_mw,22.3311
+mdm_slice_rev3,max_delays_ns,1.943
+mdm_slice_rev3,period_ns,0.943
+mdm_slice_rev3,power_mw,82.6388
+mdm_slice_rev3,rx_symbols_per_lane,1
+mdm_slice_rev3,setup_slack_ns,0.009048
+mdm_slice_rev3,synth_cells,36809
+mdm_slice_rev3,timed_endpoints,32454
+mdm_slice_rev3,tx_symbols_per_lane,1
+mdm_slice_rev3,wire_length_um,329933

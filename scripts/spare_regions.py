@@ -30,6 +30,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--radius", type=float, default=12.0)
+    parser.add_argument("--used", help="spares_used.tsv of a metal-only change")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     try:
@@ -81,6 +82,25 @@ def main():
     for region in sorted(rows):
         counts = [rows[region][kind] for kind in kinds]
         lines.append(f"{region}\t{cluster_count[region]}\t" + "\t".join(map(str, counts)) + f"\t{sum(counts)}")
+    if args.used:
+        try:
+            used_rows = [line.rstrip("\n").split("\t") for line in open(args.used)][1:]
+        except OSError as error:
+            fail(f"cannot read {args.used}: {error}")
+        used = collections.defaultdict(collections.Counter)
+        for row in used_rows:
+            cluster = row[0].rsplit("_", 2)[0]
+            if cluster not in region_of:
+                fail(f"spare {row[0]} is not in the layout")
+            used[region_of[cluster]][re.sub(r"_ASAP7.*", "", row[1])] += 1
+        lines.append("")
+        lines.append("region\tclusters used\t" + "\t".join(kinds) + "\tspares used")
+        for region in sorted(used):
+            counts = [used[region][kind] for kind in kinds]
+            clusters_used = len({row[0].rsplit("_", 2)[0] for row in used_rows
+                                 if region_of[row[0].rsplit("_", 2)[0]] == region})
+            lines.append(f"{region}\t{clusters_used}\t" + "\t".join(map(str, counts)) + f"\t{sum(counts)}")
+        lines.append(f"spares used {len(used_rows)} of {len(spares) - 2 * len(clusters)}")
     total = len(spares)
     lines.append("")
     lines.append(f"spare cells {total} in {len(clusters)} clusters, of {placed} placed cells ({100.0 * total / placed:.2f}%)")
