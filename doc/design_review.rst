@@ -168,6 +168,76 @@ comparisons are not kept in the repository; the rows below name what is.
        would save power only in idle cycles, which traffic seldom has.
      - the specification, bench runs ``test=workload`` and ``test=residue``
 
+The spare plan and the specification of spectral inversion were read before
+revision 3 was built, by a reader who had no part in them and who had the
+requirements, those sections and the interface description, and ran nothing
+(DR-18 to DR-23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - ``tx_invert`` as first written inverted bits 3 to 1 of the Q nibble, so
+       the zero that stands on ``tx_data`` while ``tx_valid`` is low would read
+       1110 (-2) in every idle lane with the bit set.
+     - high
+     - The specification qualifies the inversion by bit 0 of the level, which
+       is 1 for every odd level and 0 for the idle zero. The RTL follows it.
+     - bench runs ``test=tx_invert`` and ``test=invert_apply``
+   * - DR-19
+     - Negating the Q level after the ``tx_data`` registers needs 30 XOR-type
+       gates beside those registers and their port buffers, and a cluster
+       holds one XOR and one XNOR. The patch must spread over clusters up to
+       60 um away on port paths of 424 ps.
+     - high
+     - Not changed in the RTL. Rev 3 takes XNOR and XOR spares for each other
+       where an input's complement is a base net, clones the patch register
+       near each group of lanes and buffers long patch nets with spares. The
+       transmit outputs keep +29.7 ps at SS in rev 3.
+     - sign-off timing of rev 3 (``runs/rev3_eco.rst``)
+   * - DR-20
+     - A grid point is dropped where its cluster meets a macro halo, so a
+       14 um channel between banks can hold no cluster at some grid
+       alignments.
+     - medium
+     - Not changed. In the layout of release 1.2, four clusters sit among the
+       realign registers (``scripts/spare_regions.py``). A later floorplan that
+       moves the banks must check it again. Listed as open.
+     - ``runs/spares.rst``
+   * - DR-21
+     - The plan did not define layout revision 3, its base database, budgets
+       and limits.
+     - medium
+     - The specification has a section for revision 3 (the revision 2
+       database, its budgets and pins, metal only).
+     - sign-off configuration ``mdm_slice_rev3``
+   * - DR-22
+     - The spare flops were called open outputs, though each drives the next
+       flop's scan input, and a register built from one needs an inverter for
+       a true output and a gate for its reset. The spare area was left out of
+       the utilization.
+     - low
+     - The specification says so, and the floorplan counts the spares at one
+       cluster a grid point (46.0% at the floorplan).
+     - ``build/floorplan/sizes.rst`` of the flow
+   * - DR-23
+     - The first symbol that each bit affects is given from the shadow load,
+       which lies a synchronizer delay after the ``APPLY`` write, and the
+       north strip of the core lies up to 17 um from a cluster.
+     - low
+     - Not changed. The bench sees only the ports, so it bounds the first
+       negated transmit step (no earlier than four cycles after the
+       ``APPLY`` write, a whole step, once, before the handshake ends) and
+       checks ``rx_invert`` at the first marker after the handshake. The APB
+       registers lie within reach of the four clusters with ``pclk`` flops.
+     - bench run ``test=invert_apply``
+
 Not changed: choosing ``LANES`` from the throughput rather than the cell count.
 The requirements set it after trial synthesis within 6 to 10, and throughput is
 held per lane.

@@ -23,10 +23,11 @@ Clock latency and skew
 
 The chip's tree sees the insertion delays below, from the ``clk`` and
 ``pclk`` pins to the register clock pins, midway between early and late with
-the 5% derates, on the routed layout's extraction. Both revisions have the
-same tree, and their arrivals differ by 0.41 ps at most. Release 1.1 adds a
-stage of clock gates on most branches, so its insertion delay is about 30 ps
-longer at SS than release 1.0's.
+the 5% derates, on the routed layout's extraction (``scripts/clock_arrival.tcl``
+on the base of release 1.2). The three revisions have the same tree. Rev 2's
+arrivals differ from rev 1's by 0.33 ps at most, and rev 3's from rev 2's by
+1.86 ps at most. The sinks include the 94 spare flops on ``clk`` and the 8 on
+``pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -36,35 +37,36 @@ longer at SS than release 1.0's.
      - mean
      - earliest to latest
      - spread
-   * - ``clk``, 6,533 registers
+   * - ``clk``, 6,627 registers
      - SS
-     - 322.4 ps
-     - 297.1 to 335.2 ps
-     - 38.1 ps
-   * - ``clk``, 6,533 registers
+     - 336.2 ps
+     - 319.2 to 354.0 ps
+     - 34.9 ps
+   * - ``clk``, 6,627 registers
      - TT
-     - 232.7 ps
-     - 213.0 to 243.9 ps
-     - 30.9 ps
-   * - ``clk``, 6,533 registers
+     - 243.7 ps
+     - 227.3 to 258.0 ps
+     - 30.6 ps
+   * - ``clk``, 6,627 registers
      - FF
-     - 182.3 ps
-     - 166.1 to 193.0 ps
-     - 26.9 ps
+     - 191.4 ps
+     - 175.2 to 203.7 ps
+     - 28.5 ps
    * - ``clk``, 20 SRAM clock pins
      - SS / TT / FF
-     - 269.3 / 196.1 / 155.1 ps
-     - 246.5 to 281.5 ps at SS
-     - 35.0 ps at SS
-   * - ``pclk``, 593 registers
+     - 288.2 / 210.6 / 166.7 ps
+     - 272.3 to 306.0 ps at SS
+     - 33.7 ps at SS
+   * - ``pclk``, 601 registers
      - SS / TT / FF
-     - 112.7 / 81.5 / 64.2 ps
-     - 111.5 to 113.5 ps at SS
-     - 2.0 ps at SS
+     - 118.6 / 85.2 / 66.8 ps
+     - 116.7 to 120.2 ps at SS
+     - 3.4 ps at SS
 
-Every port register lies within 25.3 ps of the mean arrival at SS (limit
-30 ps), and the worst of them is a transmit bank's address register behind
-its gate. The Liberty views carry these latencies in their arcs.
+Every port register lies within 17.0 ps of the mean arrival at SS (17.2 ps in
+rev 3, limit 30 ps), and the worst of them is a transmit bank's address
+register behind its gate. The Liberty views carry these latencies in their
+arcs.
 
 Pins
 ----
@@ -75,18 +77,18 @@ Pins
    * - pins
      - edge, layer
      - rev 1 place
-     - rev 2 place
+     - rev 2 and rev 3 place
    * - ``rx_data[159:0]``, ``rx_valid``, ``rx_frame``
      - west, M4
-     - y = 73.1 to 88.5 um
+     - y = 73.3 to 88.7 um
      - unchanged
    * - ``tx_valid``, ``tx_data[79:0]``
      - west, M4 (rev 1); south, M5 (rev 2)
-     - y = 39.5 down to 31.8 um, ``tx_valid`` northmost
+     - y = 42.4 down to 34.8 um, ``tx_valid`` northmost
      - x = 2.268 to 9.948 um, ``tx_valid`` westmost, 0.096 um pitch
    * - ``llr_data[255:0]``, ``llr_valid``, ``llr_start``
      - east, M4
-     - y = 37.1 to 116.5 um, each 64-bit slot beside its realign group
+     - y = 38.1 to 118.6 um, each 64-bit slot beside its realign group
      - unchanged
    * - ``enc_data[63:0]``, ``enc_valid``, ``enc_ready``
      - east, M4
@@ -94,15 +96,15 @@ Pins
      - unchanged
    * - APB
      - north, M5
-     - x = 90.1 to 97.7 um
+     - x = 78.9 to 86.6 um
      - unchanged
    * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - north, M5
-     - x = 104.6 to 113.2 um
+     - x = 106.2 to 114.9 um
      - unchanged
    * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - south, M5
-     - x = 119.8 to 122.9 um
+     - x = 121.7 to 124.8 um
      - unchanged
 
 The TX bus keeps one order on both edges. Walked counterclockwise from the
@@ -112,14 +114,15 @@ north-west corner, it runs ``tx_valid``, ``tx_data[79]``, down to
 Power and IR drop
 -----------------
 
-On the bench's workload at TT and 1.06 GHz, the block takes 82.1 mW: 21.8 mW
-in logic, registers and the clock tree, and 60.3 mW in the 20 SRAMs, each at
-its typical-only Liberty's power (2.985 to 3.004 mW) plus 0.02 mW, so that no
-SRAM counts below the 3 mW of the requirements. The static IR drop at that
-power is 1.10% (7.7 mV) on the worst rail (VSS). The SRAM figures are
+On the bench's workload at TT and 1.06 GHz, rev 1 takes 82.5 mW: 22.2 mW in
+logic, registers and the clock tree, and 60.3 mW in the 20 SRAMs, each at its
+typical-only Liberty's power (2.985 to 3.004 mW) plus 0.02 mW, so that no SRAM
+counts below the 3 mW of the requirements. Rev 2 takes 82.6 mW and rev 3
+82.6 mW (22.3 mW in logic). The static IR drop at that power is 0.76%
+(5.35 mV) on the worst rail (VDD) in every revision. The SRAM figures are
 estimates. The drop is the block's own, fed at its M8 pins, and the chip's
-drop above them adds to it. Release 1.0 took 88.9 mW, 28.6 mW of it in
-logic; the clock gates of release 1.1 make the difference.
+drop above them adds to it. The spare cells take 0.12 mW, almost all of it in
+the clock pins of the spare flops.
 
 Rev 2
 -----
@@ -128,21 +131,34 @@ Rev 2 is built from the rev 1 routed database by the script in ``eco/``. It
 differs from rev 1 in the sample input budget (613 ps), the LLR output budget
 (472 ps) and the TX pins alone. The 81 TX nets are routed again, and no
 instance is added, moved, resized or removed. Every register and SRAM clock
-pin keeps its rev 1 arrival within 0.41 ps at SS and 0.21 ps at FF. The
+pin keeps its rev 1 arrival within 0.33 ps at SS and 0.18 ps at FF. The
 netlist and every latency in cycles are those of rev 1. The rev 1 layout is
-repaired against the rev 2 budgets, so that the ECO needs no new cell. In the
-Liberty views the TX outputs leave 14 to 22 ps later at SS, through their
-longer wires to the south edge, and two scan inputs move by up to 0.8 ps.
-Every other arc is the same.
+repaired against the rev 2 budgets, so that the ECO needs no new cell.
+
+Rev 3
+-----
+
+Rev 3 is built from the rev 2 routed database by the scripts in ``eco/rev3``,
+with the budgets and pins of rev 2. It adds ``rx_invert`` and ``tx_invert``
+(``CONTROL`` bits 2 and 3) in the metal and via layers alone: 245 spare cells
+are connected, and no cell is added, moved, resized or removed. With both bits
+at 0 its function is that of rev 1 and rev 2. Every register and SRAM clock
+pin keeps its rev 2 arrival within 1.86 ps at SS and 1.04 ps at FF. The Q
+levels of ``tx_data`` now pass through a spare gate after their registers,
+and the transmit outputs keep 29.7 ps of setup slack at SS. Its netlist
+differs from rev 2's, so its Liberty, netlist and SPEF views replace rev 2's
+for a chip that takes rev 3.
 
 Building each revision
 ----------------------
 
 ``make droute`` builds the rev 1 routed database from the RTL, ``make rev2``
-the rev 2 database from it, and ``make handoff`` the views of both:
-``build/handoff/`` for rev 1 and ``build/rev2/handoff/`` for rev 2, each with
-the GDS, LEF, netlist, routed database, Liberty at SS, TT and FF, SPEF per
-corner and SDC per mode, and for rev 2 the ECO scripts. The kit's extraction
+the rev 2 database from it, ``make rev3`` the rev 3 database from rev 2's and
+the changed RTL, and ``make handoff`` the views of all three:
+``build/handoff/``, ``build/rev2/handoff/`` and ``build/rev3/handoff/``, each
+with the GDS, LEF, netlist, routed database, Liberty at SS, TT and FF, SPEF
+per corner and SDC per mode, and for rev 2 and rev 3 the ECO scripts (for rev 3
+also its patches and its list of connections). The kit's extraction
 rules have one RC corner, so the three SPEF files of a revision are the same.
 
 Bring-up sequence

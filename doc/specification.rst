@@ -12,7 +12,9 @@ ASAP7 and signed off flat as one level named ``mdm_slice`` at 1.06 GHz.
 
 The RTL is frozen from commit 475f86d on, the commit whose layout passed the
 whole sign-off. A later change of the RTL needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. A change made after the base
+masks, such as the spectral inversion of layout revision 3, is a patch in
+``eco/`` on the frozen RTL and bench, applied to a copy by the build.
 
 Ports and registers are specified in the interface description
 (*mdm_slice interface*). This document gives the function, the pipeline, the
@@ -145,7 +147,8 @@ A lane synthesizes to about 2,000 cells rather than the 2,800 first estimated,
 so even 10 lanes falls short of 50,000, and ``LANES`` is 10. The routed layout
 of release 1.0 held 45,904 cells after the clock tree and repair. The clock
 gates of release 1.1 took out the load multiplexers, and its layout holds
-44,153. At 10 lanes ``rx_data`` is
+44,153. The base of release 1.2 holds 44,361, spares and their ties included.
+At 10 lanes ``rx_data`` is
 160 bits and ``tx_data`` 80 bits, and a beat brings 40 to 60 LLRs.
 
 Receive path
@@ -433,8 +436,9 @@ low.
 
 With ``tx_invert`` set (layout revision 3), the Q level of every symbol is
 negated at the pins, after the output registers. A level is odd, so its
-negation inverts bits 3 to 1 of the nibble and keeps bit 0, and the zero that
-stands on ``tx_data`` while ``tx_valid`` is low stays zero. The I level is
+negation inverts bits 3 to 1 of the nibble and keeps bit 0. The inversion is
+qualified by bit 0 itself, so the zero that stands on ``tx_data`` while
+``tx_valid`` is low stays zero. The I level is
 never changed. ``tx_invert`` takes effect with the enables: the levels on
 ``tx_data`` are negated from the first cycle in which the core's copy of the
 enables holds the new value, which is the second cycle after the shadow load.
@@ -536,13 +540,15 @@ Floorplan
 ---------
 
 The die is a rectangle of 1.6:1, long east to west. The core is sized for 47%
-utilization of cells after scan, taps and macros, and the die adds a margin of
-2.16 um on each side. The floorplan step derives the size from the synthesized
-netlist. At 10 lanes the standard cells take 5,269 um2, the swap to scan flops
-adds 519 um2 for 7,122 flops, the taps about 156 um2 and the 20 SRAMs
-7,223 um2. At 47% this asks for 28,016 um2 of core. The core is made
-213.408 x 131.76 um (28,119 um2), whose height is a whole number of macro rows
-on the 2.16 um grid, so utilization starts at 46.8%, and the die is
+utilization of cells after scan, taps, spares and macros, and the die adds a
+margin of 2.16 um on each side. The floorplan step derives the size from the
+synthesized netlist. At 10 lanes the standard cells take 5,269 um2, the swap
+to scan flops adds 519 um2 for 7,122 flops, the taps about 157 um2, the spares
+at most 192 um2 (84 clusters) and the 20 SRAMs 7,223 um2. At 47% this asks for
+28,425 um2 of core. The core is made 216.864 x 133.92 um (29,042 um2), whose
+height is a whole number of macro rows on the 2.16 um grid, so utilization
+starts at 46.0%, and the die is 221.184 x 138.24 um (30,576 um2). Release 1.1,
+without spares, had a core one macro-grid step smaller and a die of
 217.728 x 136.08 um.
 
 ::
@@ -641,20 +647,24 @@ registers and configuration transfer in the north-west.
 The gates are LVT, so that a patch driven through a long wire keeps its speed,
 and the flops are RVT like the design's own. The four clusters nearest the
 centre of the APB register file also hold two ``SDFHx1`` on ``pclk`` each.
-Spare gates and ties are kept from optimization, and their outputs are left
-open. Spare flops are clocked from the ungated branch of the tree, have
+Spare gates and ties are kept from optimization, and the gates' outputs are
+left open. Spare flops are clocked from the ungated branch of the tree, have
 ``SE`` on ``scan_en`` and are stitched into the scan chains like any other
-flop, so a spare flop put to use is scanned and no chain changes in a
-metal-only change. A register added by such a change is therefore on the
-ungated clock and takes an enable through an ``AO22x1`` instead of a clock
-gate.
+flop, so a spare flop's ``QN`` drives the next flop's ``SI``. A spare flop put
+to use is therefore scanned, and no chain changes in a metal-only change. A
+register added by such a change is on the ungated clock, and takes its enable
+through an ``AO22x1`` and its synchronous reset through a ``NOR2x1`` or
+``AOI21x1`` instead of a clock gate. The kit's scan flop has only ``QN``, so
+a register that is read in true form also takes an inverter.
 
 The mix covers a register field with its decode and enable (flops, AO22 as
 multiplexers, NAND, NOR and inverters), a sign or bit inversion across the
 lanes (XOR and XNOR), and buffers for a net that must reach across a region.
-One cluster holds 16 spare cells and two ties. The spares add about 1.5% to
-the placed cells, which lies within the 1% to 2% usual for a block of this
-size. Fewer would leave regions such as the channels between the banks with
+One cluster holds 16 spare cells and two ties. The floorplan counts the
+spares at one cluster for every grid point of the core, an upper bound, when
+it sizes the die for 47% utilization. At 10 lanes 47 points clear the SRAMs,
+so the layout holds 760 spare cells and 94 ties, 1.7% of the placed cells
+(1.9% with the ties), within the 1% to 2% usual for a block of this size. Fewer would leave regions such as the channels between the banks with
 one cluster or none, and more would add cell area that the 47% starting
 utilization does not allow for. The spare flops add clock power, which is
 recorded with the sign-off's power breakdown.
@@ -679,6 +689,20 @@ clock tree. No clock cell is added, resized or moved, and every register and
 SRAM clock pin keeps its arrival within 5 ps at SS and FF. At most 2,500
 instances may be added or moved, and no macro moves. The latency at every port
 is that of revision 1.
+
+Layout revision 3
+-----------------
+
+Revision 3 adds spectral inversion (``rx_invert`` and ``tx_invert``) as a
+metal-only change on the revision 2 routed database, with the budgets and
+pins of revision 2. Its RTL and testbench are the base files with the
+patches of the ECO applied. A script synthesizes the changed RTL, compares it
+by simulation with the revision 2 netlist, takes the logic that feeds every
+changed register, output and macro pin back to nets that the base already
+has, maps it onto the spare kinds and connects the nearest free spares. No
+cell is added, removed, moved or resized, the fill stays, and only the metal
+and via layers change. Every clock pin keeps its arrival within 5 ps of
+revision 2.
 
 SRAM model
 ----------

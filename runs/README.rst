@@ -49,9 +49,17 @@ change that each record describes.
      - The rev 2 budgets met on the rev 1 layout, then the pin move and the
        reroute of 81 nets, with no instance touched.
    * - ``release_signoff.rst``
-     - Both revisions from a fresh clone: the release run.
+     - Every revision from a fresh clone: the release runs.
    * - ``power_recovery.rst``
      - Release 1.1: the power breakdown of release 1.0, four attempts that
        take the logic from 28.6 to 21.8 mW, and the three faults that the
-       whole sign-off found after them. ``layout.png`` and
-       ``layout_rev2.png`` show the release 1.1 layouts.
+       whole sign-off found after them.
+   * - ``spares.rst``
+     - Release 1.2: spare-cell clusters in the base of both revisions, their
+       count and mix by region, their power, and the base's whole sign-off.
+       ``layout.png`` and ``layout_rev2.png`` show the base's revisions.
+   * - ``rev3_eco.rst``
+     - Rev 3: spectral inversion in metal only on the rev 2 database, eight
+       attempts at the spare assignment, the spares used, the layers that
+       changed and the paths through the new logic. ``layout_rev3.png``
+       shows it.

@@ -25,3 +25,13 @@ signoff-5,10,routed (whole sign-off),32.3,0.0,6.8,not recorded,0,6380.9,43200,48
 rev2-eco-2,10,rev 2 routed (whole sign-off),-9.9,-184.7,6.8,not recorded,0,6380.9,43200,48.9,not recorded,power_recovery.rst
 signoff-6,10,routed (whole sign-off),27.4,0.0,7.1,3,0,6433.4,44153,49.1,9.8,power_recovery.rst
 rev2-eco-3,10,rev 2 routed (whole sign-off),27.9,0.0,7.1,3,0,6433.4,44153,49.1,9.8,power_recovery.rst
+spares-1,10,routed (whole sign-off with --record),46.6,0.0,9.3,1,0,6518.0,44361,47.9,14.0,spares.rst
+rev2-eco-4,10,rev 2 routed (whole sign-off with --record),39.0,0.0,9.3,not recorded,0,6518.0,44361,47.9,14.0,spares.rst
+rev3-eco-1,10,rev 3 routed (flow estimate),-540.8,not recorded,not recorded,not recorded,0,6518.0,44361,47.9,not recorded,rev3_eco.rst
+rev3-eco-2,10,rev 3 routed (flow estimate),-310.9,not recorded,-0.8,not recorded,0,6518.0,44361,47.9,not recorded,rev3_eco.rst
+rev3-eco-3,10,rev 3 routed (flow estimate),-161.6,not recorded,-0.9,not recorded,0,6518.0,44361,47.9,not recorded,rev3_eco.rst
+rev3-eco-4,10,rev 3 routed (flow estimate),-95.0,not recorded,-0.9,not recorded,0,6518.0,44361,47.9,not recorded,rev3_eco.rst
+rev3-eco-5,10,rev 3 routed (sign-off slack),-44.5,-246.5,-1.2,not recorded,0,6518.0,44361,47.9,not recorded,rev3_eco.rst
+rev3-eco-6,10,rev 3 routed (sign-off slack and electrical),9.4,0.0,9.3,not recorded,0,6518.0,44361,47.9,not recorded,rev3_eco.rst
+rev3-eco-7,10,rev 3 routed (sign-off slack and electrical),-0.5,-0.5,9.3,not recorded,0,6518.0,44361,47.9,not recorded,rev3_eco.rst
+rev3-eco-8,10,rev 3 routed (whole sign-off with --record),9.0,0.0,9.3,not recorded,0,6518.0,44361,47.9,14.0,rev3_eco.rst

@@ -10,21 +10,36 @@ the 128-slot format pattern, the noise weights and the enables.
 
 ![layout](runs/layout.png)
 
-The block is delivered in two layout revisions. Rev 1 is the layout built
-from the frozen RTL (commit 25d96e9, the RTL freeze of release 1.1). Rev 2 is
-an ECO on the rev 1 routed database for the top level's floorplan revision 2:
-613 ps sample input delay, 472 ps LLR output delay and the TX symbol bus moved
-to the west half of the south edge (`runs/layout_rev2.png`, pins in the
-south-west corner). Both are signed off: the whole sign-off ended SIGNOFF PASS
-for `mdm_slice` and for `mdm_slice_rev2`, with every project script passing.
+## Revisions
 
-Release 1.1 lowers the logic's power on the bench's workload from 28.6 to
-21.8 mW through clock gates on the register groups that hold, a sequencer that
-reads its pattern through an index, and lanes that load only their symbol's
-format (`runs/power_recovery.rst`). Function, ports, pin sides and cycle
-latencies are those of release 1.0. The floorplan sizes the die from the
-cells, so the die is smaller (29,628 against 30,576 um2) and the pins stand
-at new places along their edges (*Integration notes*, Pins).
+The block is delivered in three layout revisions on one set of base layers.
+All three are signed off: the whole sign-off ended SIGNOFF PASS for
+`mdm_slice`, `mdm_slice_rev2` and `mdm_slice_rev3`, with every project script
+passing.
+
+| revision | what it changes | built from | picture |
+|---|---|---|---|
+| rev 1 | the base layers with 47 clusters of spare cells, and its own metal | the frozen RTL in `rtl/` (RTL freeze of release 1.1, commit 25d96e9) through the whole flow | `runs/layout.png` |
+| rev 2 | 613 ps sample input delay, 472 ps LLR output delay, the TX symbol bus on the west half of the south edge; 81 nets rerouted, no cell touched | the rev 1 routed database and `eco/pins.tcl`, `eco/route.tcl` | `runs/layout_rev2.png` |
+| rev 3 | spectral inversion (`CONTROL` bits 2 `rx_invert` and 3 `tx_invert`) in metal and vias only; 245 spares connected, 418 nets rerouted, no cell touched | the rev 2 routed database, and the changed RTL: `rtl/` with `eco/rev3/rtl.patch`, synthesized, its patch mapped onto spares by `scripts/eco_patch.py` and `eco/rev3/patch.tcl` | `runs/layout_rev3.png` |
+
+With both inversion bits at 0, rev 3's function is that of rev 1 and rev 2,
+which is release 1.1's. The base layers of release 1.2 are those of commit
+f961d14, whose whole sign-off of rev 1 and rev 2 passed before rev 3 was
+built (`runs/spares.rst`).
+
+## Spare cells
+
+Spares sit in clusters on an 18 um grid over the standard-cell rows, 47
+clusters of 16 spare cells and two ties: two each of `INVx1`, `BUFx2`,
+`NAND2x1`, `NOR2x1`, `AO22x1` and scan flops on `clk`, one each of `XOR2x1`,
+`XNOR2x1`, `AOI21x1` and `OAI21x1`, and 8 scan flops on `pclk` in the four
+clusters nearest the APB registers. The 760 spares are 1.7% of the 44,361
+placed cells (1.9% with their ties) and take 0.12 mW. Spare flops are on the
+clock tree and in the scan chains with `D` tied. Rev 3 used 245 of them: 79
+buffers, 46 inverters, 29 NOR2, 25 OAI21, 18 AO22, 15 XOR2, 12 XNOR2, 11 flops,
+8 NAND2 and 2 AOI21, in 42 clusters (`runs/rev3_eco.rst`). The plan is in the
+specification (*Spare cells*).
 
 ## Releases
 
@@ -32,60 +47,56 @@ at new places along their edges (*Integration notes*, Pins).
 |---|---|---|---|---|---|---|---|
 | 1.0 | 6d79ef7 | 28.6 mW | 88.9 mW | +32.7 ps (rev 1), +8.9 ps (rev 2) | +26.2 / +16.8 / +8.9 ps | 45,904 | 30,576 um2 |
 | 1.1 | 3cb8fce | 21.8 mW | 82.1 mW | +27.4 ps (rev 1), +27.9 ps (rev 2) | +25.9 / +17.7 / +7.1 ps | 44,153 | 29,628 um2 |
+| 1.2 | pending the release run | 22.2 / 22.2 / 22.3 mW | 82.5 / 82.6 / 82.6 mW | +46.6 / +39.0 / +9.0 ps (rev 1 / 2 / 3) | +25.8 / +16.7 / +9.3 ps | 44,361 with 854 spare cells and ties | 30,576 um2 |
 
-**Release 1.1 is declared at commit 3cb8fce.** One `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of that commit rebuilt both
-revisions from the RTL and gave SIGNOFF PASS with the release bars for both
-configurations, with every own script passing, in 33 minutes
-(`runs/release_signoff.rst`). Its figures equal those of the whole sign-off
-at commit 2e55b60 recorded in `runs/signoff.csv`, which the table below
-gives. Release 1.0's figures come from its own release run. Each release
-builds from its own commit: a fresh clone of 6d79ef7 rebuilt release 1.0's
-routed layout byte for byte.
+Release 1.2 is declared once one `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of a single commit gives SIGNOFF PASS with the release bars for
+all three configurations, with every own script passing
+(`runs/release_signoff.rst`). Until then the figures above come from the
+whole sign-offs named below. Releases 1.0 and 1.1 build from their own
+commits.
 
 ## Targets and results
 
-Figures come from the whole sign-off of each revision at commit 2e55b60
-(`build/signoff` and `build/signoff-rev2`, recorded in `runs/signoff.csv`,
-records `runs/power_recovery.rst` and `runs/rev2_eco.rst`) unless the last
-column names another source. Figures that involve the SRAMs rest on their
+Figures come from the whole sign-off of each revision, recorded in
+`runs/signoff.csv`: rev 1 and rev 2 on the base built from commit c75c35b
+(recorded at f961d14), rev 3 built from commit 113b83a, unless the last column
+names another source. Figures that involve the SRAMs rest on their
 typical-only model and are estimates.
 
-| target | limit | rev 1 | rev 2 | source |
-|---|---|---|---|---|
-| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 21.8 mW | 21.8 mW | sign-off goal |
-| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +27.4 ps | +27.9 ps | sign-off, func and shift |
-| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +25.9 / +17.7 / +7.1 ps | +25.9 / +17.7 / +7.1 ps | sign-off |
-| sample inputs, at SS | 547 ps (rev 1), 613 ps (rev 2) | +96.2 ps | +30.7 ps | sign-off |
-| LLR outputs, at SS | 396 ps (rev 1), 472 ps (rev 2) | +235.2 ps | +158.7 ps | sign-off |
-| TX outputs, at SS | 424 ps | +233.0 ps | +219.9 ps | sign-off |
-| encoder inputs, at SS | 377 ps | +27.4 ps | +27.9 ps | sign-off |
-| registers on port paths, from their mean arrival | <= 30 ps | 25.3 ps | 25.3 ps | own script, SS |
-| clock pin slew at TT | <= 60 ps | 30.2 ps | 30.2 ps | sign-off |
-| clock arrival, rev 2 against rev 1, SS / FF | <= 5 ps | | 0.41 / 0.21 ps, 0 pins over | own script, 7,146 clock pins |
-| instances added plus moved | <= 2,500 | | 0 (0 resized, 0 removed, 81 nets rerouted) | sign-off frozen check, own script |
-| macros moved, clock cells changed | none | | none | sign-off frozen check, own script |
-| TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | own floorplan check |
-| SLVT cells | <= 25% | 9.8% (4,338 of 44,153) | 9.8% | own script on the routed DEF |
-| static IR drop per rail, each SRAM at 3 mW | <= 3% | 1.10% (7.7 mV), estimate | 1.10%, estimate | sign-off |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
-| outline | 1.6:1, <= 30,600 um2 | 217.728 x 136.08 um, 29,628 um2 | the same | sign-off goal |
-| starting utilization | 47% | 46.8% at the floorplan, 49.1% final | 49.1% | flow, sign-off |
-| sample to LLR written | <= 10 cycles | 9 cycles (RTL and routed netlist) | 9 cycles (routed netlist) | own latency test |
-| throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | bench workload |
-| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,153 placed cells | 44,153 | sign-off |
-| router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | sign-off |
-| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | sign-off |
-| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | sign-off |
-| scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
-| power on the workload at TT | | 82.1 mW, 60.3 mW of it SRAM, estimate | 82.1 mW, estimate | sign-off |
+| target | limit | rev 1 | rev 2 | rev 3 | source |
+|---|---|---|---|---|---|
+| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | sign-off goal |
+| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +46.6 ps | +39.0 ps (`rx_data[1]`) | +9.0 ps | sign-off, func and shift |
+| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +25.8 / +16.7 / +9.3 ps | the same | +25.8 / +16.7 / +9.3 ps | sign-off |
+| every port budget of the revision (sample inputs 547 or 613 ps, LLR outputs 396 or 472 ps, TX outputs 424 ps, encoder 377 ps, APB 40%) | met | met | met | met | sign-off slack, 42 of 42 items |
+| worst output path at SS | >= 0 ps | +183.9 ps (`tx_data[21]`) | +164.4 ps (`tx_data[21]`) | +29.7 ps (`tx_data[62]`, through the new negation) | sign-off |
+| registers on port paths, from their mean arrival | <= 30 ps | 17.0 ps | 17.0 ps | 17.2 ps | own script, SS |
+| clock pin slew at TT | <= 60 ps | 29.4 ps | 29.4 ps | 29.4 ps | sign-off |
+| clock arrival against the revision before, SS / FF | <= 5 ps | | 0.33 / 0.18 ps, 0 pins over | 1.86 / 1.04 ps, 0 pins over | own script, 7,248 clock pins |
+| instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 418 nets rerouted) | sign-off frozen check, own script |
+| base layers, cells and fill (rev 3) | unchanged | | | unchanged; shapes differ on M2 to M7 and V1 to V6 only | sign-off frozen check, own GDS layer script |
+| macros moved, clock cells changed | none | | none | none | sign-off frozen check, own script |
+| TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | as rev 2 | own floorplan check |
+| SLVT cells | <= 25% | 14.0% (6,214 of 44,361) | 14.0% | 14.0% | own script on the routed DEF |
+| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.35 mV), estimate | 0.76%, estimate | 0.76%, estimate | sign-off |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
+| outline | 1.6:1, <= 30,600 um2 | 221.184 x 138.24 um, 30,576 um2 | the same | the same | sign-off goal |
+| starting utilization, spares counted | 47% | 46.0% at the floorplan, 47.9% final | 47.9% | 47.9% | flow, own floorplan check |
+| sample to LLR written | <= 10 cycles | 9 cycles (RTL and routed netlist) | 9 cycles (routed netlist) | 9 cycles (routed netlist) | own latency test |
+| throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | 1.0 RX, 1.0 TX | bench workload |
+| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | sign-off |
+| router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
+| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | sign-off |
+| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | sign-off |
+| scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
+| power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM, estimate | 82.6 mW, estimate | 82.6 mW, estimate | sign-off |
 
-The tightest figures are the encoder inputs, +27.4 ps at SS, and rev 2's
-sample inputs, +30.7 ps. The rev 1 layout is repaired against rev 2's budgets,
-because the rev 2 ECO keeps every rev 1 cell. The clock tree keeps a mean
-insertion delay of 322.4 ps at SS and 182.3 ps at FF, about 30 ps more than in
-release 1.0 because of the new gates; the *Integration notes* give latency and
-skew per corner.
+The tightest figure is rev 3's setup, +9.0 ps from a lane's Q sign sample to
+its first product stage, whose net also feeds a spare buffer of the patch. The
+rev 1 layout is repaired against rev 2's budgets, because the rev 2 ECO keeps
+every rev 1 cell. The *Integration notes* give clock latency and skew per
+corner.
 
 ## Where the design differs from the requirements' wording
 
@@ -98,6 +109,28 @@ skew per corner.
 
 ## Open items
 
+- Rev 3 keeps +9.0 ps of setup at SS. Its patch loads each lane's Q sign
+  sample with a spare buffer, which took the worst lane path from +46.6 to
+  +9.0 ps. Every other target holds with margin.
+- The plan's one XOR and one XNOR a cluster were too few beside the TX port
+  buffers for rev 3's 30 XOR-type gates, which spread up to 60 um away. Rev 3
+  closed by taking XOR and XNOR for each other, cloning the patch register and
+  buffering long patch nets (design review DR-19, `runs/rev3_eco.rst`). A
+  grid point beside a macro halo is dropped, so another floorplan may leave a
+  channel between banks without spares (DR-20).
+- The patch extraction chooses its cut nets by simulation signatures. It is
+  proved only through sign-off's `equiv` and `rtl` checks of the result,
+  which passed.
+- `make rev3-paths`, with the flow's extraction and one corner loaded, reads
+  `tx_data[62]` at -8.8 ps where sign-off reads +29.7 ps. The two pick
+  different reference registers for the port budgets; sign-off is the judge.
+- The bench sees only ports, so it bounds the cycle in which `tx_invert`
+  takes effect (no earlier than four cycles after the `APPLY` write, before
+  the handshake ends) rather than pinning it, and checks `rx_invert` at the
+  first marker after the handshake (`tests/README.rst`).
+- The base of release 1.2 has 14.0% SLVT against 9.8% in release 1.1, and
+  0.42 mW more logic power (0.12 mW of it spares). The cause of the SLVT rise
+  was not analyzed.
 - One mutant survives (demap_lane, bit 0 of `level > 7`). It is equivalent by
   reasoning, since 2k and 2k+1 lie on the same side of 7.5, but no tool proved
   it. It is listed, not mended.
@@ -106,14 +139,15 @@ skew per corner.
 - The three SPEF files of each revision's hand-off are the same, because the
   kit's extraction rules have one RC corner.
 - Power and IR rest on the SRAMs' typical-only Liberty and are estimates.
-- Scan chains are stitched by location across the new gated branches. Their
-  hold buffers on scan paths switch with the flop ahead of them in service
-  and cost about 0.2 mW (`runs/power_recovery.rst`).
+- Scan chains are stitched by location across the gated branches. Their hold
+  buffers on scan paths switch with the flop ahead of them in service
+  (about 0.2 mW in release 1.1, `runs/power_recovery.rst`).
 - A lane's first product stage still forms both formats' products, because
   the symbol's format is known one cycle later.
 - Started from random register values, the realign buffer's assertion that
   no write lands in a busy half fires at time 0, before reset acts. Every
   bench run passes from reset; the assertion is unchanged since release 1.0.
+- `tests/run_scan.sh` does not cap the simulator's threads.
 
 ## Documents
 
@@ -127,21 +161,24 @@ the tools' versions and which one runs each step.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the lock and
-validation of the rev 2 configuration, the flow through
-global placement and scan stitching, the equivalence proof of that netlist
-against the RTL, the early sign-off check on the stitched layout, the
-floorplan and scan check (and its bad case), and the project's own tests:
-latency (and its planted fault), the sequencer against the rotating one of
-release 1.0 (and its planted fault), the four-state reset test, the model
-check and the scan shift simulation (and its bad case).
+command's lock, design, bench, coverage and mutant checks on the base's RTL,
+the lock and validation of the rev 2 configuration, the validation, lock,
+bench, coverage and mutant checks of the rev 3 configuration on the changed
+RTL, the flow through global placement, spare cells and scan stitching, the
+equivalence proof of that netlist against the RTL, the early sign-off check
+on the stitched layout, the floorplan and scan check (and its bad case), and
+the project's own tests: latency (and its planted fault), the sequencer
+against the rotating one of release 1.0 (and its planted fault), the
+four-state reset test, the model check and the scan shift simulation (and its
+bad case).
 
-`make signoff` rebuilds every result from a clean checkout to GDS, rev 1 and
-then the rev 2 ECO (`make rev2`, scripts in `eco/`), and runs the whole
-sign-off of each revision with the project's own scripts. `make handoff`
-writes the hand-off views of both revisions.
+`make signoff` rebuilds every result from a clean checkout to GDS: rev 1,
+then the rev 2 ECO (`make rev2`, scripts in `eco/`), then the rev 3 ECO
+(`make rev3`, patches and scripts in `eco/rev3`), and runs the whole sign-off
+of each revision with the project's own scripts. `make handoff` writes the
+hand-off views of all three.
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD and KLayout (pictures and the GDS merge), Verilator, Python 3, and
-the four tools named in `tools/README.rst`. `build/` is a working folder and
-is never committed.
+OpenROAD and KLayout (pictures and the GDS merge), Verilator, Python 3 with
+NumPy (the patch extraction), `patch`, and the four tools named in
+`tools/README.rst`. `build/` is a working folder and is never committed.
