@@ -604,11 +604,13 @@ made in the metal and via layers alone. Spares are placed in clusters on a
 grid of 18 um pitch in x and y over the standard-cell area. The first point
 lies 9 um inside the core's south-west corner, and a point is used wherever
 the cluster's box lies on standard-cell rows clear of the SRAMs and their
-halos. Every region of the floorplan above therefore has spares within about
-13 um of any cell: the demapper lanes and the pack crossbar, the realign write
-registers in the channels between the banks, the transmit unpack and Gray map
-in the south-west beside both sites of the ``tx_data`` pins, and the APB
-registers and configuration transfer in the north-west.
+halos. Every region of the floorplan above therefore has spares: the demapper
+lanes and the pack crossbar, the realign write registers in the channels
+between the banks, the transmit unpack and Gray map in the south-west beside
+both sites of the ``tx_data`` pins, and the APB registers and configuration
+transfer in the north-west. Most cells lie within 13 um of a cluster. The last
+row of the grid stands 17 um below the core's north edge, so cells along that
+edge lie up to 19 um from one.
 
 .. list-table:: Cluster contents
    :header-rows: 1

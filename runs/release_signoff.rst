@@ -1,5 +1,94 @@
-Release sign-off of both revisions
+Release sign-off of every revision
 ==================================
+
+Release 1.2
+-----------
+
+Commit 451e5e2 was cloned afresh, with ``build/`` an empty folder, and built
+with ``make signoff SIGNOFF_FLAGS=--release``. The one run rebuilt the base
+from the RTL of ``rtl/`` to the rev 1 GDS, its hand-off views and own checks,
+then the rev 2 ECO, then the rev 3 ECO from the changed RTL (``rtl/`` with
+``eco/rev3/rtl.patch``, in ``build/rev3/src``), each with its views and own
+checks, and ran the whole sign-off of each configuration with the release
+bars. It took 43 min 0 s.
+
+::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS mdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  frozen       10 of 10 items passed, 211 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS mdm_slice_rev2: 31 passed; not applicable: antenna, rebuilt, levels
+  PASS  frozen       6 of 6 items passed, 178 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS mdm_slice_rev3: 31 passed; not applicable: antenna, rebuilt, levels
+
+The three reports give ``"release": true`` and no check left unrun.
+``logic_power_mw`` is 22.203, 22.243 and 22.331 mW (goal at most 25.7 mW).
+The rebuilt routed DEFs of all three revisions and the rev 1 and rev 3 GDS are
+byte for byte those of the recorded sign-offs (the base built from c75c35b,
+rev 3 from 113b83a). The hand-off views of all three revisions were built in
+the same run: ``build/handoff``, ``build/rev2/handoff`` and
+``build/rev3/handoff``, the last two with their ECO scripts, and rev 3's with
+its patches and connections.
+
+Releases 1.0 and 1.1 still build from their commits: fresh clones of 6d79ef7
+and 3cb8fce ran ``make gds rev2`` in 3 min 27 s and 4 min 16 s, and their rev 1
+and rev 2 routed DEFs are byte for byte those of their release runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rev 1
+     - rev 2
+     - rev 3
+   * - floorplan and scan targets on the routed DEF
+     - 1,792 passed, 0 failed
+     - 1,792 passed, TX bus on the south edge in order
+     - 1,792 passed, as rev 2
+   * - SLVT share
+     - 14.0%
+     - 14.0%
+     - 14.0%
+   * - latency on the RTL, and its planted fault
+     - 9 cycles; the fault gives 11 and fails
+     -
+     -
+   * - sequencer against the rotating one, and its planted fault
+     - 0 mismatches in 6 configurations; the fault fails
+     -
+     -
+   * - latency on the routed netlist, and a bank never written
+     - 9 cycles; the broken copy fails
+     - 9 cycles
+     - 9 cycles
+   * - four-state reset test, model check
+     - passed
+     -
+     -
+   * - scan shift on the routed netlist, and broken chains
+     - 16 of 16 chains, 7,224 flops (102 of them spares); the broken copy fails
+     - 16 of 16 chains
+     - 16 of 16 chains
+   * - instances added, moved, resized or removed against the revision before
+     -
+     - 0
+     - 0
+   * - clock arrival against the revision before, SS and FF
+     -
+     - 7,248 pins, largest +0.33 and +0.18 ps
+     - 7,248 pins, largest +1.86 and +1.04 ps
+   * - GDS layers that differ from rev 2, and cell placements
+     -
+     -
+     - M2 to M7 and V1 to V6; 0 of 127,471 placements differ
+   * - bad cases of the comparison, pin and layer checks
+     - every case failed as it must
+     -
+     - every layer case failed as it must
 
 Release 1.1
 -----------

@@ -112,6 +112,143 @@ Spares used
      - 2
      - 4
 
+By cluster, named by its grid point in um from the core's south-west
+corner (``build/rev3/patch/spares_used.tsv`` names each spare and the patch
+cell it holds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - used
+     - kinds
+   * - ``x009_y009``
+     - 4
+     - BUF 2, XNOR2 1, XOR2 1
+   * - ``x009_y027``
+     - 8
+     - BUF 2, NOR2 2, OAI21 1, SDFH 1, XNOR2 1, XOR2 1
+   * - ``x009_y045``
+     - 9
+     - BUF 2, INV 1, NOR2 2, OAI21 1, SDFH 1, XNOR2 1, XOR2 1
+   * - ``x009_y063``
+     - 5
+     - BUF 2, OAI21 1, XNOR2 1, XOR2 1
+   * - ``x009_y081``
+     - 5
+     - BUF 2, INV 1, OAI21 1, XOR2 1
+   * - ``x009_y099``
+     - 3
+     - BUF 2, OAI21 1
+   * - ``x009_y117``
+     - 2
+     - BUF 2
+   * - ``x027_y009``
+     - 2
+     - XNOR2 1, XOR2 1
+   * - ``x027_y027``
+     - 8
+     - AO22 1, BUF 2, NOR2 2, OAI21 1, XNOR2 1, XOR2 1
+   * - ``x027_y045``
+     - 12
+     - AO22 2, BUF 2, INV 2, NOR2 2, OAI21 1, SDFH 1, XNOR2 1, XOR2 1
+   * - ``x027_y063``
+     - 9
+     - BUF 2, INV 1, NOR2 2, OAI21 1, SDFH 1, XNOR2 1, XOR2 1
+   * - ``x027_y081``
+     - 4
+     - BUF 2, OAI21 1, XOR2 1
+   * - ``x027_y099``
+     - 5
+     - BUF 2, INV 2, OAI21 1
+   * - ``x027_y117``
+     - 2
+     - BUF 2
+   * - ``x045_y009``
+     - 4
+     - BUF 2, XNOR2 1, XOR2 1
+   * - ``x045_y027``
+     - 6
+     - BUF 2, INV 1, OAI21 1, XNOR2 1, XOR2 1
+   * - ``x045_y045``
+     - 7
+     - BUF 2, INV 2, OAI21 1, XNOR2 1, XOR2 1
+   * - ``x045_y063``
+     - 9
+     - AO22 1, BUF 2, INV 2, NOR2 1, OAI21 1, XNOR2 1, XOR2 1
+   * - ``x045_y081``
+     - 9
+     - AO22 2, BUF 2, INV 2, NOR2 2, OAI21 1
+   * - ``x045_y099``
+     - 9
+     - AO22 1, BUF 2, INV 2, NAND2 2, NOR2 1, OAI21 1
+   * - ``x045_y117``
+     - 4
+     - BUF 2, INV 2
+   * - ``x063_y027``
+     - 5
+     - BUF 2, INV 1, OAI21 1, XOR2 1
+   * - ``x063_y045``
+     - 6
+     - BUF 2, INV 2, OAI21 1, SDFH 1
+   * - ``x063_y063``
+     - 8
+     - AO22 2, BUF 2, INV 2, NOR2 1, OAI21 1
+   * - ``x063_y081``
+     - 11
+     - AO22 2, BUF 2, INV 2, NOR2 2, OAI21 1, SDFH 2
+   * - ``x063_y099``
+     - 11
+     - AO22 2, BUF 2, INV 2, NAND2 2, NOR2 2, OAI21 1
+   * - ``x063_y117``
+     - 13
+     - AO22 2, AOI21 1, BUF 2, INV 2, NAND2 2, NOR2 2, SDFH 2
+   * - ``x081_y009``
+     - 1
+     - BUF 1
+   * - ``x081_y027``
+     - 2
+     - BUF 2
+   * - ``x081_y045``
+     - 4
+     - BUF 2, INV 1, OAI21 1
+   * - ``x081_y063``
+     - 7
+     - AO22 1, BUF 2, INV 2, NOR2 1, OAI21 1
+   * - ``x081_y081``
+     - 8
+     - AO22 2, BUF 2, INV 2, NOR2 1, OAI21 1
+   * - ``x081_y099``
+     - 10
+     - BUF 2, INV 2, NAND2 1, NOR2 2, OAI21 1, SDFH 2
+   * - ``x081_y117``
+     - 8
+     - AOI21 1, BUF 2, INV 2, NAND2 1, NOR2 2
+   * - ``x099_y027``
+     - 2
+     - BUF 2
+   * - ``x099_y045``
+     - 2
+     - BUF 2
+   * - ``x099_y063``
+     - 2
+     - INV 2
+   * - ``x099_y081``
+     - 5
+     - BUF 2, INV 2, NOR2 1
+   * - ``x099_y099``
+     - 5
+     - BUF 2, INV 2, OAI21 1
+   * - ``x099_y117``
+     - 5
+     - BUF 2, INV 2, NOR2 1
+   * - ``x135_y099``
+     - 2
+     - BUF 2
+   * - ``x135_y117``
+     - 2
+     - BUF 2
+
 The ``tx_data`` registers stand in a band at y = 34 to 43 um from x = 2 to
 82 um, among the lane clusters, so most transmit XORs sit in clusters that the
 region table counts as lanes.

@@ -47,14 +47,17 @@ specification (*Spare cells*).
 |---|---|---|---|---|---|---|---|
 | 1.0 | 6d79ef7 | 28.6 mW | 88.9 mW | +32.7 ps (rev 1), +8.9 ps (rev 2) | +26.2 / +16.8 / +8.9 ps | 45,904 | 30,576 um2 |
 | 1.1 | 3cb8fce | 21.8 mW | 82.1 mW | +27.4 ps (rev 1), +27.9 ps (rev 2) | +25.9 / +17.7 / +7.1 ps | 44,153 | 29,628 um2 |
-| 1.2 | pending the release run | 22.2 / 22.2 / 22.3 mW | 82.5 / 82.6 / 82.6 mW | +46.6 / +39.0 / +9.0 ps (rev 1 / 2 / 3) | +25.8 / +16.7 / +9.3 ps | 44,361 with 854 spare cells and ties | 30,576 um2 |
+| 1.2 | 451e5e2 | 22.2 / 22.2 / 22.3 mW | 82.5 / 82.6 / 82.6 mW | +46.6 / +39.0 / +9.0 ps (rev 1 / 2 / 3) | +25.8 / +16.7 / +9.3 ps | 44,361 with 854 spare cells and ties | 30,576 um2 |
 
-Release 1.2 is declared once one `make signoff SIGNOFF_FLAGS=--release` in a
-fresh clone of a single commit gives SIGNOFF PASS with the release bars for
-all three configurations, with every own script passing
-(`runs/release_signoff.rst`). Until then the figures above come from the
-whole sign-offs named below. Releases 1.0 and 1.1 build from their own
-commits.
+**Release 1.2 is declared at commit 451e5e2.** One `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit rebuilt the base
+from the RTL of `rtl/`, the rev 2 ECO on it and the rev 3 ECO from the changed
+RTL, wrote the hand-off views of all three, and gave SIGNOFF PASS with the
+release bars for all three configurations, with every own script passing, in
+43 minutes (`runs/release_signoff.rst`). Its routed DEFs and GDS files are
+byte for byte those of the recorded sign-offs below. Releases 1.0 and 1.1
+still build from their own commits: fresh clones of 6d79ef7 and 3cb8fce
+rebuilt their rev 1 and rev 2 routed layouts byte for byte.
 
 ## Targets and results
 
