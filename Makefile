@@ -50,7 +50,7 @@ droute: $(BUILD)/routed.odb
 gds: $(GDS)
 handoff: rev1-handoff rev2-handoff rev3-handoff fast-handoff
 
-SYNTH_INPUTS := $(RTL_FILES) $(SYNTHESIS_SCRIPT) flow/settings.tcl $(SDC)
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTHESIS_SCRIPT) flow/settings.tcl $(GRADE_SETTINGS) $(SDC)
 $(STAMPS)/synth: FORCE $(SYNTH_INPUTS)
 	@scripts/stamp.sh $@ $(SYNTH_INPUTS)
 $(NETLIST): $(STAMPS)/synth

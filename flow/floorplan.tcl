@@ -105,22 +105,7 @@ source $tracks_script
 # spares counted only where a cluster clears the macro column, its halo and
 # the channel mouths, as the spares stage places them
 if {$spare_estimate eq "placed"} {
-  lassign [macro_size] macro_width macro_height
-  set columns [macro_row_columns]
-  set keep_out {}
-  foreach {row span} [macro_row_spans] {
-    lassign $span bottom top
-    foreach left $columns {
-      lappend keep_out [list [expr {$left - $macro_halo}] [expr {$bottom - $macro_halo}] \
-        [expr {$left + $macro_width + $macro_halo}] [expr {$top + $macro_halo}]]
-    }
-    foreach west {0 2} {
-      set left [expr {[lindex $columns $west] + $macro_width + $macro_halo}]
-      set right [expr {[lindex $columns [expr {$west + 1}]] - $macro_halo}]
-      lappend keep_out [list $left [expr {$bottom - $macro_halo - $mouth_depth}] $right [expr {$bottom - $macro_halo}]]
-      lappend keep_out [list $left [expr {$top + $macro_halo}] $right [expr {$top + $macro_halo + $mouth_depth}]]
-    }
-  }
+  set keep_out [macro_keep_outs]
 
   # cluster rows of at most spare_row_width, as the spares stage packs them
   set cluster_rows 1
@@ -166,13 +151,7 @@ if {$spare_estimate eq "placed"} {
 
   # and one in each bank channel that no grid cluster lies in
   if {$spare_channels} {
-    set plan_boxes {}
-    foreach {row span} [macro_row_spans] {
-      foreach left $columns {
-        lappend plan_boxes [list $left [lindex $span 0] [expr {$left + $macro_width}] [lindex $span 1]]
-      }
-    }
-    foreach centre [channel_centres $plan_boxes [core_box] $spare_row_width $cluster_height] {
+    foreach centre [channel_centres [macro_plan_boxes] [core_box] $spare_row_width $cluster_height] {
       lassign $centre x y
       set covered 0
       foreach point $grid_centres {

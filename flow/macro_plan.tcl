@@ -68,13 +68,99 @@ proc macro_row_columns {} {
   list $bank0 $bank1 $bank2 $bank3
 }
 
+# the planned banks as {x0 y0 x1 y1} in um
+proc macro_plan_boxes {} {
+  lassign [macro_size] width height
+  set boxes {}
+  foreach {row span} [macro_row_spans] {
+    foreach left [macro_row_columns] {
+      lappend boxes [list $left [lindex $span 0] [expr {$left + $width}] [lindex $span 1]]
+    }
+  }
+  return $boxes
+}
+
+# the planned banks with their halos, and the channel mouths, where no spare goes
+proc macro_keep_outs {} {
+  global macro_halo mouth_depth
+  lassign [macro_size] width height
+  set columns [macro_row_columns]
+  set keep_out {}
+  foreach {row span} [macro_row_spans] {
+    lassign $span bottom top
+    foreach left $columns {
+      lappend keep_out [list [expr {$left - $macro_halo}] [expr {$bottom - $macro_halo}] \
+        [expr {$left + $width + $macro_halo}] [expr {$top + $macro_halo}]]
+    }
+    foreach west {0 2} {
+      set left [expr {[lindex $columns $west] + $width + $macro_halo}]
+      set right [expr {[lindex $columns [expr {$west + 1}]] - $macro_halo}]
+      lappend keep_out [list $left [expr {$bottom - $macro_halo - $mouth_depth}] $right [expr {$bottom - $macro_halo}]]
+      lappend keep_out [list $left [expr {$top + $macro_halo}] $right [expr {$top + $macro_halo + $mouth_depth}]]
+    }
+  }
+  return $keep_out
+}
+
+# each realign group and the tx buffer in a row of two facing pairs
+proc place_banks {block} {
+  global macro_master macro_halo mouth_depth
+  # banks by name: realign group j bank k, tx bank k, where k = 2 * half + parity
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_realign\.g_group\[(\d)\]\.g_bank\[(\d)\]\.u_bank\.u_macro$} $name -> group bank]} {
+      dict set rows group$group $bank $inst
+    } elseif {[regexp {^u_tx_buffer\.g_bank\[(\d)\]\.u_bank\.u_macro$} $name -> bank]} {
+      dict set rows tx $bank $inst
+    } else {
+      fail "macro $name belongs to no row"
+    }
+  }
+  foreach row {group0 group1 group2 group3 tx} {
+    if {![dict exists $rows $row] || [dict size [dict get $rows $row]] != 4} {
+      fail "row $row does not hold four banks"
+    }
+  }
+
+  # each half is a facing pair: the west bank mirrored so both pin edges face the channel
+  set spans [macro_row_spans]
+  set columns [macro_row_columns]
+  set halo [ord::microns_to_dbu $macro_halo]
+  dict for {row banks} $rows {
+    set bottom [lindex [dict get $spans $row] 0]
+    dict for {bank inst} $banks {
+      set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
+      place_macro -macro_name [$inst getName] -location [list [lindex $columns $bank] $bottom] -orientation $orientation
+      $inst setPlacementStatus FIRM
+      odb::dbBox_create $inst $halo $halo $halo $halo
+    }
+  }
+
+  # soft blockages over the channel mouths keep the openings free for wires
+  set master [[ord::get_db] findMaster $macro_master]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  lassign [core_box] x0 y0 x1 y1
+  dict for {row span} $spans {
+    lassign $span bottom top
+    foreach west {0 2} {
+      set left [expr {[lindex $columns $west] + $width + $macro_halo}]
+      set right [expr {[lindex $columns [expr {$west + 1}]] - $macro_halo}]
+      create_blockage -soft -region [list $left [expr {max($y0, $bottom - $macro_halo - $mouth_depth)}] $right [expr {$bottom - $macro_halo}]]
+      create_blockage -soft -region [list $left [expr {$top + $macro_halo}] $right [expr {min($y1, $top + $macro_halo + $mouth_depth)}]]
+    }
+  }
+}
+
 # centres of the channels that the spare grid can miss, in um: between two
-# banks of a row, east of a row's last bank, between two rows of a column, and
+# banks of a row and east of a row's last bank, one for each spare_channel_length
+# of the bank's height, between two rows of a column, and
 # between a column's end and the core edge. boxes are the macros'
 # {x0 y0 x1 y1}; a channel must hold a cluster of width by height beside the
 # halos
 proc channel_centres {boxes core width height} {
-  global macro_halo
+  global macro_halo spare_channel_length
   lassign $core core_x0 core_y0 core_x1 core_y1
   set centres {}
   foreach box $boxes {
@@ -99,7 +185,10 @@ proc channel_centres {boxes core width height} {
     }
     set west [expr {$x1 + $macro_halo}]
     if {$east_edge - $west >= $width} {
-      lappend centres [list [expr {($west + $east_edge) / 2}] [expr {($y0 + $y1) / 2}]]
+      set parts [expr {max(1, int(ceil(($y1 - $y0) / $spare_channel_length - 1e-6)))}]
+      for {set part 0} {$part < $parts} {incr part} {
+        lappend centres [list [expr {($west + $east_edge) / 2}] [expr {$y0 + ($part + 0.5) * ($y1 - $y0) / $parts}]]
+      }
     }
     set north [expr {$y0 - $macro_halo}]
     if {$north - $south_edge >= $height} {
@@ -111,4 +200,9 @@ proc channel_centres {boxes core width height} {
     }
   }
   return $centres
+}
+
+# a grade with another bank plan replaces the plan's procs
+if {$bank_plan ne ""} {
+  source $bank_plan
 }

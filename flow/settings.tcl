@@ -10,7 +10,7 @@ set vt_flavours {R L SL}
 set vt_names {R RVT L LVT SL SLVT}
 
 proc corner_libs {corner} {
-  global lib_dir vt_flavours vt_names
+  global lib_dir vt_flavours vt_names macro_master
   set libs {}
   foreach flavour $vt_flavours {
     set vt [dict get $vt_names $flavour]
@@ -19,7 +19,7 @@ proc corner_libs {corner} {
       lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issue}.lib.gz
     }
   }
-  lappend libs $lib_dir/fakeram7_128x64.lib
+  lappend libs $lib_dir/$macro_master.lib
   return $libs
 }
 
@@ -41,6 +41,9 @@ set target_utilization 0.47
 set utilization_tolerance 0.03
 set die_margin 2.16
 set macro_master fakeram7_128x64
+
+# procs that replace the east macro column's plan, for a grade with other banks
+set bank_plan {}
 set macro_halo 1.0
 set channel_width 14.0
 set macro_gap 2.16
@@ -127,6 +130,10 @@ set spare_pclk_flops 2
 # which every register and bank channel should find a cluster
 set spare_channels 0
 set spare_reach 25.0
+
+# the run of a channel beside a bank that one cluster serves: twice the reach
+# less the channel's width
+set spare_channel_length 36.0
 
 # scan
 set scan_chain_count 16

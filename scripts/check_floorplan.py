@@ -16,20 +16,30 @@ SETTINGS = [
     "design_top", "tech_lef", "cell_lefs", "macro_lefs", "aspect_ratio", "target_utilization",
     "utilization_tolerance", "macro_master", "macro_halo", "channel_width", "gather_strip", "site",
     "pin_layer_horizontal", "pin_layer_vertical", "min_routing_layer", "max_routing_layer",
-    "scan_chain_count", "scan_pclk_chain",
+    "scan_chain_count", "scan_pclk_chain", "bank_plan",
 ]
+PLAN = ["bank_pairs", "bank_orientations"]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
 def read_settings(path):
     script = f"source {path}\n" + "".join(f'puts "{name}\\t${name}"\n' for name in SETTINGS)
+    # a bank plan of its own gives its pairs as {row {pair ...} ...}, each listed from the east edge
+    script += 'if {$bank_plan ne ""} {\n  source $bank_plan\n' + "".join(
+        f'  puts "{name}\\t[list {{*}}${name}]"\n' for name in PLAN) + "}\n"
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     settings = {}
     for line in text.splitlines():
         name, _, value = line.partition("\t")
         settings[name] = value
     return settings
+
+
+def tcl_dict(text):
+    words = re.findall(r"\{([^{}]*)\}|(\S+)", text)
+    words = [braced if braced or not bare else bare for braced, bare in words]
+    return {words[index]: words[index + 1].split() for index in range(0, len(words) - 1, 2)}
 
 
 def read_lef(paths):
@@ -53,6 +63,8 @@ def read_lef(paths):
                     master["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif words[0] == "PIN":
                     pin = words[1]
+                elif words[0] == "RECT" and pin is not None and "first_pin_y" not in master:
+                    master["first_pin_y"] = round(500 * (float(words[2]) + float(words[4])))
                 elif words[0] == "DIRECTION" and pin is not None:
                     master["pins"][pin] = words[1]
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -164,7 +176,7 @@ class Design:
         for row in self.rows:
             words = row.split()
             x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
-            boxes.append((x, y, x + count * step, y))
+            boxes.append((x, y, x + count * step, y + 270))
         return (min(box[0] for box in boxes), min(box[1] for box in boxes),
                 max(box[2] for box in boxes), max(box[3] for box in boxes))
 
@@ -249,6 +261,9 @@ class Checker:
 
     # macros: rows, orientation, channels, grid and keep-outs
     def check_macros(self):
+        if self.settings.get("bank_plan"):
+            self.check_macro_pairs()
+            return
         rows = self.macro_rows()
         macros = self.macros()
         self.expect(len(macros) == 20, f"{len(macros)} {self.settings['macro_master']} macros, 20 expected")
@@ -285,6 +300,12 @@ class Checker:
                 orientation = ORIENTATIONS.get(self.design.components[banks[bank]]["orientation"])
                 expected = "MY" if bank % 2 == 0 else "R0"
                 self.expect(orientation == expected, f"{banks[bank]} is {orientation}, {expected} expected")
+        placed = self.check_macro_placement(macros, core, halo)
+        self.check_macro_common(macros, placed, halo)
+
+    def check_macro_placement(self, macros, core, halo):
+        site_width = 54
+        row_height = 270
         placed = []
         for name, part in sorted(macros.items()):
             box = self.box(name)
@@ -295,6 +316,9 @@ class Checker:
             self.expect(box[0] - halo >= core[0] and box[1] - halo >= core[1] and box[2] + halo <= core[2] and box[3] + halo <= core[3],
                         f"{name} with its halo leaves the core")
             placed.append((name, box))
+        return placed
+
+    def check_macro_common(self, macros, placed, halo):
         for index, (name, box) in enumerate(placed):
             for other, other_box in placed[index + 1:]:
                 apart = (box[2] + halo <= other_box[0] or other_box[2] + halo <= box[0]
@@ -302,9 +326,68 @@ class Checker:
                 self.expect(apart, f"{name} and {other} overlap with their halos")
         self.check_keep_outs([box for _, box in placed], halo)
 
-    def soft_mouths(self, west, east, core):
+    # two rows of facing pairs, each pair's channel between half 0 and half 1
+    def check_macro_pairs(self):
+        plan = tcl_dict(self.settings["bank_pairs"])
+        orientations = tcl_dict(self.settings["bank_orientations"])
+        macros = self.macros()
+        pairs = defaultdict(dict)
+        for name in macros:
+            group = re.fullmatch(r"u_realign\.g_group\[(\d)\]\.g_bank\[(\d)\]\.u_bank\.u_macro", name)
+            tx = re.fullmatch(r"u_tx_buffer\.g_bank\[(\d)\]\.u_bank\.u_macro", name)
+            if group:
+                pairs[f"group{group.group(1)}"][int(group.group(2))] = name
+            elif tx:
+                pairs["tx"][int(tx.group(1))] = name
+            else:
+                pairs["unknown"][len(pairs["unknown"])] = name
+        planned = [pair for row in plan.values() for pair in row]
+        self.expect(len(plan) <= 2, f"{len(plan)} rows of banks, at most two fit the core")
+        self.expect(len(macros) == 2 * len(planned), f"{len(macros)} {self.settings['macro_master']} macros, {2 * len(planned)} expected")
+        self.expect("unknown" not in pairs, f"macros outside the planned pairs: {sorted(pairs.get('unknown', {}).values())}")
+        core = self.design.core()
+        halo = round(self.number("macro_halo") * self.design.units)
+        channel = round(self.number("channel_width") * self.design.units)
+        strip = round((self.number("gather_strip") + self.number("macro_halo") + 1.0) * self.design.units)
+        pin_offset = self.masters[self.settings["macro_master"]].get("first_pin_y")
+        row_boxes = {}
+        for row, names in plan.items():
+            boxes = []
+            for position, pair in enumerate(names):
+                banks = pairs.get(pair, {})
+                self.expect(sorted(banks) == [0, 1], f"pair {pair} does not hold halves 0 and 1")
+                if sorted(banks) != [0, 1]:
+                    continue
+                west, east = self.box(banks[0]), self.box(banks[1])
+                boxes += [west, east]
+                self.expect(west[2] <= east[0], f"half 0 of {pair} does not lie west of half 1")
+                self.expect(east[0] - west[2] >= channel, f"channel of {pair} is {self.design.um(east[0] - west[2]):.2f} um")
+                self.expect(self.soft_mouths(west, east, core, 270), f"channel of {pair} has no soft blockage at its mouths")
+                if position == 0:
+                    self.expect(core[2] - east[2] <= strip, f"{pair} does not stand against the east edge")
+                for half in (0, 1):
+                    orientation = ORIENTATIONS.get(self.design.components[banks[half]]["orientation"])
+                    expected = orientations.get(row, ["?", "?"])[half]
+                    self.expect(orientation == expected, f"{banks[half]} is {orientation}, {expected} expected")
+                    box = self.box(banks[half])
+                    if pin_offset is not None:
+                        mirrored = orientation in ("MX", "R180")
+                        pin_y = box[3] - pin_offset if mirrored else box[1] + pin_offset
+                        self.expect((pin_y - 12) % 48 == 0, f"pins of {banks[half]} lie off the M4 tracks")
+            if boxes:
+                self.expect(len({box[1] for box in boxes}) == 1, f"banks of the {row} row are not in one row")
+                self.expect(all(boxes[index + 3][2] <= boxes[index][0] for index in range(0, len(boxes) - 2, 2)),
+                            f"pairs of the {row} row are not placed from the east edge in the planned order")
+                row_boxes[row] = (min(box[1] for box in boxes), max(box[3] for box in boxes))
+        spans = sorted(row_boxes.values(), reverse=True)
+        self.expect(all(spans[index][0] >= spans[index + 1][1] + 2 * halo for index in range(len(spans) - 1)),
+                    "rows of banks overlap with their halos")
+        placed = self.check_macro_placement(macros, core, halo)
+        self.check_macro_common(macros, placed, halo)
+
+    def soft_mouths(self, west, east, core, row_gap=0):
         left, right = west[2], east[0]
-        found = {"below": west[1] - 1000 <= core[1], "above": west[3] + 1000 >= core[3]}
+        found = {"below": west[1] - 1000 - row_gap <= core[1], "above": west[3] + 1000 + row_gap >= core[3]}
         for blockage in self.design.blockages:
             if not blockage["soft"]:
                 continue
@@ -362,6 +445,8 @@ class Checker:
             return "south", (x0, x0 + width / 2), "south west half"
         if base in ("tx_data", "tx_valid"):
             return "west", (y0, y0 + height / 2), "lower west"
+        if base in ("llr_data", "llr_valid", "llr_start", "enc_data", "enc_valid", "enc_ready") and self.settings.get("bank_plan"):
+            return "east", (y0, y1), "east"
         if base == "llr_data" or base in ("llr_valid", "llr_start"):
             row = f"group{index // 64}" if base == "llr_data" else "group0"
             return "east", self.row_span(row), f"east beside realign {row}"
