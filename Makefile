@@ -296,3 +296,6 @@ include eco/rev3.mk
 
 # the faster speed grade
 include flow/fast.mk
+
+# the derivative with 256-word banks
+include flow/deep.mk
