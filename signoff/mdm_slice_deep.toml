@@ -27,6 +27,10 @@ to_ns = "steady_to_ns"
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# the banks of rev 1, so that the frozen check can read rev 1's routed layout
+[[macro]]
+name = "fakeram7_128x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mdm_slice_deep.func.sdc"]
