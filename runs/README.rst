@@ -80,3 +80,7 @@ change that each record describes.
        threshold step that was dropped, and one product a dimension in the
        lanes' first stage, which brought it to 26.6 mW. ``layout_fast.png``
        shows the grade.
+   * - ``fast_stage_price.rst``
+     - The rev 3 RTL's layout at 833 ps rebuilt and its power run: 26.31 mW
+       against the faster grade's 26.66 mW, so the fourth lane stage buys
+       fewer cells and SLVT cells, not power or margin.
