@@ -48,7 +48,7 @@ clock: $(BUILD)/clocked.odb
 groute: $(BUILD)/routed_global.odb
 droute: $(BUILD)/routed.odb
 gds: $(GDS)
-handoff: rev1-handoff rev2-handoff rev3-handoff fast-handoff
+handoff: rev1-handoff rev2-handoff rev3-handoff fast-handoff deep-handoff
 
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTHESIS_SCRIPT) flow/settings.tcl $(GRADE_SETTINGS) $(SDC)
 $(STAMPS)/synth: FORCE $(SYNTH_INPUTS)
@@ -210,7 +210,8 @@ rev2-checks: $(REV2_CHECKS)
 # whose scripts stop on unconstrained endpoints, unmatched constraints, illegal
 # macros and unconnected supplies
 CI_STEPS := signoff-bench signoff-rev2-lock signoff-rev3-function ci-flow check-floorplan check-floorplan-bad equivalence early $(OWN_CHECKS) \
-	signoff-fast-function fast-ci-flow fast-own-checks spare-reach-bad timing-compare-bad
+	signoff-fast-function fast-ci-flow fast-own-checks spare-reach-bad timing-compare-bad \
+	signoff-deep-function deep-ci-flow deep-own-checks deep-floorplan-bad
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)
@@ -272,8 +273,9 @@ check-routed: $(BUILD)/routed.odb
 	python3 scripts/slvt_share.py --def $(BUILD)/routed.def --limit 25
 
 # the whole sign-off from a clean build, with the project's own checks
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv), rev 3 and the faster grade included
-signoff: signoff-rev1 signoff-rev2 signoff-rev3 signoff-fast
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv), rev 3, the faster grade and
+# the derivative included
+signoff: signoff-rev1 signoff-rev2 signoff-rev3 signoff-fast signoff-deep
 
 signoff-rev1: $(GDS) rev1-handoff routed-picture check-routed port-skew port-skew-bad
 	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/route/$(DESIGN).v
@@ -299,3 +301,6 @@ include flow/fast.mk
 
 # the derivative with 256-word banks
 include flow/deep.mk
+
+# the derivative's own checks and its bench, coverage and mutants
+include tests/deep.mk

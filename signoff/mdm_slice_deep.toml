@@ -104,8 +104,8 @@ scheme = "qualified"
 from = ["u_apb_regs.applied_pattern", "u_apb_regs.applied_w16", "u_apb_regs.applied_w64", "u_apb_regs.applied_rx_enable", "u_apb_regs.applied_tx_enable", "u_apb_regs.applied_rx_invert", "u_apb_regs.applied_tx_invert"]
 reason = "the applied copy is held stable from the apply until the acknowledge returns, and the shadow loads on the synchronized request's rising edge"
 
-# the latency test must catch a pipeline two stages longer
+# the latency test must catch two more stages ahead of the bank writes
 [[fault]]
-patch = "tests/faults/latency_extra_stages.patch"
-command = "tests/run_latency.sh"
+patch = "tests/faults/deep_latency_extra_stages.patch"
+command = "tests/run_latency.sh --design deep/design.json"
 says = "above 10"

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Sample-to-bank-write latency of every LLR on the RTL. Optional arguments: an RTL folder and a build folder.
 # On a flat netlist: [--bad] --netlist NETLIST [BUILD_FOLDER], where --bad first ties a realign bank's write enable low.
-# With --design DESIGN_JSON first, the RTL and the model are the files that design names, as in
-# --design fast/design.json [BUILD_FOLDER].
+# With --design DESIGN_JSON first, the RTL, the model and the bank macro are those that design names, as in
+# --design fast/design.json [BUILD_FOLDER] or --design deep/design.json [--bad] --netlist NETLIST [BUILD_FOLDER].
 # Exit status 1 means the test failed, 2 that it gave no result.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -57,10 +57,19 @@ fi
 
 lanes=$(sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' "$top_file" | head -1)
 
+# the bank macro that the design names, its model in sim/ and its address width
+macro=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "${design:-design.json}")
+[ "$(wc -w <<< "$macro")" -eq 1 ] || { echo "${design:-design.json} names not exactly one macro: $macro"; exit 2; }
+macro_model=sim/$macro.sv
+[ -f "$macro_model" ] || { echo "missing $macro_model, the model of $macro"; exit 2; }
+address_msb=$(sed -n 's/.*input *logic *\[\([0-9]*\):0\] *addr_in.*/\1/p' "$macro_model" | head -1)
+[ -n "$address_msb" ] || { echo "$macro_model has no addr_in"; exit 2; }
+address_bits=$((address_msb + 1))
+
 if [ -z "$netlist" ]; then
   verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    --top-module latency_tb -GLANES="$lanes" -o latency --Mdir "$out/obj" \
-    tests/models/icg_cell.sv sim/fakeram7_128x64.sv $files "$model" tests/latency/latency_tb.sv \
+    --top-module latency_tb -GLANES="$lanes" -GADDRESS_BITS="$address_bits" -o latency --Mdir "$out/obj" \
+    tests/models/icg_cell.sv "$macro_model" $files "$model" tests/latency/latency_tb.sv \
     > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }
   "$out/obj/latency" > "$out/run.log" 2>&1 || true
 else
@@ -75,9 +84,16 @@ else
     netlist=$out/mdm_slice.v
   fi
 
-  python3 tests/scan/cell_models.py "$netlist" "$out/cells.v" --model fakeram7_128x64 > "$out/cells.log" 2>&1 ||
+  # a probe for each realign macro of the netlist, by its group and bank
+  { grep -o "^ *$macro \\\\u_realign\.g_group\[[0-9]\]\.g_bank\[[0-9]\]\.u_bank\.u_macro " "$netlist" || true; } |
+    sed 's/^ *[^ ]* \(.*g_group\[\([0-9]\)\]\.g_bank\[\([0-9]\)\].*\) $/  `MACRO_PROBE(\2, \3, dut.\1 )/' > "$out/macro_probes.svh"
+  probes=$(wc -l < "$out/macro_probes.svh")
+  [ "$probes" -eq $((4 * (512 >> address_bits))) ] ||
+    { echo "$netlist has $probes realign macros of $macro, expected $((4 * (512 >> address_bits)))"; exit 2; }
+
+  python3 tests/scan/cell_models.py "$netlist" "$out/cells.v" --model "$macro" > "$out/cells.log" 2>&1 ||
     { cat "$out/cells.log"; exit 2; }
-  printf '%s\n' "$out/cells.v" "$root/sim/fakeram7_128x64.sv" "$netlist" "$(realpath "$model")" \
+  printf '%s\n' "+incdir+$out" "$out/cells.v" "$root/$macro_model" "$netlist" "$(realpath "$model")" \
     "$root/tests/latency/latency_tb.sv" > "$out/files.f"
 
   # an empty SIMULATOR selects the Verilator build
@@ -86,11 +102,11 @@ else
     # the simulator starts a thread for every CPU it may use, so it is given four of them
     cpus=$(python3 -c 'import os; print(",".join(str(c) for c in sorted(os.sched_getaffinity(0))[:4]))')
     taskset -c "$cpus" $simulator -f "$out/files.f" --top latency_tb --timescale 1ns/1ps --seed 1 \
-      -GLANES="$lanes" -DNETLIST > "$out/run.log" 2>&1 || true
+      -GLANES="$lanes" -GADDRESS_BITS="$address_bits" -DNETLIST > "$out/run.log" 2>&1 || true
   else
     # unoptimized C++ builds in under two minutes against three, and still runs in seconds
     verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      --x-assign unique --x-initial unique --top-module latency_tb -GLANES="$lanes" -DNETLIST -o latency \
+      --x-assign unique --x-initial unique --top-module latency_tb -GLANES="$lanes" -GADDRESS_BITS="$address_bits" -DNETLIST -o latency \
       --Mdir "$out/obj" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -f "$out/files.f" \
       > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }
     "$out/obj/latency" +verilator+rand+reset+2 > "$out/run.log" 2>&1 || true

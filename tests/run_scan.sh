@@ -1,10 +1,14 @@
 #!/bin/bash
 # Scan shift test: every chain of the stitched or routed netlist repeats its own input after exactly its recorded length.
 # Arguments: [--bad] [NETLIST [CHAIN_RECORD]]. With --bad the chains of a copy are broken first, and the test must fail.
+# The SRAM macro is fakeram7_128x64, or SCAN_MODEL (fakeram_256x64 for the derivative), with its model in sim/.
 # The simulator command comes from SIMULATOR, else from the make include in tools/, else Verilator builds the testbench.
 # Results go to build/scan, or to SCAN_DIR. Exit status 1 means failed chains, 2 no result.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
+
+macro=${SCAN_MODEL:-fakeram7_128x64}
+[ -f "$root/sim/$macro.sv" ] || { echo "missing sim/$macro.sv, the model of $macro"; exit 2; }
 
 bad=0
 if [ "${1:-}" = "--bad" ]; then
@@ -30,9 +34,9 @@ if [ $bad = 1 ]; then
 fi
 mkdir -p "$out"
 
-python3 tests/scan/cell_models.py "$netlist" "$out/cells.v" --model fakeram7_128x64
+python3 tests/scan/cell_models.py "$netlist" "$out/cells.v" --model "$macro"
 python3 tests/scan/trace_chains.py "$netlist" "$record" "$out/chains.txt"
-printf '%s\n' "$out/cells.v" "$root/sim/fakeram7_128x64.sv" "$netlist" "$root/tests/scan/scan_tb.sv" > "$out/files.f"
+printf '%s\n' "$out/cells.v" "$root/sim/$macro.sv" "$netlist" "$root/tests/scan/scan_tb.sv" > "$out/files.f"
 
 simulator=${SIMULATOR:-$(sed -n 's/^SIMULATOR *:\?= *//p' tools/tools.mk 2>/dev/null | head -1)}
 if [ -n "$simulator" ]; then

@@ -29,7 +29,15 @@ while read -r file; do
   [ -f "$file" ] || { echo "missing $file, named by $design"; exit 2; }
 done < "$out/files.f"
 lanes=$(sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' "$top_file" | head -1)
-printf '%s\n' tests/models/icg_cell.sv sim/fakeram7_128x64.sv tests/xprop/xprop_tb.sv >> "$out/files.f"
+
+# the model of each macro that the design names
+macro_models=$(python3 -c 'import json, sys; print(" ".join("sim/" + name + ".sv" for name in json.load(open(sys.argv[1]))["macros"]))' "$design")
+[ -n "$macro_models" ] || { echo "$design names no macro"; exit 2; }
+for file in $macro_models; do
+  [ -f "$file" ] || { echo "missing $file, the model of a macro that $design names"; exit 2; }
+done
+printf '%s\n' tests/models/icg_cell.sv $macro_models tests/xprop/xprop_tb.sv >> "$out/files.f"
+
 $simulator -f "$out/files.f" --top xprop_tb -GLANES="$lanes" --timescale 1ns/1ps --seed 1 > "$out/run.log" 2>&1 || true
 grep -m10 "^xprop:" "$out/run.log" || true
 failed=$(grep -c "assertion failed" "$out/run.log" || true)

@@ -2,10 +2,15 @@ module latency_tb;
   import mdm_model_pkg::*;
 
   parameter int LANES = 8;
+  parameter int ADDRESS_BITS = 7;
   localparam int BEATS = 4000;
   localparam int PASS_MARK = 10;
   localparam int LEVELS[5] = '{0, 32, 40, 64, 96};
   localparam bit [7:0] WEIGHT = 8'd255;
+
+  // a group holds 512 words, two halves of 256, over banks of 2**ADDRESS_BITS words
+  localparam int BANKS = 512 >> ADDRESS_BITS;
+  localparam int HALF_BANKS = BANKS / 2;
 
   logic                clk = 1'b0;
   logic                pclk = 1'b0;
@@ -84,15 +89,15 @@ module latency_tb;
   endfunction
 
   // a bank write seen at the falling edge lands at the next rising edge
-  function automatic void bank_write(int group, int bank, bit [6:0] address, bit [63:0] data);
+  function automatic void bank_write(int group, int bank, bit [7:0] address, bit [63:0] data);
     int fec_word;
     int chunk;
     int local_word;
     int word;
-    fec_word = 2 * address[6:5] + bank % 2;
+    fec_word = HALF_BANKS * int'(address >> 5) + bank % HALF_BANKS;
     chunk = 8 * address[4:0] + fec_word;
     local_word = 4 * chunk + group;
-    word = local_word + HALF_WORDS * (bank / 2);
+    word = local_word + HALF_WORDS * (bank / HALF_BANKS);
     while (16 * (word + 2 * HALF_WORDS) < llr_value.size()) word += 2 * HALF_WORDS;
     for (int i = 0; i < 16; i++) begin
       int index;
@@ -116,31 +121,16 @@ module latency_tb;
 
 `ifdef NETLIST
   // The flat netlist keeps each macro under an escaped name, which no generate index reaches,
-  // so the pins of the sixteen macros are probed one by one.
+  // so the pins of every realign macro are probed one by one, from a list made from the netlist.
   `define MACRO_PROBE(group, bank, macro) \
     always @(negedge clk) begin \
       if (macro .ce_in && macro .we_in) bank_write(group, bank, macro .addr_in, macro .wd_in); \
     end
 
-  `MACRO_PROBE(0, 0, dut.\u_realign.g_group[0].g_bank[0].u_bank.u_macro )
-  `MACRO_PROBE(0, 1, dut.\u_realign.g_group[0].g_bank[1].u_bank.u_macro )
-  `MACRO_PROBE(0, 2, dut.\u_realign.g_group[0].g_bank[2].u_bank.u_macro )
-  `MACRO_PROBE(0, 3, dut.\u_realign.g_group[0].g_bank[3].u_bank.u_macro )
-  `MACRO_PROBE(1, 0, dut.\u_realign.g_group[1].g_bank[0].u_bank.u_macro )
-  `MACRO_PROBE(1, 1, dut.\u_realign.g_group[1].g_bank[1].u_bank.u_macro )
-  `MACRO_PROBE(1, 2, dut.\u_realign.g_group[1].g_bank[2].u_bank.u_macro )
-  `MACRO_PROBE(1, 3, dut.\u_realign.g_group[1].g_bank[3].u_bank.u_macro )
-  `MACRO_PROBE(2, 0, dut.\u_realign.g_group[2].g_bank[0].u_bank.u_macro )
-  `MACRO_PROBE(2, 1, dut.\u_realign.g_group[2].g_bank[1].u_bank.u_macro )
-  `MACRO_PROBE(2, 2, dut.\u_realign.g_group[2].g_bank[2].u_bank.u_macro )
-  `MACRO_PROBE(2, 3, dut.\u_realign.g_group[2].g_bank[3].u_bank.u_macro )
-  `MACRO_PROBE(3, 0, dut.\u_realign.g_group[3].g_bank[0].u_bank.u_macro )
-  `MACRO_PROBE(3, 1, dut.\u_realign.g_group[3].g_bank[1].u_bank.u_macro )
-  `MACRO_PROBE(3, 2, dut.\u_realign.g_group[3].g_bank[2].u_bank.u_macro )
-  `MACRO_PROBE(3, 3, dut.\u_realign.g_group[3].g_bank[3].u_bank.u_macro )
+  `include "macro_probes.svh"
 `else
   for (genvar group = 0; group < 4; group++) begin : g_group_probe
-    for (genvar bank = 0; bank < 4; bank++) begin : g_bank_probe
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_probe
       always @(negedge clk) begin
         if (dut.u_realign.g_group[group].g_bank[bank].u_bank.enable && dut.u_realign.g_group[group].g_bank[bank].u_bank.write) begin
           bank_write(group, bank, dut.u_realign.g_group[group].g_bank[bank].u_bank.address,

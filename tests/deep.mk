@@ -1,0 +1,33 @@
+# the derivative's own checks on its RTL, and its bench, coverage and mutants,
+# with the design, configuration and RTL files of flow/deep.mk
+
+.PHONY: deep-diff deep-own-checks signoff-deep-function
+
+# what the derivative changes against the rev 3 RTL, the new wrapper against
+# rev 3's sram_128x64
+deep-diff: $(REV3_SRC)/applied
+	@for file in $(DEEP_RTL_FILES); do \
+	  case $$file in \
+	    deep/rtl/sram_256x64.sv) diff -u --label rev3/rtl/sram_128x64.sv --label $$file $(REV3_SRC)/rtl/sram_128x64.sv $$file || true ;; \
+	    deep/*) diff -u --label rev3/$${file#deep/} --label $$file $(REV3_SRC)/$${file#deep/} $$file || true ;; \
+	  esac; \
+	done
+
+# the project's own checks on the derivative's RTL
+DEEP_CHECKS := $(BUILD)/deep-checks
+deep-own-checks: $(REV3_SRC)/applied
+	scripts/own_check.sh deep-latency tests/run_latency.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/latency
+	scripts/own_check.sh deep-latency-fault tests/run_latency_fault.sh --design $(DEEP_DESIGN) \
+	  --patch tests/faults/deep_latency_extra_stages.patch $(DEEP_CHECKS)/latency_fault
+	scripts/own_check.sh deep-sequencer tests/run_sequencer.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/sequencer
+	scripts/own_check.sh deep-sequencer-fault tests/run_sequencer_fault.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/sequencer_fault
+	scripts/own_check.sh deep-xprop tests/run_xprop.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/xprop
+	scripts/own_check.sh deep-model-check tests/run_model_check.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/model_check
+	scripts/own_check.sh deep-busy-half tests/run_busy_half.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/busy_half
+
+# continuous integration of the derivative: its configuration, bench, coverage
+# and mutants
+signoff-deep-function: $(REV3_SRC)/applied
+	signoff validate signoff/$(DESIGN)_deep.limits.toml
+	signoff validate $(DEEP_CONFIG)
+	signoff run $(DEEP_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-deep-bench
