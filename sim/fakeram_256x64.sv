@@ -1,7 +1,3 @@
-// Simulation model of the kit's fakeram_256x64, written from its Liberty and
-// LEF: 256 words of 64 bits, one port, everything sampled at the rising clk.
-// With ce_in high a write stores wd_in at addr_in and a read loads rd_out;
-// rd_out holds through writes and idle cycles, as the model of fakeram7_128x64.
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,

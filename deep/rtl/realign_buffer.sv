@@ -62,7 +62,7 @@ module realign_buffer (
       logic        write_here;
       logic        read_here;
 
-      // bank is the half; the fec word and its beat give the address
+      // one bank a half
       assign write_here = group_write[group] && group_index[group][10] == 1'(bank);
       assign read_here = draining && drain_half == 1'(bank);
 

@@ -55,7 +55,7 @@ module tx_buffer (
   // encoder writes
   assign accept = enc_valid & enc_ready;
   assign fill_done = accept & (fill_count == 8'd255);
-  // bank is the half; beat f * 32 + b lands at address f * 32 + b
+  // one bank a half
   assign write_bank = fill_half;
   assign write_address = fill_count;
 
