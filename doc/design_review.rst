@@ -348,3 +348,106 @@ found (DR-28). The proofs and comparisons stay outside the repository.
        built.
      - bench on the faster grade; four-state runs with unaccepted weights
        forced unknown
+
+The derivative with 256-word banks was reviewed in two steps. The plan's
+section on it was worked through the bank accesses, the floorplan and the
+budgets (DB-1, DB-2). Before its layout, the three modules that the derivative
+changes and its SRAM model were read against the requirements, the
+specification, the interface description, the kit's views of the bank and
+the difference against the revision 3 RTL (``make deep-diff``) by a reader who
+had no part in the changes. The reader ran the bench on the derivative, the
+latency test on a copy set for 8-bit addresses (9 cycles), the bench with a
+stand-in model that drives random data on ``rd_out`` after every write and
+idle cycle (every run passes, so the design never relies on the model's hold),
+the bench with the kit's own behavioural view (fails, because its write ORs
+the new data into the stored word), and copies without the alignment's wait
+for a free half and with ``enc_ready`` held high, on which the buffers'
+assertions fire. Those runs stay outside the repository. No functional fault
+was found (DR-29 to DR-34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DB-1
+     - The plan put the derivative's starting utilization at about 45.5%,
+       taking off only the 201 um2 of macro area. The realign buffer also
+       loses the write registers of eight banks (576 flops) and half of its
+       gather, so it starts at about 44.4%, 0.4 points above the floor of the
+       floorplan check (47% with 3 points of tolerance).
+     - low
+     - The specification derives 44.4% and says that the outline is the
+       chip's, so the die is not shrunk.
+     - floorplan step and floorplan check on the derivative's first layout
+       (44.4% at the floorplan, 46.1% routed)
+   * - DB-2
+     - After a count close of half 0 and a receive disable about 100 cycles
+       into its drain, the disable closes half 1 and the fill half becomes
+       half 0 while it still drains. Every drain cycle reads all four banks of
+       the drain half, so a write there would meet a read in one bank. None
+       does, only because alignment waits for the fill half to be free.
+     - low
+     - The specification gives both reasons: after a count close a refill
+       takes at least 273 cycles against a 256-cycle drain, and after a close
+       by disable alignment waits for the fill half, which the realign
+       buffer's assertion that no write lands in a busy half checks.
+     - ``make deep-own-checks`` (``deep-busy-half``): the bench's ``close``
+       run on the derivative with the assertions on, 4 disable closes during
+       a drain and 25 markers held back, passes, and fails on that assertion
+       when the wait is removed
+   * - DR-29
+     - The specification described only the 20-bank organisation: bank map,
+       4:1 gather, gate table, SRAM model, IR basis and floorplan all differ
+       in the derivative, and its reason why a half is drained before the
+       stream returns covered only the count close.
+     - medium
+     - The specification has a section *Derivative with 256-word banks*, and
+       *Realign buffer and FEC framing* gives both reasons.
+     - bench run ``test=close`` and ``deep-busy-half`` on the derivative
+   * - DR-30
+     - The interface description said nothing of the derivative. It has rev 3's
+       function on rev 1's pins, so software for rev 1 that writes ``0xF`` to
+       ``CONTROL`` gets inverted Q on the derivative.
+     - medium
+     - The interface description states the derivative's ports, budgets and
+       function, and that ``CONTROL`` bits 2 and 3 must stay zero for rev 1's
+       behaviour.
+     - bench runs ``test=registers``, ``test=rx_invert``, ``test=tx_invert``
+       and ``test=invert_apply`` on the derivative
+   * - DR-31
+     - The project's latency and four-state tests could not run on the
+       derivative (four banks a group and 7-bit addresses in the latency
+       testbench, only the 128-word model), and the derivative's planted
+       latency fault patched release 1.0's RTL.
+     - medium
+     - The tests take the macro, its model and the address width from the
+       design. The derivative's fault puts two stages into its own realign
+       buffer.
+     - ``make deep-own-checks`` (latency 9 cycles, the fault reads 11) and
+       sign-off's ``faults`` on ``mdm_slice_deep``; the latency test on the
+       derivative's routed netlist (9 cycles)
+   * - DR-32
+     - The model's header said that it was written from the Liberty, which
+       states no hold of ``rd_out``, and the header broke the project's style.
+     - low
+     - The header is removed. The specification states the model's hold, that
+       the design never relies on it, and why the kit's behavioural view is
+       not used.
+     - the reader's run with a stand-in model that drives random read data
+   * - DR-33
+     - Two new comments in the buffers restated routine assignments.
+     - low
+     - Replaced by labels.
+     - none
+   * - DR-34
+     - The plan counted 8 x 73 = 584 realign flops removed. With the 8-bit
+       address a derivative bank register holds 74 flops, so the realign
+       buffer loses 576, and the transmit buffer also loses 16.
+     - low
+     - The specification states 576 and 16.
+     - floorplan step on the derivative (6,520 flops at synthesis)

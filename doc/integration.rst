@@ -165,6 +165,126 @@ ports are listed in the interface description (*Faster speed grade*). The
 grade takes no ECO of its own, and it has no revision for floorplan revision
 2.
 
+Derivative with 256-word banks
+------------------------------
+
+The derivative with 256-word banks (``mdm_slice_deep``) is a set of base
+layers of its own at 1.06 GHz for the top level's floorplan revision 1, where
+it drops into rev 1's place. Its ports, pin sites, pin order, outline and port
+budgets are those of rev 1, and its top cell keeps the name ``mdm_slice``, so
+a chip takes one level's views, never both. Its function is that of rev 3
+(``rx_invert`` and ``tx_invert`` included), with every latency in cycles of
+rev 3, and the bring-up sequence below applies unchanged. It takes no ECO of
+its own. The figures below come from the derivative's first sign-off, on the
+build of commit 408380a, which is not yet a signed-off release (*mdm_slice
+specification*, *Derivative with 256-word banks*).
+
+Nothing changes at the ports. What changes for the chip is the memory: the
+slice holds 10 banks of 256 x 64 bits (``fakeram_256x64``, single port) in
+place of 20 of 128 x 64 bits, so a chip of 32 slices holds 320 macros in
+place of 640. Each needs its own test collar and repair at the chip level.
+In the flattened netlist each name below is one escaped identifier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+   * - ``u_realign.g_group[j].g_bank[h].u_bank.u_macro``, *j* = 0 to 3,
+       *h* = 0 and 1
+     - realign buffer, half *h* of group *j*, drained on
+       ``llr_data[64j+63:64j]``
+   * - ``u_tx_buffer.g_bank[h].u_bank.u_macro``, *h* = 0 and 1
+     - transmit buffer, half *h*
+
+In every bank, address *f* x 32 + *b* holds the bank's 64 bits of beat *b* of
+FEC word *f* of its half. For a realign bank of group *j* these are the bits
+that leave on ``llr_data[64j+63:64j]``, and for a transmit bank the whole
+encoder beat. The banks' places in the layout are given in the specification
+(*Derivative with 256-word banks*, *Floorplan*).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+On the bench's workload at TT and 1.06 GHz the derivative takes 81.36 mW:
+21.29 mW in logic, registers and the clock tree, and 60.08 mW counted for the
+ten banks. Each bank counts at 6 mW, its typical-only Liberty's 2.98 mW plus
+3.02 mW, so that the buffers keep the 60 mW of rev 1. The Liberty charges a
+bank for every clock edge whatever its depth, so read from it alone the ten
+banks take about 29.8 mW. That figure is the model's, not a saving, because
+the accesses are the same in number and land on half as many banks. The
+static IR drop at 81.36 mW is 0.78%. The SRAM figures, the total and the drop
+are estimates.
+
+Clock latency and timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delays below are taken as for rev 1 (``scripts/clock_arrival.tcl``
+on the derivative's routed layout and its own extraction). The sinks include
+the derivative's spare flops. Each bank is clocked ahead of the registers that
+write it, as in rev 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - mean
+     - earliest to latest
+     - spread
+   * - ``clk``, 6,063 registers
+     - SS
+     - 323.2 ps
+     - 299.0 to 340.9 ps
+     - 41.9 ps
+   * - ``clk``, 6,063 registers
+     - TT
+     - 234.9 ps
+     - 217.8 to 246.8 ps
+     - 29.1 ps
+   * - ``clk``, 6,063 registers
+     - FF
+     - 184.4 ps
+     - 170.8 to 197.2 ps
+     - 26.3 ps
+   * - ``clk``, 10 SRAM clock pins
+     - SS / TT / FF
+     - 233.5 / 173.0 / 138.1 ps
+     - 183.5 to 272.8 ps at SS
+     - 89.3 ps at SS
+   * - ``pclk``, 605 registers
+     - SS / TT / FF
+     - 135.0 / 99.7 / 79.8 ps
+     - 133.2 to 136.3 ps at SS
+     - 3.1 ps at SS
+
+Every port register lies within 15.0 ps of the mean arrival at SS and 12.8 ps
+at FF (limit 30 ps), and every port budget of rev 1 is met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, setup slack at SS
+     - derivative
+   * - encoder input, worst path (``enc_valid`` to ``enc_ready``)
+     - +89.8 ps
+   * - ``llr_data`` outputs
+     - +214 ps
+   * - through the banks' read data (estimate)
+     - above +250 ps
+   * - whole block
+     - +33.9 ps
+
+Hold slack is +23.1, +12.6 and +7.3 ps at SS, TT and FF.
+
+Building
+~~~~~~~~
+
+``make deep-droute`` builds the derivative's routed database in
+``build/deep/`` from its RTL, and any other stage of the flow runs the same
+way (``make deep-place``, for example). ``make deep-handoff`` writes its views
+to ``build/deep/handoff/``, the same set as rev 1's.
+
 Building each revision
 ----------------------
 

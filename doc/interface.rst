@@ -297,3 +297,18 @@ lanes and one to the encoder input, and changes nothing else at the ports.
    * - status flags and ``UNDERRUNS``
      - the same rules. Transmit running is set one cycle later, with the first
        step.
+
+Derivative with 256-word banks
+------------------------------
+
+The derivative with 256-word banks (``mdm_slice_deep``) has the ports, pins,
+port budgets, registers and outcomes of layout revision 1 with the functions
+of layout revision 3, ``CONTROL`` bits 2 (``rx_invert``) and 3
+(``tx_invert``) included, at the ``clk`` period of 943 ps. Every latency in
+cycles is that of revision 3, at most 9 cycles from a sample on ``rx_data`` to
+its LLR written into the realign buffer. The ten 256-word banks that replace
+the twenty 128-word banks are not visible at the ports: the drain order,
+``llr_valid``, ``llr_start``, the erasures, ``enc_ready`` and ``tx_valid``
+follow the same rules in the same cycles. Software written for revision 1
+must keep ``CONTROL`` bits 2 and 3 at zero: on the derivative they read back
+as written and invert the received and transmitted Q.

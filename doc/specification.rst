@@ -315,8 +315,10 @@ close is drained as zero LLRs (erasures). The decoder has no ready, and
 ``llr_data`` is zero while ``llr_valid`` is low.
 
 Filling a half takes at least 16,384 / (6 x ``LANES``) cycles (342 at 8 lanes,
-273 at 10) and draining it takes 256, so a half is always drained before the
-stream returns to it.
+273 at 10) and draining it takes 256, so after a close by count a half is
+always drained before the stream returns to it. After a close by a receive
+disable the other half may still be draining, and alignment then waits until
+the fill half is free (*Alignment and frame markers*).
 
 Alignment and frame markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1020,6 +1022,377 @@ short enough that this stays small, and the routed share is held under 25%
 by the project's own check on the routed layout, not at placement, since the
 global route's repair can move it by several points. A step that raises
 thresholds by slack after the global route was tried and not kept.
+
+Derivative with 256-word banks
+------------------------------
+
+The derivative with 256-word banks, signed off as ``mdm_slice_deep``, is the
+10-lane slice of revision 3 at 1.06 GHz built with deeper memories. Every bank
+is a ``fakeram_256x64`` of the same kit, so the 20 banks of 128 words become
+10 banks of 256 words. The ports, widths, clocks, modes, scan chains and
+function are those of revision 3, ``rx_invert`` and ``tx_invert`` included,
+and so is every latency in cycles. The port budgets and every other
+limit are those of revision 1 (*Clocks and budgets*, first column). The top
+module is ``mdm_slice``. Figures of the derivative in this section come from
+its first sign-off, the build of commit 408380a, and those of revision 1 from
+the record of release 1.2.
+
+The derivative serves the top level's floorplan revision 1 as a drop-in for
+revision 1. Its outline, pin sites and pin order are those of revision 1, and
+its sign-off compares them with the revision 1 routed layout. It takes no
+layout revision of its own. Each bank carries its own test collar and repair
+at the chip level, and a chip of 32 slices holds 320 banks in place of 640.
+
+The RTL is that of revision 3 with three modules replaced: the SRAM wrapper
+(``sram_256x64`` in place of ``sram_128x64``), the realign buffer and the
+transmit buffer. Every other module, the testbench and the reference model
+are those of revision 3.
+
+Banks and addressing
+~~~~~~~~~~~~~~~~~~~~
+
+A 128-word bank holds half of the 256 words that a group receives in one
+half, which is why revision 3 splits each group's half by the parity of the
+FEC word. A 256-word bank holds them all, so the parity split is dropped and
+each group has one bank for each half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - revisions 1 to 3
+     - derivative
+   * - realign banks
+     - 16: group *j*, half, parity *f* mod 2
+     - 8: group *j*, half
+   * - realign address
+     - (*f* div 2) x 32 + *b*
+     - *f* x 32 + *b*
+   * - transmit banks
+     - 4: half, parity *f* mod 2
+     - 2: half
+   * - transmit address
+     - (*f* div 2) x 32 + *b*
+     - *f* x 32 + *b*
+   * - gather for ``llr_data[64j+63:64j]``
+     - 4:1 inside group *j*
+     - 2:1 inside group *j*
+
+Stream word *s* of half *h* goes to group *j* = *s* mod 4 as before, and is
+stored in bank (group *j*, half *h*) at address *f* x 32 + *b*, where chunk
+*c* = *s* div 4 of the half belongs to FEC word *f* = *c* mod 8 as its beat
+*b* = *c* div 8. Address bits 7 to 5 are therefore the FEC word and bits 4 to
+0 its beat. The drain of beat *b* of FEC word *f* reads address *f* x 32 + *b*
+in the drain half's bank of every group.
+
+Encoder beat *k* of a transmit half (*k* = 0 to 255, FEC word *f* = *k* div
+32, beat *b* = *k* mod 32) is written to the half's bank at *f* x 32 + *b*,
+which is address *k*, so the encoder fills a bank in address order. A read of
+chunk *c* of the half takes address (*c* mod 8) x 32 + *c* div 8.
+
+The stream, the framing, the erasures, the drain order, ``llr_start`` and the
+rules of ``enc_ready`` are those of *Realign buffer and FEC framing* and
+*Transmit path*. Only the bank that holds a word and its address change.
+
+The clock gates of the banks (*Clocks, resets and modes*) follow the banks.
+Each realign bank has a gate for its 64-bit write data and one for its 8-bit
+address, eight of each, and each transmit bank a gate for its 8-bit address,
+two in all.
+
+Bank accesses
+~~~~~~~~~~~~~
+
+No bank is accessed twice in a cycle. The fill writes at most one word a
+group in a cycle, because four consecutive words go to four groups. This
+holds across a count close too, where a cycle's words split between the
+closing half's banks and the new half's. The drain reads one word a group in
+a cycle from the drain half's banks.
+
+The fill never writes a half that is queued for its drain or draining. After
+a count close the stream returns to a half only after refilling the other,
+which takes at least 273 cycles against the 256 of the drain. After a close by
+a receive disable, the other half may still be draining, and alignment then
+waits until the fill half is free (*Alignment and frame markers*). The realign
+buffer asserts in the RTL that no write lands in a busy half, and each bank
+that no write and read meet, so each realign bank sees at most one write or
+one read in a cycle.
+
+The transmit buffer writes at most one beat a cycle into the fill half's bank
+and reads at most one chunk a cycle from the other half's bank. A half is
+filled again only after its last chunk has been read, so its write and read
+never meet in one cycle, which the transmit buffer also asserts.
+
+Gather
+~~~~~~
+
+The gather for output slot *j* is a 2:1 choice between the two banks of group
+*j*. Its selects are registered in step with the bank read and once more with
+the read data, so that each select meets the data it picks. A word at or past
+the closing count has both selects low and leaves the gather as zero LLRs. The
+gather's output is the ``llr_data`` register of slot *j*, placed beside its 64
+pins on the east edge. The write and drain pipelines keep the stages of
+revision 3, so a sample reaches its bank in at most 9 cycles and every drain
+beat leaves in the same cycle as in revision 3.
+
+Floorplan
+~~~~~~~~~
+
+The die and pin sites are those of revision 1, taken from its routed layout:
+a die of 221.184 x 138.24 um and a core of 216.864 x 133.92 um (29,042 um2).
+The floorplan step sizes the cells as for revision 1 and counts the spares as
+placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan step
+     - revision 1
+     - derivative
+   * - standard cells (synthesis)
+     - 5,269 um2
+     - 5,051.6 um2 (35,433 cells)
+   * - swap to scan flops
+     - 519 um2 (7,122 flops)
+     - 475.3 um2 (6,520 flops)
+   * - tap cells, estimate
+     - 157 um2
+     - 154.7 um2
+   * - spare cells
+     - at most 192 um2 (84 clusters, one a grid point)
+     - 179.4 um2 (68 clusters, as placed)
+   * - SRAM banks
+     - 7,223 um2 (20)
+     - 7,022.4 um2 (10)
+   * - total
+     - 13,360 um2
+     - 12,883.4 um2
+   * - utilization at the floorplan
+     - 46.0%
+     - 44.4%
+
+The banks take 201 um2 less, the realign buffer loses the write registers of
+eight banks (576 flops, 16 of 73 against 8 of 74 with the wider address) and
+half of its gather, the transmit buffer loses 16 flops, and the standard cells
+take 217 um2 less,
+so utilization starts at 44.4% as planned. At 47% the derivative would ask for
+a core of 27,411 um2, but the outline is the chip's, so the die is not shrunk.
+
+A bank is 42.0 um tall. With a halo of 1 um above and below and a gap of
+2.16 um, one row of banks takes a step of at least 46.16 um, 47.52 um on the
+2.16 um grid. Two rows need 1 + 47.52 + 42 + 1 = 91.52 um of the core's
+133.92 um, and three would need 139.04 um. The core therefore holds two rows
+of banks, and revision 1's column of five rows of four banks does not fit.
+
+Each realign group is one facing pair, half 0 west and half 1 east, around a
+14 um channel that holds both banks' write and read registers. The west bank
+is mirrored, so that both pin edges face the channel. The north row holds,
+from the east edge, group 0 and then group 1. The south row holds group 3,
+group 2 and then the transmit pair, where both the encoder's writes and the
+unpack's reads reach it. The south row is also mirrored about x, which turns
+the banks' read data (``rd_out``) up toward the ``llr_data`` and ``tx_data``
+pins and their write data down toward the encoder pins. A bank mirrored about
+x has its pins half a grid step off the M4 tracks of an unmirrored one, so the
+south row sits 1.08 um above the 2.16 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - row, bottom to top
+     - half 0 (west), x
+     - half 1 (east), x
+     - orientation (half 0, half 1)
+   * - realign group 0
+     - north, y = 92.88 to 134.88 um
+     - 162.540 um
+     - 193.266 um
+     - MY, R0
+   * - realign group 1
+     - north
+     - 113.076 um
+     - 143.802 um
+     - MY, R0
+   * - realign group 3
+     - south, y = 3.24 to 45.24 um
+     - 162.540 um
+     - 193.266 um
+     - R180, MX
+   * - realign group 2
+     - south
+     - 113.076 um
+     - 143.802 um
+     - R180, MX
+   * - transmit
+     - south
+     - 63.612 um
+     - 94.338 um
+     - R180, MX
+
+An 8 um gather strip lies between the east banks and the core's east edge,
+and neighbouring pairs are 2 um apart, the width of their halos. Soft
+blockages 2 um deep cover each channel's mouth toward the band between the
+rows. Toward the core's north and south edges the gap is less than a cell
+row, so no blockage is needed there.
+
+::
+
+   north: APB, clocks, resets
+   +------------------------------------------------------------+
+   |                        |    group 1    |    group 0    |   | llr 0
+   |                        | [B0 |ch| B1]  | [B0 |ch| B1]  | g |
+   |                        +---------------+---------------+ a |
+   |  capture, lanes, pack, window,                           t | llr 1
+   |  APB and configuration                                   h | llr 2
+   |         +---------------+---------------+---------------+ e |
+   |         |   transmit    |    group 2    |    group 3    | r | llr 3
+   |         | [B0 |ch| B1]  | [B0 |ch| B1]  | [B0 |ch| B1]  |   | enc_*
+   +------------------------------------------------------------+
+   west: rx_* (upper), tx_* (lower)
+   B0, B1: banks of half 0 and 1, ch: channel of the pair
+
+The ``llr_data`` pins lie where revision 1 put them on the east edge. Slot 0
+(y = 112.3 to 118.4 um) lies beside group 0's pair and slot 3 (38.1 to
+44.2 um) beside group 3's. Slots 1 (84.7 to 90.7 um) and 2 (58.4 to 64.4 um)
+lie in the 45.6 um band between the rows, at its east end, where their gather
+registers are placed. The encoder pins lie at y = 19.6 to 25.8 um. The band
+between the rows and the west part of the core hold the capture registers, the
+lanes, the pack crossbar and window, the APB register file and the
+configuration logic.
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is that of revision 1: M1 and M2 rails, M5 to M8 straps and
+the supply pins on M8, with M5 straps across each bank's M4 supply bars.
+Static IR drop is judged at 3% per rail with each bank counted at 6 mW, twice
+the 3 mW of a 128-word bank. The 60 mW that the requirements assume for the
+buffers thereby lands on the ten banks.
+
+The clock tree is built as in revision 1. Each bank's clock pin has its own
+buffer three stages above the registers nearest to it, and the registers on
+port paths are balanced to within 30 ps of their mean arrival.
+
+Spares
+~~~~~~
+
+The spares follow the faster grade's plan (*Faster speed grade*, *Layout*).
+Each cluster holds two ``XOR2x1`` and two ``XNOR2x1`` with the other cells of
+*Spare cells*, 18 spare cells and two ties in all. The grid's first point lies
+12.96 um inside the core's south-west corner, and a cluster is also placed in
+every bank channel and edge strip that the grid misses. One cluster
+serves a run of 36 um of a channel beside a bank, twice its 25 um reach less
+the channel's 14 um width, so a channel beside a 42 um bank takes two. The
+layout holds 68 clusters, and every unit's registers and every bank channel's
+midpoint lie within 25 um of one (``scripts/spare_reach.py`` on the routed
+layout).
+
+SRAM model
+~~~~~~~~~~
+
+Each bank is a ``fakeram_256x64`` of the kit: 256 words of 64 bits, single
+port, 16.72 x 42.0 um. Its pins are those of ``fakeram7_128x64`` with one more
+address bit, all on its west edge on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - height above the bank's south edge
+   * - ``rd_out[63:0]``
+     - 0 to 18.2 um
+   * - ``wd_in[63:0]``
+     - 19.1 to 37.3 um
+   * - ``addr_in[7:0]``, ``we_in``, ``ce_in``, ``clk``
+     - 38.2 to 41.7 um
+
+The Liberty view is typical only, with 218 ps clock-to-output and 50 ps setup
+and hold, and charges the same clock energy as ``fakeram7_128x64``. It gives
+an area of 687.97 um2, and the floorplan counts the LEF outline of
+702.24 um2. Every figure that rests on this view is an estimate. The project's
+simulation model behaves as that of ``fakeram7_128x64``, with eight address
+bits: it holds ``rd_out`` through writes and idle cycles. The Liberty states
+no such hold, and the design never relies on it, since every bank's read data
+is taken only in the cycle after its read. The kit's own behavioural view is
+not used, because its write ORs the new data into the stored word.
+
+Power figures
+~~~~~~~~~~~~~
+
+Power is taken on the testbench's workload at TT and 1.06 GHz. The
+typical-only Liberty charges every bank for every clock edge, about 2.98 mW
+each on the workload, whatever its depth. Read from the Liberty alone, the
+derivative's ten banks would take about 29.8 mW against 59.7 mW for the 20
+banks of revision 1. That difference is the model's and no saving, because the
+accesses are the same in number and land on half as many banks. The sign-off
+configuration therefore adds 3.02 mW to each bank, so that each counts at
+6 mW and the ten at 60.08 mW, close to the 60 mW that the requirements assume
+for the buffers. The total and the IR drop include that figure and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, workload at TT
+     - revision 1 (release 1.2)
+     - derivative
+   * - logic, registers and clock tree (limit 25.7 mW)
+     - 22.20 mW
+     - 21.29 mW
+   * - SRAM banks, counted (estimate)
+     - 60.3 mW (20 banks)
+     - 60.08 mW (10 banks)
+   * - total (estimate)
+     - 82.5 mW
+     - 81.36 mW
+   * - static IR drop (limit 3% a rail, estimate)
+     - 0.76%
+     - 0.78%
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The derivative's figures come from its first sign-off, on the build of commit
+408380a, and revision 1's from the record of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 1 (release 1.2)
+     - derivative
+   * - setup slack at SS
+     - +46.6 ps
+     - +33.9 ps (lane 8, ``high_i64`` to ``triple_i64``)
+   * - hold slack at SS, TT and FF
+     - +25.8, +16.7, +9.3 ps
+     - +23.1, +12.6, +7.3 ps
+   * - port registers from their mean clock arrival (limit 30 ps)
+     - 17.0 ps at SS
+     - 15.0 ps at SS, 12.8 ps at FF
+   * - placed cells
+     - 44,361
+     - 42,900
+   * - utilization at the floorplan, routed
+     - 46.0%, 47.9%
+     - 44.4%, 46.1%
+   * - SLVT cells (limit 25%)
+     - 14.0%
+     - 8.7%
+   * - throughput, each way
+     - 1.0 symbol a lane a cycle
+     - 1.0 symbol a lane a cycle
+
+Every port budget is met, with the slack at each interface given in the
+*Integration notes*. The router leaves no violation, DRC finds no class of
+error beyond a stock block's, and LVS is clean. Slacks of paths through the
+banks rest on the typical-only Liberty and are estimates.
+
+That sign-off passed 29 checks and failed two. The frozen comparison with the
+revision 1 routed layout could not read that layout, because the
+configuration did not list revision 1's bank. With the configuration of
+commit 8b66e36, which lists it, the comparison keeps all four items (ports,
+pins, pin order and outline). The record check failed because no run of the
+derivative is recorded yet. The derivative is therefore not signed off.
 
 SRAM model
 ----------
