@@ -1,5 +1,5 @@
 # the project's own checks, each run through scripts/own_check.sh
-OWN_CHECKS := latency latency-fault sequencer sequencer-fault xprop model-check scan scan-bad
+OWN_CHECKS := latency latency-fault sequencer sequencer-fault reset-sync reset-sync-fault xprop model-check scan scan-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -16,6 +16,12 @@ sequencer:
 
 sequencer-fault:
 	scripts/own_check.sh sequencer-fault tests/run_sequencer_fault.sh
+
+reset-sync:
+	scripts/own_check.sh reset-sync tests/run_reset_sync.sh rtl $(BUILD)/reset_sync
+
+reset-sync-fault:
+	scripts/own_check.sh reset-sync-fault tests/run_reset_sync_fault.sh rtl $(BUILD)/reset_sync_fault
 
 xprop:
 	scripts/own_check.sh xprop tests/run_xprop.sh
