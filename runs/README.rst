@@ -84,3 +84,7 @@ change that each record describes.
      - The rev 3 RTL's layout at 833 ps rebuilt and its power run: 26.31 mW
        against the faster grade's 26.66 mW, so the fourth lane stage buys
        fewer cells and SLVT cells, not power or margin.
+   * - ``deep_layout.rst``
+     - The derivative with ten 256-word banks: two rows of facing pairs from
+       the data flow, a cluster for each 36 um of a bank channel, and its
+       layout against rev 1. ``layout_deep.png`` shows it.
