@@ -175,9 +175,9 @@ budgets are those of rev 1, and its top cell keeps the name ``mdm_slice``, so
 a chip takes one level's views, never both. Its function is that of rev 3
 (``rx_invert`` and ``tx_invert`` included), with every latency in cycles of
 rev 3, and the bring-up sequence below applies unchanged. It takes no ECO of
-its own. The figures below come from the derivative's first sign-off, on the
-build of commit 408380a, which is not yet a signed-off release (*mdm_slice
-specification*, *Derivative with 256-word banks*).
+its own. The figures below come from the derivative's record sign-off, on the
+build of commit 408380a (*mdm_slice specification*, *Derivative with 256-word
+banks*).
 
 Nothing changes at the ports. What changes for the chip is the memory: the
 slice holds 10 banks of 256 x 64 bits (``fakeram_256x64``, single port) in

@@ -1034,8 +1034,8 @@ function are those of revision 3, ``rx_invert`` and ``tx_invert`` included,
 and so is every latency in cycles. The port budgets and every other
 limit are those of revision 1 (*Clocks and budgets*, first column). The top
 module is ``mdm_slice``. Figures of the derivative in this section come from
-its first sign-off, the build of commit 408380a, and those of revision 1 from
-the record of release 1.2.
+its record sign-off, on the build of commit 408380a, and those of revision 1
+from the record of release 1.2.
 
 The derivative serves the top level's floorplan revision 1 as a drop-in for
 revision 1. Its outline, pin sites and pin order are those of revision 1, and
@@ -1351,7 +1351,7 @@ estimates.
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The derivative's figures come from its first sign-off, on the build of commit
+The derivative's figures come from its record sign-off, on the build of commit
 408380a, and revision 1's from the record of release 1.2.
 
 .. list-table::
@@ -1387,12 +1387,9 @@ Every port budget is met, with the slack at each interface given in the
 error beyond a stock block's, and LVS is clean. Slacks of paths through the
 banks rest on the typical-only Liberty and are estimates.
 
-That sign-off passed 29 checks and failed two. The frozen comparison with the
-revision 1 routed layout could not read that layout, because the
-configuration did not list revision 1's bank. With the configuration of
-commit 8b66e36, which lists it, the comparison keeps all four items (ports,
-pins, pin order and outline). The record check failed because no run of the
-derivative is recorded yet. The derivative is therefore not signed off.
+That sign-off passed all 30 checks. Its frozen comparison with the revision 1
+routed layout keeps the ports, pins, pin order and outline, for which the
+configuration lists revision 1's bank, so that sign-off can read that layout.
 
 SRAM model
 ----------

@@ -1,7 +1,8 @@
 # mdm_slice
 
 mdm_slice is one slice of the constellation stage of a coherent transponder
-DSP, in ASAP7 at 1.06 GHz, with a faster speed grade at 1.2 GHz. Its receive
+DSP, in ASAP7 at 1.06 GHz, with a faster speed grade at 1.2 GHz and a
+derivative with 256-word banks. Its receive
 path demaps 10 dual-polarization 16QAM or 64QAM symbols a cycle into 4-bit
 max-log LLRs and hands them to the
 FEC decoder in 256-bit beats through a double-buffered realign buffer of 16
@@ -13,12 +14,15 @@ the 128-slot format pattern, the noise weights and the enables.
 
 ## Grades and revisions
 
-The block is delivered in two speed grades. The 1.06 GHz grade has three
-layout revisions on one set of base layers. The faster grade,
+The block is delivered in two speed grades and a derivative. The 1.06 GHz
+grade has three layout revisions on one set of base layers. The faster grade,
 `mdm_slice_fast`, is a set of base layers of its own at 1.2 GHz in the outline
-and pins of rev 1, for the top level's floorplan revision 1. All four are
-signed off: the whole sign-off ended SIGNOFF PASS for `mdm_slice`,
-`mdm_slice_rev2`, `mdm_slice_rev3` and `mdm_slice_fast`, with every project
+and pins of rev 1, for the top level's floorplan revision 1. The derivative
+`mdm_slice_deep` is the 1.06 GHz grade with rev 3's function and ten 256-word
+banks in place of twenty 128-word ones, in the same outline and pins, so a
+chip of 32 slices holds 320 banks in place of 640. All five are signed off:
+the whole sign-off ended SIGNOFF PASS for `mdm_slice`, `mdm_slice_rev2`,
+`mdm_slice_rev3`, `mdm_slice_fast` and `mdm_slice_deep`, with every project
 script passing.
 
 | grade, revision | clk | what it changes | built from | picture |
@@ -27,12 +31,16 @@ script passing.
 | rev 2 | 1.06 GHz | 613 ps sample input delay, 472 ps LLR output delay, the TX symbol bus on the west half of the south edge; 81 nets rerouted, no cell touched | the rev 1 routed database and `eco/pins.tcl`, `eco/route.tcl` | `runs/layout_rev2.png` |
 | rev 3 | 1.06 GHz | spectral inversion (`CONTROL` bits 2 `rx_invert` and 3 `tx_invert`) in metal and vias only; 245 spares connected, 418 nets rerouted, no cell touched | the rev 2 routed database, and the changed RTL: `rtl/` with `eco/rev3/rtl.patch`, synthesized, its patch mapped onto spares by `scripts/eco_patch.py` and `eco/rev3/patch.tcl` | `runs/layout_rev3.png` |
 | fast | 1.2 GHz | rev 3's function with four lane stages, the sequencers' slots read a cycle ahead and the encoder inputs registered at the pins; latency at most 10 cycles; rev 1's outline, pin sites and budget shares; 83 spare clusters | the rev 3 RTL with the modules in `fast/rtl/` in place of theirs (`make fast-diff`), through the whole flow with `flow/settings_fast.tcl` | `runs/layout_fast.png` |
+| deep | 1.06 GHz | rev 3's function with ten `fakeram_256x64` banks: 8 in the realign buffer (group, half) and 2 in the transmit buffer (half), in two rows of facing pairs; latency at most 9 cycles as rev 3; rev 1's outline, pin sites and budgets; 68 spare clusters | the rev 3 RTL with the modules in `deep/rtl/` in place of theirs (`make deep-diff`), through the whole flow with `flow/settings_deep.tcl` and the bank plan `flow/bank_plan_deep.tcl` | `runs/layout_deep.png` |
 
 With both inversion bits at 0, rev 3's function is that of rev 1 and rev 2,
 which is release 1.1's. The base layers of release 1.2 are those of commit
 f961d14, whose whole sign-off of rev 1 and rev 2 passed before rev 3 was
 built (`runs/spares.rst`). The faster grade takes no ECO of its own and is not
-offered for floorplan revision 2 (design review DR-24).
+offered for floorplan revision 2 (design review DR-24). Neither does the
+derivative take an ECO. Its bank plan, two rows of facing pairs placed from
+the east edge where the LLR and encoder pins lie, is derived in the
+specification (*Derivative with 256-word banks*) and `runs/deep_layout.rst`.
 
 ## Spare cells
 
@@ -56,6 +64,12 @@ register of every unit and the midpoint of each of the 39 bank channels lie
 within 25 um of a cluster (`scripts/spare_reach.py`, `make spare-reach`); the
 same check finds 27 items out of reach in rev 1's layout, which has no cluster
 east of the second bank column.
+
+The derivative follows the faster grade's plan. A channel beside a bank gets a
+cluster for each 36 um of its length (twice the reach less the channel width),
+so each 42 um channel of the derivative holds two while every channel of the
+faster grade keeps one. It has 68 clusters, and all 7 units and 11 bank
+channels lie within 25 um of one.
 
 ## Releases
 
@@ -92,41 +106,44 @@ rebuilt their rev 1 and rev 2 routed layouts byte for byte.
 Figures come from the whole sign-off of each revision, recorded in
 `runs/signoff.csv`: rev 1 and rev 2 on the base built from commit c75c35b
 (recorded at f961d14), rev 3 built from commit 113b83a, the faster grade
-built from commit b8c2843 (recorded at a0cd8d2), unless the last column names
-another source. The 1.06 GHz limits are those of `signoff/mdm_slice.limits.toml`
-and the faster grade's those of `signoff/mdm_slice_fast.limits.toml`. Figures
+built from commit b8c2843 (recorded at a0cd8d2), the derivative built from
+commit 408380a (recorded at 642cb98), unless the last column names another
+source. The 1.06 GHz limits are those of `signoff/mdm_slice.limits.toml`, the
+faster grade's those of `signoff/mdm_slice_fast.limits.toml` and the
+derivative's those of `signoff/mdm_slice_deep.limits.toml`. Figures
 that involve the SRAMs rest on their typical-only model and are estimates.
 
-| target | limit | rev 1 | rev 2 | rev 3 | fast | source |
-|---|---|---|---|---|---|---|
-| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | 26.7 mW (limit 29.1 mW) | sign-off goal |
-| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +46.6 ps | +39.0 ps (`rx_data[1]`) | +9.0 ps | +21.6 ps (`rx_data[77]`) | sign-off, func and shift |
-| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +25.8 / +16.7 / +9.3 ps | the same | +25.8 / +16.7 / +9.3 ps | +22.1 / +12.4 / +4.6 ps | sign-off |
-| every port budget of the revision (sample inputs 547 or 613 ps, LLR outputs 396 or 472 ps, TX outputs 424 ps, encoder 377 ps, APB 40%) | met | met | met | met | met (58%, 45%, 42%, 40% of 833 ps) | sign-off slack, 42 of 42 items |
-| worst output path at SS | >= 0 ps | +183.9 ps (`tx_data[21]`) | +164.4 ps (`tx_data[21]`) | +29.7 ps (`tx_data[62]`, through the new negation) | +143.1 ps (`tx_data[61]`) | sign-off |
-| registers on port paths, from their mean arrival | <= 30 ps | 17.0 ps | 17.0 ps | 17.2 ps | 13.2 ps | own script, SS |
-| clock pin slew at TT | <= 60 ps | 29.4 ps | 29.4 ps | 29.4 ps | 30.7 ps | sign-off |
-| clock arrival against the revision before, SS / FF | <= 5 ps | | 0.33 / 0.18 ps, 0 pins over | 1.86 / 1.04 ps, 0 pins over |  | own script, 7,248 clock pins |
-| instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 418 nets rerouted) |  | sign-off frozen check, own script |
-| base layers, cells and fill (rev 3) | unchanged | | | unchanged; shapes differ on M2 to M7 and V1 to V6 only |  | sign-off frozen check, own GDS layer script |
-| macros moved, clock cells changed | none | | none | none |  | sign-off frozen check, own script |
-| TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | as rev 2 | west edge, as rev 1 | own floorplan check, sign-off frozen check (fast) |
-| SLVT cells | <= 25% | 14.0% (6,214 of 44,361) | 14.0% | 14.0% | 6.8% (2,956 of 43,790) | own script on the routed DEF |
-| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.35 mV), estimate | 0.76%, estimate | 0.76%, estimate | 0.93% (6.5 mV), estimate | sign-off |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
-| outline | 1.6:1, <= 30,600 um2 | 221.184 x 138.24 um, 30,576 um2 | the same | the same | rev 1's, 30,576 um2 | sign-off goal |
-| starting utilization, spares counted | 47% | 46.0% at the floorplan, 47.9% final | 47.9% | 47.9% | 46.1% at the floorplan, 48.2% final | flow, own floorplan check |
-| sample to LLR written | <= 10 cycles | 9 cycles (RTL and routed netlist) | 9 cycles (routed netlist) | 9 cycles (routed netlist) | 10 cycles (RTL and routed netlist) | own latency test |
-| throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | bench workload |
-| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | 10 lanes, 43,790 placed cells | sign-off |
-| router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
-| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | 100%, 100% (its RTL) | sign-off |
-| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20) | sign-off |
-| scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
-| power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM, estimate | 82.6 mW, estimate | 82.6 mW, estimate | 94.6 mW, 67.9 mW of it SRAM, estimate | sign-off |
-| ports, pin sites, pin order and outline of rev 1 | unchanged (fast) | | | | 0 changes of each | sign-off frozen check against the rev 1 routed DEF |
-| a spare cluster within reach of every unit's registers and every bank channel | 25 um | 27 items beyond | | | all 7 units and 39 channels | own script |
-| the flow's final timing against sign-off's, by path group | within 15 ps | | | | within 7.8 ps, same worst paths | own script (`runs/port_reference.rst`) |
+| target | limit | rev 1 | rev 2 | rev 3 | fast | deep | source |
+|---|---|---|---|---|---|---|---|
+| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | 26.7 mW (limit 29.1 mW) | 21.3 mW | sign-off goal |
+| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +46.6 ps | +39.0 ps (`rx_data[1]`) | +9.0 ps | +21.6 ps (`rx_data[77]`) | +33.9 ps (`g_lane[8]` `triple_i64`) | sign-off, func and shift |
+| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +25.8 / +16.7 / +9.3 ps | the same | +25.8 / +16.7 / +9.3 ps | +22.1 / +12.4 / +4.6 ps | +23.1 / +12.6 / +7.3 ps | sign-off |
+| every port budget of the revision (sample inputs 547 or 613 ps, LLR outputs 396 or 472 ps, TX outputs 424 ps, encoder 377 ps, APB 40%) | met | met | met | met | met (58%, 45%, 42%, 40% of 833 ps) | met (rev 1's) | sign-off slack, 42 of 42 items |
+| worst output path at SS | >= 0 ps | +183.9 ps (`tx_data[21]`) | +164.4 ps (`tx_data[21]`) | +29.7 ps (`tx_data[62]`, through the new negation) | +143.1 ps (`tx_data[61]`) | +157.7 ps (`tx_data[15]`) | sign-off |
+| registers on port paths, from their mean arrival | <= 30 ps | 17.0 ps | 17.0 ps | 17.2 ps | 13.2 ps | 15.0 ps | own script, SS |
+| clock pin slew at TT | <= 60 ps | 29.4 ps | 29.4 ps | 29.4 ps | 30.7 ps | 27.3 ps | sign-off |
+| clock arrival against the revision before, SS / FF | <= 5 ps | | 0.33 / 0.18 ps, 0 pins over | 1.86 / 1.04 ps, 0 pins over |  | | own script, 7,248 clock pins |
+| instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 418 nets rerouted) |  | | sign-off frozen check, own script |
+| base layers, cells and fill (rev 3) | unchanged | | | unchanged; shapes differ on M2 to M7 and V1 to V6 only |  | | sign-off frozen check, own GDS layer script |
+| macros moved, clock cells changed | none | | none | none |  | | sign-off frozen check, own script |
+| TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | as rev 2 | west edge, as rev 1 | west edge, as rev 1 | own floorplan check, sign-off frozen check (fast) |
+| SLVT cells | <= 25% | 14.0% (6,214 of 44,361) | 14.0% | 14.0% | 6.8% (2,956 of 43,790) | 8.7% (3,711 of 42,900) | own script on the routed DEF |
+| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.35 mV), estimate | 0.76%, estimate | 0.76%, estimate | 0.93% (6.5 mV), estimate | 0.78% (5.48 mV) with each bank at 6 mW, estimate | sign-off |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
+| outline | 1.6:1, <= 30,600 um2 | 221.184 x 138.24 um, 30,576 um2 | the same | the same | rev 1's, 30,576 um2 | rev 1's, 30,576 um2 | sign-off goal |
+| starting utilization, spares counted | 47% | 46.0% at the floorplan, 47.9% final | 47.9% | 47.9% | 46.1% at the floorplan, 48.2% final | 44.4% at the floorplan, 46.1% final | flow, own floorplan check |
+| sample to LLR written | <= 10 cycles | 9 cycles (RTL and routed netlist) | 9 cycles (routed netlist) | 9 cycles (routed netlist) | 10 cycles (RTL and routed netlist) | 9 cycles (RTL and routed netlist) | own latency test |
+| throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | bench workload |
+| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | 10 lanes, 43,790 placed cells | 10 lanes, 42,900 placed cells | sign-off |
+| router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
+| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | 100%, 100% (its RTL) | 100%, 100% (its RTL) | sign-off |
+| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20) | 100% / 100% (30 of 30, 20 of 20) | sign-off |
+| scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
+| power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM, estimate | 82.6 mW, estimate | 82.6 mW, estimate | 94.6 mW, 67.9 mW of it SRAM, estimate | 81.4 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | sign-off |
+| ports, pin sites, pin order and outline of rev 1 | unchanged (fast) | | | | 0 changes of each | 0 changes of each | sign-off frozen check against the rev 1 routed DEF |
+| a spare cluster within reach of every unit's registers and every bank channel | 25 um | 27 items beyond | | | all 7 units and 39 channels | all 7 units and 11 channels | own script |
+| the flow's final timing against sign-off's, by path group | within 15 ps | | | | within 7.8 ps, same worst paths | | own script (`runs/port_reference.rst`) |
+| macro area, ten `fakeram_256x64` and no other macro (deep) | 7,022 to 7,023 um2 | | | | | 7,022.4 um2 | sign-off goal |
 
 The tightest figure is rev 3's setup, +9.0 ps from a lane's Q sign sample to
 its first product stage, whose net also feeds a spare buffer of the patch. The
@@ -210,6 +227,26 @@ corner.
 - Rev 1's layout leaves 27 items beyond 25 um of a spare cluster (no cluster
   east of the second bank column, DR-20). The faster grade places clusters in
   every channel; the 1.06 GHz layers are not changed.
+- The derivative's SRAM power and IR drop count each bank at 6 mW, twice the
+  typical-only Liberty's charge, which is the same for both bank depths. From
+  the Liberty alone its ten banks read 29.9 mW against rev 1's 59.9 mW; that
+  is the model, not a saving (`runs/deep_layout.rst`).
+- The derivative keeps +7.3 ps of hold at FF and +33.9 ps of setup. Its
+  encoder input reads +89.8 ps against rev 1's +133.5 ps, because the
+  transmit pair stands further west. One bank plan was built; other pair
+  orders were not tried.
+- The latency and scan tests read netlists as the router writes them. On a
+  synthesized netlist they stop at its opening block comment and give no
+  result.
+- The flow's timing was compared with sign-off's by path group only for the
+  faster grade, not for the derivative.
+- A second mutant draw on the derivative (`--seed 2`) left one survivor in
+  the unchanged reset synchronizer, which the bench cannot see. The own test
+  `make reset-sync` catches it.
+- Removing the fourth lane stage of the faster grade would give back a cycle
+  of latency at about the same power: the rev 3 RTL at 833 ps takes 26.31 mW
+  against the grade's 26.66 mW, with 15.2% against 6.8% SLVT
+  (`runs/fast_stage_price.rst`). The released grade is unchanged.
 
 ## Documents
 
@@ -238,15 +275,29 @@ global placement, spares and scan stitching with the floorplan and spare
 reach checks, the equivalence proof of that netlist against its RTL, the
 early sign-off check, the scan shift of the stitched netlist and the own
 tests on its RTL, and the bad cases of the spare reach and timing comparison
-scripts.
+scripts. For the derivative it adds the same: validation and lock of its
+configuration, bench, coverage and mutants on its RTL, its flow through global
+placement, spares and scan stitching with the floorplan and spare reach
+checks, equivalence, the early check, the scan shift of the stitched netlist,
+its own RTL tests (latency and its fault, sequencer, four-state, model check,
+and the close run with the busy-half assertion and its fault), and the bad
+cases of its bank plan check. The reset synchronizer's test and its fault run
+for every level. On a fresh clone of 5f9c4a8 with an empty HOME, `make ci`
+passed its 27 steps in 22 min 18 s, beside a whole sign-off on the same
+machine, past the 20 minutes aimed at. The steps run one after another with
+four threads each, and the four configurations' mutant runs take most of the
+time. Layouts to GDS, the whole sign-offs and the hand-off views run only in
+`make signoff`.
 
 `make signoff` rebuilds every result from a clean checkout to GDS: rev 1,
 then the rev 2 ECO (`make rev2`, scripts in `eco/`), then the rev 3 ECO
 (`make rev3`, patches and scripts in `eco/rev3`), then the faster grade
-(`make fast-droute`, settings in `flow/settings_fast.tcl`), and runs the whole
+(`make fast-droute`, settings in `flow/settings_fast.tcl`), then the derivative
+(`make deep-droute`, settings in `flow/settings_deep.tcl`), and runs the whole
 sign-off of each with the project's own scripts. `make handoff` writes the
-hand-off views of all four, the faster grade's in `build/fast/handoff/`. `make
-fast-diff` prints the faster grade's RTL against rev 3's.
+hand-off views of all five, the faster grade's in `build/fast/handoff/` and
+the derivative's in `build/deep/handoff/`. `make fast-diff` and `make
+deep-diff` print their RTL against rev 3's.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD and KLayout (pictures and the GDS merge), Verilator, Python 3 with
