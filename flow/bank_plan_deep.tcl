@@ -163,4 +163,50 @@ proc place_banks {block} {
   foreach mouth [macro_mouths] {
     create_blockage -soft -region $mouth
   }
+
+  place_gathers $block
+}
+
+# Each slot's llr_data registers are fenced in at the east edge beside their
+# 64 pins. Left free, the placer pulls them toward the banks, whose 128 read
+# bits outnumber the 64 pins, 40 to 70 um from the pins of slots 1 and 2. A
+# column of gather_edge along the core edge stays open for the port buffers.
+proc place_gathers {block} {
+  global gather_strip gather_margin gather_edge
+  lassign [core_box] x0 y0 x1 y1
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row [expr {round(0.27 * $dbu)}]
+  set core_y0 [expr {round($y0 * $dbu)}]
+  for {set slot 0} {$slot < 4} {incr slot} {
+    set low {}
+    set high {}
+    for {set bit [expr {64 * $slot}]} {$bit < 64 * $slot + 64} {incr bit} {
+      set bterm [$block findBTerm "llr_data\[$bit\]"]
+      if {$bterm eq "NULL"} {
+        fail "no port llr_data\[$bit\]"
+      }
+      set box [$bterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set low [expr {$low eq "" ? $y : min($low, $y)}]
+      set high [expr {$high eq "" ? $y : max($high, $y)}]
+    }
+    set bottom [expr {$core_y0 + $row * int(floor(($low - round($gather_margin * $dbu) - $core_y0) / double($row)))}]
+    set top [expr {$core_y0 + $row * int(ceil(($high + round($gather_margin * $dbu) - $core_y0) / double($row)))}]
+    set region [odb::dbRegion_create $block gather$slot]
+    $region setRegionType EXCLUSIVE
+    set left [expr {$x0 + 0.054 * ceil(($x1 - $gather_strip - $x0) / 0.054 - 1e-6)}]
+    set right [expr {$x0 + 0.054 * floor(($x1 - $gather_edge - $x0) / 0.054 + 1e-6)}]
+    odb::dbBox_create $region [expr {round($left * $dbu)}] $bottom [expr {round($right * $dbu)}] $top
+    set group [odb::dbGroup_create $region gather$slot]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^u_realign\.llr_data\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit / 64 == $slot} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    if {$count != 64} {
+      fail "gather $slot holds $count registers, 64 expected"
+    }
+  }
 }

@@ -43,10 +43,11 @@ deep-ci-flow: $(REV3_SRC)/applied
 	  $(DEEP)/stitch/$(DESIGN).v $(DEEP)/stitch/chains.txt
 
 # the bank plan check passes the placed plan and must reject an unmirrored
-# bank, pins off the M4 tracks and two pairs swapped
-DEEP_BANK_CHECK := FLOW_GRADE=deep python3 scripts/check_floorplan.py --only macros --settings flow/settings.tcl --def tests/cases
+# bank, pins off the M4 tracks, two pairs swapped and a gather far from its pins
+DEEP_BANK_CHECK := FLOW_GRADE=deep python3 scripts/check_floorplan.py --only macros --legal --settings flow/settings.tcl --def tests/cases
 deep-floorplan-bad:
 	$(DEEP_BANK_CHECK)/deep_banks_good.def
 	$(call expect_fail,$(DEEP_BANK_CHECK)/deep_banks_unmirrored.def,FAIL .*g_group\[3\].g_bank\[1\].* is R0. MX expected)
 	$(call expect_fail,$(DEEP_BANK_CHECK)/deep_banks_off_track.def,FAIL pins of u_tx_buffer.g_bank\[0\].* lie off the M4 tracks)
 	$(call expect_fail,$(DEEP_BANK_CHECK)/deep_banks_swapped.def,FAIL group0 does not stand against the east edge)
+	$(call expect_fail,$(DEEP_BANK_CHECK)/deep_banks_gather_far.def,FAIL gather 1: 64 registers more than 11.0 um from their pins)

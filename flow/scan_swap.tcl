@@ -21,8 +21,12 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net

@@ -14,6 +14,11 @@ set macro_master fakeram_256x64
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
 set bank_plan flow/bank_plan_deep.tcl
 
+# each slot's gather registers within the gather strip, beside their pins,
+# with a column at the core edge for the port buffers
+set gather_margin 3.0
+set gather_edge 1.08
+
 # floorplan: the die and pin sites of rev 1, with spares counted as placed
 set die_size {221.184 138.24}
 set pin_plan flow/pins_rev1.tcl

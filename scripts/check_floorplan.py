@@ -18,6 +18,7 @@ SETTINGS = [
     "pin_layer_horizontal", "pin_layer_vertical", "min_routing_layer", "max_routing_layer",
     "scan_chain_count", "scan_pclk_chain", "bank_plan",
 ]
+PLAN_SETTINGS = ["gather_margin"]
 PLAN = ["bank_pairs", "bank_orientations"]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -27,7 +28,7 @@ def read_settings(path):
     script = f"source {path}\n" + "".join(f'puts "{name}\\t${name}"\n' for name in SETTINGS)
     # a bank plan of its own gives its pairs as {row {pair ...} ...}, each listed from the east edge
     script += 'if {$bank_plan ne ""} {\n  source $bank_plan\n' + "".join(
-        f'  puts "{name}\\t[list {{*}}${name}]"\n' for name in PLAN) + "}\n"
+        f'  puts "{name}\\t[list {{*}}${name}]"\n' for name in PLAN + PLAN_SETTINGS) + "}\n"
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     settings = {}
     for line in text.splitlines():
@@ -384,6 +385,28 @@ class Checker:
                     "rows of banks overlap with their halos")
         placed = self.check_macro_placement(macros, core, halo)
         self.check_macro_common(macros, placed, halo)
+        if self.legal:
+            self.check_gathers()
+
+    # each slot's llr_data registers beside their own pins on the east edge
+    def check_gathers(self):
+        reach = round((self.number("gather_strip") + self.number("gather_margin")) * self.design.units)
+        for slot in range(4):
+            pins = [self.design.pins.get(f"llr_data[{bit}]", {}).get("location") for bit in range(64 * slot, 64 * slot + 64)]
+            registers = [name for name in self.design.components
+                         if (match := re.fullmatch(r"u_realign\.llr_data\[(\d+)\]\S*", name)) and int(match.group(1)) // 64 == slot]
+            if None in pins or len(registers) != 64:
+                self.failures.append(f"gather {slot}: {len(registers)} registers and {64 - pins.count(None)} pins placed, 64 expected")
+                continue
+            low, high = min(pin[1] for pin in pins), max(pin[1] for pin in pins)
+            far = []
+            for name in registers:
+                x, y = self.design.components[name]["location"]
+                gap = max(self.design.die[2] - x, low - y, y - high, 0)
+                if self.design.die[2] - x > reach or y < low - reach or y > high + reach:
+                    far.append((gap, name))
+            self.expect(not far, f"gather {slot}: {len(far)} registers more than {self.design.um(reach):.1f} um from their pins, "
+                        f"such as {max(far)[1] if far else ''}")
 
     def soft_mouths(self, west, east, core, row_gap=0):
         left, right = west[2], east[0]
