@@ -59,9 +59,8 @@ global route in 77 s::
 
 The remaining edge cleared in the router's extra iteration, and no layer
 reached its capacity. The placement picture showed the lanes in the west
-half and the band, the channels filled with their banks' registers and the
-gather registers in the east strips and the band's east end. The tightest
-area lies at the top of group 3's east bank, beside the slot 3 pins.
+half and the band, and the channels filled with their banks' registers. The
+tightest area lies at the top of group 3's east bank, beside the slot 3 pins.
 
 The spare reach check failed on the placed layout. The channels are 42 um
 long, and their one cluster at the midpoint left 11 gather registers at the
@@ -86,31 +85,59 @@ synthesis to detailed routing in 2 min 8 s with four threads::
 
 The utilization at the floorplan is the 44.4% that the plan derived, 0.4
 points above the floorplan check's floor. The die is the chip's, so it was not
-shrunk. The first sign-off (``signoff run signoff/mdm_slice_deep.toml``)
-passed 29 checks on that build. It failed only ``frozen``, which could not
-read rev 1's routed layout until the configuration listed rev 1's bank macro,
-and ``record``, which has no row before a ``--record`` run. With the bank
-listed, the record run on the same layout ended::
+shrunk. Sign-off (``signoff run signoff/mdm_slice_deep.toml``) passed 29
+checks on that build, with +33.9 ps of setup, +7.3 ps of hold at FF and
+21.29 mW of logic power. It failed ``frozen``, which could not read rev 1's
+routed layout until the configuration listed rev 1's bank macro, and
+``record``, which has no row before a ``--record`` run.
+
+The gathers were not where the plan puts them. The placer had drawn each
+slot's 64 ``llr_data`` registers toward the banks, whose 128 read bits
+outnumber the 64 pins: slot 1's at x = 157 to 182 um and slot 2's at 151 to
+169 um, 40 to 70 um west of their pins, and slot 0's spread over the height
+of group 0's channel (y = 91 to 136 um, pins at 112 to 118 um). Timing did
+not show it (``llr_data`` outputs at +214 ps).
+
+Third run
+---------
+
+Each slot's gather registers are now fenced in beside their pins: a region of
+the 8 um gather strip from the core edge less a 1.08 um column for the port
+buffers, from 3 um below to 3 um above the slot's pins, found by querying the
+pins. An inclusive region did not hold them, and the scan swap dropped a flop
+from its group when it replaced it; it now adds the scan flop to the group.
+The floorplan check holds every gather register within 11 um of its pins,
+and fails on a case whose slot 1 registers stand 50 um west.
+
+The third run (build of commit 0004429) placed every gather register in its
+fence (x = 211 to 216.6 um) and routed in 2 min::
+
+    [INFO GRT-9038] Overflow of the first routes: 114 tracks on 114 gcell edges
+    worst slack max 19.39, worst slack min 8.57 (global route, after repair)
+    router violations 0
+
+Fewer edges were short in the first routes (114 against 348), since the
+register-to-pin wires no longer cross the band. Its record sign-off ended::
 
     PASS  frozen       4 of 4 items passed
     N/A   record       22 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS mdm_slice_deep: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The routed layout needed no ECO stage.
+Setup moved from +33.9 to +33.2 ps, hold at FF from +7.3 to +7.9 ps and the
+logic power from 21.29 to 21.26 mW. The routed layout needed no ECO stage.
 
 Paths at SS from sign-off's database and extraction
 (``scripts/signoff_paths.tcl``, ``scripts/path_groups.py``), worst of each
 group::
 
-    lanes, high_i64 to triple_i64                     +33.9 ps
-    sequencers (tx and rx offset and total)           +43.4 to +49.3 ps
-    rx_data to capture_data                           +48.8 ps
-    enc_valid to enc_ready                            +89.8 ps
-    enc_valid to the transmit write data              +94.6 ps
-    u_realign to llr_data                             +214.3 ps
-    bank reads to the gathers and the transmit queue  above +250 ps
+    lanes, low_q64 to triple_q64                      +33.2 ps
+    sequencers (tx and rx offset and total)           +44.7 to +48.5 ps
+    rx_data to capture_data                           +64.3 ps
+    enc_valid to enc_ready                            +96.5 ps
+    enc_valid to the transmit write data              +131.8 ps
+    bank reads, gathers and llr_data outputs          above +250 ps
 
-The encoder input reads 44 ps less than the +133.5 ps of rev 1's third
+The encoder input reads 37 ps less than the +133.5 ps of rev 1's third
 sign-off, because the transmit channel stands about 70 um further west than
 rev 1's transmit row. No path through a bank is among the worst.
 
@@ -135,22 +162,22 @@ typical-only model are estimates.
      - 7,022.4 um2
    * - placed cells
      - 44,361
-     - 42,900
+     - 43,522
    * - utilization, floorplan and routed
      - 46.0%, 47.9%
-     - 44.4%, 46.1%
+     - 44.4%, 46.3%
    * - setup at SS
      - +46.6 ps
-     - +33.9 ps
+     - +33.2 ps
    * - hold at SS, TT, FF
      - +25.8, +16.7, +9.3 ps
-     - +23.1, +12.6, +7.3 ps
+     - +22.7, +12.8, +7.9 ps
    * - SLVT, routed
      - 14.0%
-     - 8.7%
+     - 10.5%
    * - logic power
      - 22.20 mW
-     - 21.29 mW
+     - 21.26 mW
    * - SRAM power, Liberty alone (estimate)
      - 59.9 mW
      - 29.9 mW
@@ -159,24 +186,24 @@ typical-only model are estimates.
      - 60.1 mW, 6.0 mW a bank
    * - total power (estimate)
      - 82.5 mW
-     - 81.4 mW
+     - 81.3 mW
    * - static IR drop (estimate)
      - 0.76%
      - 0.78%
    * - port registers from their mean arrival
      - 17.0 ps
-     - 15.0 ps (SS), 12.8 ps (FF)
+     - 19.2 ps (SS), 13.9 ps (FF)
 
 The SRAM power from the Liberty alone reads half of rev 1's. That is the
 model, which charges every macro the same energy on every clock edge, and not
 a saving: the derivative makes the same accesses on half as many banks.
 Sign-off therefore counts each bank at 6 mW (``power.macro_mw`` adds 3.02 mW
 to the model's 2.98 mW), which keeps the 60 mW that the requirements assume
-for the buffers. The logic takes 0.9 mW less. Most of it is in the realign
+for the buffers. The logic takes 0.94 mW less. Most of it is in the realign
 buffer, which lost the write registers of the removed banks and half of its
-gather (1,496 to 904 registers, 2.78 to 2.20 mW), and in the transmit buffer
-(0.96 to 0.75 mW), by ``scripts/power_breakdown.py`` on both sign-offs'
-power runs. The lanes read 0.23 mW less on a different placement.
+gather (1,496 to 904 registers, 2.78 to 2.37 mW), and in the transmit buffer
+(0.96 to 0.76 mW), by ``scripts/power_breakdown.py`` on both sign-offs'
+power runs. The lanes read 0.17 mW less on a different placement.
 
 ``layout_deep.png`` shows the routed layout.
 

@@ -27,22 +27,22 @@ mdm_slice_deep,bench_rx_symbols_per_cycle,10
 mdm_slice_deep,bench_steady_from_ns,1583.6
 mdm_slice_deep,bench_steady_to_ns,3849.2
 mdm_slice_deep,bench_tx_symbols_per_cycle,10
-mdm_slice_deep,cell_area_um2,6237.47
+mdm_slice_deep,cell_area_um2,6293.57
 mdm_slice_deep,core_area_um2,29042.4
 mdm_slice_deep,die_area_um2,30576.5
 mdm_slice_deep,excepted_endpoints,1212
 mdm_slice_deep,exceptions,14
-mdm_slice_deep,hold_slack_ns,0.007299
-mdm_slice_deep,logic_power_mw,21.2859
+mdm_slice_deep,hold_slack_ns,0.007869
+mdm_slice_deep,logic_power_mw,21.2595
 mdm_slice_deep,max_delays_ns,1.943
 mdm_slice_deep,period_ns,0.943
-mdm_slice_deep,power_mw,81.3621
+mdm_slice_deep,power_mw,81.342
 mdm_slice_deep,rx_symbols_per_lane,1
-mdm_slice_deep,setup_slack_ns,0.033903
+mdm_slice_deep,setup_slack_ns,0.033204
 mdm_slice_deep,synth_cells,35433
 mdm_slice_deep,timed_endpoints,28632
 mdm_slice_deep,tx_symbols_per_lane,1
-mdm_slice_deep,wire_length_um,285796
+mdm_slice_deep,wire_length_um,289845
 mdm_slice_fast,bench_cycles,4363
 mdm_slice_fast,bench_lanes,10
 mdm_slice_fast,bench_rx_symbols_per_cycle,10
