@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/mdm_slice.func.sdc"
+      "constraints/mdm_slice_deep.func.sdc"
     ]
   },
   "goal": {
