@@ -176,7 +176,7 @@ a chip takes one level's views, never both. Its function is that of rev 3
 (``rx_invert`` and ``tx_invert`` included), with every latency in cycles of
 rev 3, and the bring-up sequence below applies unchanged. It takes no ECO of
 its own. The figures below come from the derivative's record sign-off, on the
-build of commit 408380a (*mdm_slice specification*, *Derivative with 256-word
+build of commit 0004429 (*mdm_slice specification*, *Derivative with 256-word
 banks*).
 
 Nothing changes at the ports. What changes for the chip is the memory: the
@@ -206,14 +206,14 @@ encoder beat. The banks' places in the layout are given in the specification
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the bench's workload at TT and 1.06 GHz the derivative takes 81.36 mW:
-21.29 mW in logic, registers and the clock tree, and 60.08 mW counted for the
+On the bench's workload at TT and 1.06 GHz the derivative takes 81.34 mW:
+21.26 mW in logic, registers and the clock tree, and 60.08 mW counted for the
 ten banks. Each bank counts at 6 mW, its typical-only Liberty's 2.98 mW plus
 3.02 mW, so that the buffers keep the 60 mW of rev 1. The Liberty charges a
 bank for every clock edge whatever its depth, so read from it alone the ten
 banks take about 29.8 mW. That figure is the model's, not a saving, because
 the accesses are the same in number and land on half as many banks. The
-static IR drop at 81.36 mW is 0.78%. The SRAM figures, the total and the drop
+static IR drop at 81.34 mW is 0.78%. The SRAM figures, the total and the drop
 are estimates.
 
 Clock latency and timing
@@ -234,31 +234,31 @@ write it, as in rev 1.
      - spread
    * - ``clk``, 6,063 registers
      - SS
-     - 323.2 ps
-     - 299.0 to 340.9 ps
-     - 41.9 ps
+     - 310.5 ps
+     - 278.4 to 321.5 ps
+     - 43.1 ps
    * - ``clk``, 6,063 registers
      - TT
-     - 234.9 ps
-     - 217.8 to 246.8 ps
-     - 29.1 ps
+     - 224.3 ps
+     - 204.7 to 235.9 ps
+     - 31.2 ps
    * - ``clk``, 6,063 registers
      - FF
-     - 184.4 ps
-     - 170.8 to 197.2 ps
-     - 26.3 ps
+     - 175.8 ps
+     - 161.2 to 189.7 ps
+     - 28.4 ps
    * - ``clk``, 10 SRAM clock pins
      - SS / TT / FF
-     - 233.5 / 173.0 / 138.1 ps
-     - 183.5 to 272.8 ps at SS
-     - 89.3 ps at SS
+     - 228.7 / 168.1 / 134.1 ps
+     - 163.8 to 254.9 ps at SS
+     - 91.1 ps at SS
    * - ``pclk``, 605 registers
      - SS / TT / FF
-     - 135.0 / 99.7 / 79.8 ps
-     - 133.2 to 136.3 ps at SS
-     - 3.1 ps at SS
+     - 117.0 / 86.2 / 68.9 ps
+     - 114.9 to 118.5 ps at SS
+     - 3.7 ps at SS
 
-Every port register lies within 15.0 ps of the mean arrival at SS and 12.8 ps
+Every port register lies within 19.2 ps of the mean arrival at SS and 13.9 ps
 at FF (limit 30 ps), and every port budget of rev 1 is met.
 
 .. list-table::
@@ -267,15 +267,13 @@ at FF (limit 30 ps), and every port budget of rev 1 is met.
    * - path, setup slack at SS
      - derivative
    * - encoder input, worst path (``enc_valid`` to ``enc_ready``)
-     - +89.8 ps
-   * - ``llr_data`` outputs
-     - +214 ps
-   * - through the banks' read data (estimate)
+     - +96.5 ps
+   * - ``llr_data`` outputs, and the banks' read data to the gathers (estimate)
      - above +250 ps
    * - whole block
-     - +33.9 ps
+     - +33.2 ps
 
-Hold slack is +23.1, +12.6 and +7.3 ps at SS, TT and FF.
+Hold slack is +22.7, +12.8 and +7.9 ps at SS, TT and FF.
 
 Building
 ~~~~~~~~

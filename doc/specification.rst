@@ -1034,7 +1034,7 @@ function are those of revision 3, ``rx_invert`` and ``tx_invert`` included,
 and so is every latency in cycles. The port budgets and every other
 limit are those of revision 1 (*Clocks and budgets*, first column). The top
 module is ``mdm_slice``. Figures of the derivative in this section come from
-its record sign-off, on the build of commit 408380a, and those of revision 1
+its record sign-off, on the build of commit 0004429, and those of revision 1
 from the record of release 1.2.
 
 The derivative serves the top level's floorplan revision 1 as a drop-in for
@@ -1130,7 +1130,12 @@ The gather for output slot *j* is a 2:1 choice between the two banks of group
 the read data, so that each select meets the data it picks. A word at or past
 the closing count has both selects low and leaves the gather as zero LLRs. The
 gather's output is the ``llr_data`` register of slot *j*, placed beside its 64
-pins on the east edge. The write and drain pipelines keep the stages of
+pins on the east edge. The 64 registers of each slot are fenced into the
+gather strip from 3 um below to 3 um above the slot's pins, clear of a 1.08 um
+column at the core edge for the port buffers. Left to the placer, the
+registers of slots 1 and 2 stood 40 to 70 um west of their pins, drawn toward
+the banks, whose 128 read bits outnumber the 64 pins. The write and drain
+pipelines keep the stages of
 revision 3, so a sample reaches its bank in at most 9 cycles and every drain
 beat leaves in the same cycle as in revision 3.
 
@@ -1337,13 +1342,13 @@ estimates.
      - derivative
    * - logic, registers and clock tree (limit 25.7 mW)
      - 22.20 mW
-     - 21.29 mW
+     - 21.26 mW
    * - SRAM banks, counted (estimate)
      - 60.3 mW (20 banks)
      - 60.08 mW (10 banks)
    * - total (estimate)
      - 82.5 mW
-     - 81.36 mW
+     - 81.34 mW
    * - static IR drop (limit 3% a rail, estimate)
      - 0.76%
      - 0.78%
@@ -1352,7 +1357,7 @@ Sign-off figures
 ~~~~~~~~~~~~~~~~
 
 The derivative's figures come from its record sign-off, on the build of commit
-408380a, and revision 1's from the record of release 1.2.
+0004429, and revision 1's from the record of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1362,22 +1367,22 @@ The derivative's figures come from its record sign-off, on the build of commit
      - derivative
    * - setup slack at SS
      - +46.6 ps
-     - +33.9 ps (lane 8, ``high_i64`` to ``triple_i64``)
+     - +33.2 ps (lane 3, ``low_q64`` to ``triple_q64``)
    * - hold slack at SS, TT and FF
      - +25.8, +16.7, +9.3 ps
-     - +23.1, +12.6, +7.3 ps
+     - +22.7, +12.8, +7.9 ps
    * - port registers from their mean clock arrival (limit 30 ps)
      - 17.0 ps at SS
-     - 15.0 ps at SS, 12.8 ps at FF
+     - 19.2 ps at SS, 13.9 ps at FF
    * - placed cells
      - 44,361
-     - 42,900
+     - 43,522
    * - utilization at the floorplan, routed
      - 46.0%, 47.9%
-     - 44.4%, 46.1%
+     - 44.4%, 46.3%
    * - SLVT cells (limit 25%)
      - 14.0%
-     - 8.7%
+     - 10.5%
    * - throughput, each way
      - 1.0 symbol a lane a cycle
      - 1.0 symbol a lane a cycle

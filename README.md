@@ -31,7 +31,7 @@ script passing.
 | rev 2 | 1.06 GHz | 613 ps sample input delay, 472 ps LLR output delay, the TX symbol bus on the west half of the south edge; 81 nets rerouted, no cell touched | the rev 1 routed database and `eco/pins.tcl`, `eco/route.tcl` | `runs/layout_rev2.png` |
 | rev 3 | 1.06 GHz | spectral inversion (`CONTROL` bits 2 `rx_invert` and 3 `tx_invert`) in metal and vias only; 245 spares connected, 418 nets rerouted, no cell touched | the rev 2 routed database, and the changed RTL: `rtl/` with `eco/rev3/rtl.patch`, synthesized, its patch mapped onto spares by `scripts/eco_patch.py` and `eco/rev3/patch.tcl` | `runs/layout_rev3.png` |
 | fast | 1.2 GHz | rev 3's function with four lane stages, the sequencers' slots read a cycle ahead and the encoder inputs registered at the pins; latency at most 10 cycles; rev 1's outline, pin sites and budget shares; 83 spare clusters | the rev 3 RTL with the modules in `fast/rtl/` in place of theirs (`make fast-diff`), through the whole flow with `flow/settings_fast.tcl` | `runs/layout_fast.png` |
-| deep | 1.06 GHz | rev 3's function with ten `fakeram_256x64` banks: 8 in the realign buffer (group, half) and 2 in the transmit buffer (half), in two rows of facing pairs; latency at most 9 cycles as rev 3; rev 1's outline, pin sites and budgets; 68 spare clusters | the rev 3 RTL with the modules in `deep/rtl/` in place of theirs (`make deep-diff`), through the whole flow with `flow/settings_deep.tcl` and the bank plan `flow/bank_plan_deep.tcl` | `runs/layout_deep.png` |
+| deep | 1.06 GHz | rev 3's function with ten `fakeram_256x64` banks: 8 in the realign buffer (group, half) and 2 in the transmit buffer (half), in two rows of facing pairs, each slot's gather registers fenced beside its pins; latency at most 9 cycles as rev 3; rev 1's outline, pin sites and budgets; 68 spare clusters | the rev 3 RTL with the modules in `deep/rtl/` in place of theirs (`make deep-diff`), through the whole flow with `flow/settings_deep.tcl` and the bank plan `flow/bank_plan_deep.tcl` | `runs/layout_deep.png` |
 
 With both inversion bits at 0, rev 3's function is that of rev 1 and rev 2,
 which is release 1.1's. The base layers of release 1.2 are those of commit
@@ -107,7 +107,7 @@ Figures come from the whole sign-off of each revision, recorded in
 `runs/signoff.csv`: rev 1 and rev 2 on the base built from commit c75c35b
 (recorded at f961d14), rev 3 built from commit 113b83a, the faster grade
 built from commit b8c2843 (recorded at a0cd8d2), the derivative built from
-commit 408380a (recorded at 642cb98), unless the last column names another
+commit 0004429 (recorded at e57a9e0), unless the last column names another
 source. The 1.06 GHz limits are those of `signoff/mdm_slice.limits.toml`, the
 faster grade's those of `signoff/mdm_slice_fast.limits.toml` and the
 derivative's those of `signoff/mdm_slice_deep.limits.toml`. Figures
@@ -116,30 +116,30 @@ that involve the SRAMs rest on their typical-only model and are estimates.
 | target | limit | rev 1 | rev 2 | rev 3 | fast | deep | source |
 |---|---|---|---|---|---|---|---|
 | logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | 26.7 mW (limit 29.1 mW) | 21.3 mW | sign-off goal |
-| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +46.6 ps | +39.0 ps (`rx_data[1]`) | +9.0 ps | +21.6 ps (`rx_data[77]`) | +33.9 ps (`g_lane[8]` `triple_i64`) | sign-off, func and shift |
-| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +25.8 / +16.7 / +9.3 ps | the same | +25.8 / +16.7 / +9.3 ps | +22.1 / +12.4 / +4.6 ps | +23.1 / +12.6 / +7.3 ps | sign-off |
+| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +46.6 ps | +39.0 ps (`rx_data[1]`) | +9.0 ps | +21.6 ps (`rx_data[77]`) | +33.2 ps (`g_lane[3]` `triple_q64`) | sign-off, func and shift |
+| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +25.8 / +16.7 / +9.3 ps | the same | +25.8 / +16.7 / +9.3 ps | +22.1 / +12.4 / +4.6 ps | +22.7 / +12.8 / +7.9 ps | sign-off |
 | every port budget of the revision (sample inputs 547 or 613 ps, LLR outputs 396 or 472 ps, TX outputs 424 ps, encoder 377 ps, APB 40%) | met | met | met | met | met (58%, 45%, 42%, 40% of 833 ps) | met (rev 1's) | sign-off slack, 42 of 42 items |
-| worst output path at SS | >= 0 ps | +183.9 ps (`tx_data[21]`) | +164.4 ps (`tx_data[21]`) | +29.7 ps (`tx_data[62]`, through the new negation) | +143.1 ps (`tx_data[61]`) | +157.7 ps (`tx_data[15]`) | sign-off |
-| registers on port paths, from their mean arrival | <= 30 ps | 17.0 ps | 17.0 ps | 17.2 ps | 13.2 ps | 15.0 ps | own script, SS |
-| clock pin slew at TT | <= 60 ps | 29.4 ps | 29.4 ps | 29.4 ps | 30.7 ps | 27.3 ps | sign-off |
+| worst output path at SS | >= 0 ps | +183.9 ps (`tx_data[21]`) | +164.4 ps (`tx_data[21]`) | +29.7 ps (`tx_data[62]`, through the new negation) | +143.1 ps (`tx_data[61]`) | +166.8 ps (`tx_data[15]`) | sign-off |
+| registers on port paths, from their mean arrival | <= 30 ps | 17.0 ps | 17.0 ps | 17.2 ps | 13.2 ps | 19.2 ps | own script, SS |
+| clock pin slew at TT | <= 60 ps | 29.4 ps | 29.4 ps | 29.4 ps | 30.7 ps | 29.0 ps | sign-off |
 | clock arrival against the revision before, SS / FF | <= 5 ps | | 0.33 / 0.18 ps, 0 pins over | 1.86 / 1.04 ps, 0 pins over |  | | own script, 7,248 clock pins |
 | instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 418 nets rerouted) |  | | sign-off frozen check, own script |
 | base layers, cells and fill (rev 3) | unchanged | | | unchanged; shapes differ on M2 to M7 and V1 to V6 only |  | | sign-off frozen check, own GDS layer script |
 | macros moved, clock cells changed | none | | none | none |  | | sign-off frozen check, own script |
 | TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | as rev 2 | west edge, as rev 1 | west edge, as rev 1 | own floorplan check, sign-off frozen check (fast) |
-| SLVT cells | <= 25% | 14.0% (6,214 of 44,361) | 14.0% | 14.0% | 6.8% (2,956 of 43,790) | 8.7% (3,711 of 42,900) | own script on the routed DEF |
-| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.35 mV), estimate | 0.76%, estimate | 0.76%, estimate | 0.93% (6.5 mV), estimate | 0.78% (5.48 mV) with each bank at 6 mW, estimate | sign-off |
+| SLVT cells | <= 25% | 14.0% (6,214 of 44,361) | 14.0% | 14.0% | 6.8% (2,956 of 43,790) | 10.5% (4,585 of 43,522) | own script on the routed DEF |
+| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.35 mV), estimate | 0.76%, estimate | 0.76%, estimate | 0.93% (6.5 mV), estimate | 0.78% (5.43 mV) with each bank at 6 mW, estimate | sign-off |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
 | outline | 1.6:1, <= 30,600 um2 | 221.184 x 138.24 um, 30,576 um2 | the same | the same | rev 1's, 30,576 um2 | rev 1's, 30,576 um2 | sign-off goal |
-| starting utilization, spares counted | 47% | 46.0% at the floorplan, 47.9% final | 47.9% | 47.9% | 46.1% at the floorplan, 48.2% final | 44.4% at the floorplan, 46.1% final | flow, own floorplan check |
+| starting utilization, spares counted | 47% | 46.0% at the floorplan, 47.9% final | 47.9% | 47.9% | 46.1% at the floorplan, 48.2% final | 44.4% at the floorplan, 46.3% final | flow, own floorplan check |
 | sample to LLR written | <= 10 cycles | 9 cycles (RTL and routed netlist) | 9 cycles (routed netlist) | 9 cycles (routed netlist) | 10 cycles (RTL and routed netlist) | 9 cycles (RTL and routed netlist) | own latency test |
 | throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | bench workload |
-| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | 10 lanes, 43,790 placed cells | 10 lanes, 42,900 placed cells | sign-off |
+| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | 10 lanes, 43,790 placed cells | 10 lanes, 43,522 placed cells | sign-off |
 | router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
 | coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | 100%, 100% (its RTL) | 100%, 100% (its RTL) | sign-off |
 | mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20) | 100% / 100% (30 of 30, 20 of 20) | sign-off |
 | scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
-| power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM, estimate | 82.6 mW, estimate | 82.6 mW, estimate | 94.6 mW, 67.9 mW of it SRAM, estimate | 81.4 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | sign-off |
+| power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM, estimate | 82.6 mW, estimate | 82.6 mW, estimate | 94.6 mW, 67.9 mW of it SRAM, estimate | 81.3 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | sign-off |
 | ports, pin sites, pin order and outline of rev 1 | unchanged (fast) | | | | 0 changes of each | 0 changes of each | sign-off frozen check against the rev 1 routed DEF |
 | a spare cluster within reach of every unit's registers and every bank channel | 25 um | 27 items beyond | | | all 7 units and 39 channels | all 7 units and 11 channels | own script |
 | the flow's final timing against sign-off's, by path group | within 15 ps | | | | within 7.8 ps, same worst paths | | own script (`runs/port_reference.rst`) |
@@ -231,8 +231,8 @@ corner.
   typical-only Liberty's charge, which is the same for both bank depths. From
   the Liberty alone its ten banks read 29.9 mW against rev 1's 59.9 mW; that
   is the model, not a saving (`runs/deep_layout.rst`).
-- The derivative keeps +7.3 ps of hold at FF and +33.9 ps of setup. Its
-  encoder input reads +89.8 ps against rev 1's +133.5 ps, because the
+- The derivative keeps +7.9 ps of hold at FF and +33.2 ps of setup. Its
+  encoder input reads +96.5 ps against rev 1's +133.5 ps, because the
   transmit pair stands further west. One bank plan was built; other pair
   orders were not tried.
 - The latency and scan tests read netlists as the router writes them. On a
