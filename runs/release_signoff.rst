@@ -1,6 +1,99 @@
 Release sign-off of every revision
 ==================================
 
+Release 1.4
+-----------
+
+Commit 6493a36 was cloned afresh beside the project's lock folder, with
+``build/`` an empty folder, and built with ``make signoff
+SIGNOFF_FLAGS=--release``. The one run rebuilt rev 1, the rev 2 ECO, the rev 3
+ECO and the faster grade as in release 1.3, then the derivative with 256-word
+banks from its RTL (the rev 3 RTL with the modules of ``deep/rtl``) to GDS
+with its views and own checks, and ran the whole sign-off of each
+configuration with the release bars. It took 68 min 21 s, beside a CI run on
+the same machine. The lock folder lay beside the clone, so every
+configuration's lock check compared it.
+
+::
+
+  SIGNOFF PASS mdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS mdm_slice_rev2: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS mdm_slice_rev3: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS mdm_slice_fast: 31 passed; not applicable: antenna, rebuilt, levels
+  timing compare: 4 checks within 15 ps of sign-off
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 144 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS mdm_slice_deep: 31 passed; not applicable: antenna, rebuilt, levels
+
+The five reports give ``"release": true``. ``logic_power_mw`` is 22.203,
+22.243, 22.331, 26.661 and 21.259 mW (goals at most 25.7 mW, and 29.1 mW for
+the faster grade). The rebuilt routed DEFs and GDS of rev 1, rev 2, rev 3 and
+the faster grade are byte for byte those of release 1.3's release run, and
+the derivative's routed DEF and GDS are those of its recorded sign-off (the
+build of 0004429). All 44 own checks of the run passed, and the hand-off
+views of all five were built in it, the derivative's in ``build/deep/handoff``.
+
+.. list-table:: Own checks of the derivative in the release run
+   :header-rows: 1
+
+   * - check
+     - result
+   * - latency on the RTL, and its planted fault
+     - 9 cycles over 196,390 LLRs; the fault gives 11 and fails
+   * - sequencer and its fault, four-state reset test, model check
+     - passed; the fault fails
+   * - the close run with ``no_write_to_busy_half`` live, and without the
+       alignment's wait
+     - passed; the copy fails on the assertion
+   * - floorplan, bank plan, gathers and scan targets on the routed DEF
+     - passed (utilization 46.3%)
+   * - SLVT share on the routed DEF
+     - 10.5% (4,585 of 43,522 cells)
+   * - spare reach
+     - 7 units and 11 bank channels within 25 um
+   * - port registers from their mean arrival, and the script's bad cases
+     - passed; the bad cases fail
+   * - latency on the routed netlist, and with one bank's writes cut
+     - 9 cycles over 199,048 LLRs; the cut copy fails
+   * - scan shift on the routed netlist
+     - 16 chains pass
+
+Releases 1.0 to 1.3 still build from their commits. Fresh clones ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - command
+     - time
+     - result
+   * - 1.3
+     - a0cd8d2
+     - ``make gds rev2 rev3 fast-gds``
+     - 5 min 58 s
+     - routed DEFs and GDS of rev 1 to rev 3 and the faster grade byte for
+       byte those of the 1.3 release run
+   * - 1.2
+     - 451e5e2
+     - ``make gds rev2 rev3``
+     - 3 min 41 s
+     - routed DEFs and GDS of rev 1 to rev 3 byte for byte those of the 1.2
+       release run
+   * - 1.1
+     - 3cb8fce
+     - ``make gds rev2``
+     - 2 min 37 s
+     - rev 1 and rev 2 routed DEFs byte for byte those of the 1.1 release run
+   * - 1.0
+     - 6d79ef7
+     - ``make gds rev2``
+     - 2 min 32 s
+     - rev 1 and rev 2 routed DEFs byte for byte those of an earlier rebuild
+       of the same commit; the 1.0 release run's files were no longer kept
+
 Release 1.3
 -----------
 

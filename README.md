@@ -79,6 +79,19 @@ channels lie within 25 um of one.
 | 1.1 | 3cb8fce | 21.8 mW | 82.1 mW | +27.4 ps (rev 1), +27.9 ps (rev 2) | +25.9 / +17.7 / +7.1 ps | 44,153 | 29,628 um2 |
 | 1.2 | 451e5e2 | 22.2 / 22.2 / 22.3 mW | 82.5 / 82.6 / 82.6 mW | +46.6 / +39.0 / +9.0 ps (rev 1 / 2 / 3) | +25.8 / +16.7 / +9.3 ps | 44,361 with 854 spare cells and ties | 30,576 um2 |
 | 1.3 | a0cd8d2 | 22.2 / 22.2 / 22.3 / 26.7 mW | 82.5 / 82.6 / 82.6 / 94.6 mW | +46.6 / +39.0 / +9.0 / +21.6 ps (rev 1 / 2 / 3 / fast) | +25.8 / +16.7 / +9.3 ps; fast +22.1 / +12.4 / +4.6 ps | 44,361; fast 43,790 | 30,576 um2 |
+| 1.4 | 6493a36 | 22.2 / 22.2 / 22.3 / 26.7 / 21.3 mW | 82.5 / 82.6 / 82.6 / 94.6 / 81.3 mW | +46.6 / +39.0 / +9.0 / +21.6 / +33.2 ps (rev 1 / 2 / 3 / fast / deep) | +25.8 / +16.7 / +9.3 ps; fast +22.1 / +12.4 / +4.6 ps; deep +22.7 / +12.8 / +7.9 ps | 44,361; fast 43,790; deep 43,522 | 30,576 um2 |
+
+**Release 1.4 is declared at commit 6493a36.** One `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit, beside the lock
+folder, rebuilt rev 1, rev 2, rev 3 and the faster grade as in release 1.3 and
+the derivative from its RTL, wrote the hand-off views of all five, and gave
+SIGNOFF PASS with the release bars for `mdm_slice`, `mdm_slice_rev2`,
+`mdm_slice_rev3`, `mdm_slice_fast` and `mdm_slice_deep`, lock included, with
+all 44 own checks passing, in 68 min 21 s (`runs/release_signoff.rst`). The
+routed DEFs and GDS of the first four are byte for byte those of release 1.3,
+and the derivative's those of its recorded sign-off. Releases 1.0 to 1.3
+still build from their own commits, 1.3 byte for byte. Later commits change
+only documents. Open items of release 1.4 are listed below.
 
 **Release 1.3 is declared at commit a0cd8d2.** One `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of that commit rebuilt rev 1, rev 2
@@ -282,8 +295,8 @@ checks, equivalence, the early check, the scan shift of the stitched netlist,
 its own RTL tests (latency and its fault, sequencer, four-state, model check,
 and the close run with the busy-half assertion and its fault), and the bad
 cases of its bank plan check. The reset synchronizer's test and its fault run
-for every level. On a fresh clone of 5f9c4a8 with an empty HOME, `make ci`
-passed its 27 steps in 22 min 18 s, beside a whole sign-off on the same
+for every level. On a fresh clone of 6493a36 with an empty HOME, `make ci`
+passed its 27 steps in 21 min 46 s, beside the release run on the same
 machine, past the 20 minutes aimed at. The steps run one after another with
 four threads each, and the four configurations' mutant runs take most of the
 time. Layouts to GDS, the whole sign-offs and the hand-off views run only in
