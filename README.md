@@ -296,8 +296,9 @@ its own RTL tests (latency and its fault, sequencer, four-state, model check,
 and the close run with the busy-half assertion and its fault), and the bad
 cases of its bank plan check. The reset synchronizer's test and its fault run
 for every level. On a fresh clone of 6493a36 with an empty HOME, `make ci`
-passed its 27 steps in 21 min 46 s, beside the release run on the same
-machine, past the 20 minutes aimed at. The steps run one after another with
+passed its 27 steps in 21 min 46 s beside the release run on the same
+machine, past the 20 minutes aimed at, and in 19 min 7 s alone on a fresh
+clone of d1a5c81. The steps run one after another with
 four threads each, and the four configurations' mutant runs take most of the
 time. Layouts to GDS, the whole sign-offs and the hand-off views run only in
 `make signoff`.
