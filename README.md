@@ -253,6 +253,9 @@ corner.
   result.
 - The flow's timing was compared with sign-off's by path group only for the
   faster grade, not for the derivative.
+- The floorplan check now counts the core's top row, which it left out
+  before. On rev 1's routed layout it reads 47.8% where the table above, from
+  the earlier check, gives 47.9%.
 - A second mutant draw on the derivative (`--seed 2`) left one survivor in
   the unchanged reset synchronizer, which the bench cannot see. The own test
   `make reset-sync` catches it.
