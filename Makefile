@@ -304,3 +304,6 @@ include flow/deep.mk
 
 # the derivative's own checks and its bench, coverage and mutants
 include tests/deep.mk
+
+# the derivative in an outline of its own
+include flow/compact.mk

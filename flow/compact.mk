@@ -1,0 +1,64 @@
+# the derivative in an outline of its own: the derivative's RTL, constraints,
+# bank plan and targets in a 214.272 x 133.92 um die, with pin sites planned
+# from the bank plan, in a build folder of its own
+COMPACT := $(BUILD)/compact
+COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
+COMPACT_SETTINGS := flow/settings_deep.tcl flow/settings_compact.tcl flow/pins_rev1.tcl flow/pins_compact.tcl flow/bank_plan_deep.tcl
+compact_make = $(MAKE) --no-print-directory BUILD=$(COMPACT) FLOW_GRADE=compact \
+	GRADE_SETTINGS="$(COMPACT_SETTINGS)" \
+	RTL_FILES="$(DEEP_RTL_FILES)" SDC=$(DEEP_SDC) SHIFT_SDC=$(DEEP_SHIFT_SDC) REV2_SDC=$(DEEP_SDC) SIGNOFF_CONFIG=$(COMPACT_CONFIG)
+
+# any stage of the base's flow, for the compact outline: make compact-place, compact-groute ...
+compact-%: $(REV3_SRC)/applied
+	$(compact_make) $*
+
+.PHONY: compact-handoff signoff-compact compact-layout-checks compact-ci-flow compact-floorplan-bad compact-design
+
+# hand-off views of the compact outline, as those of rev 1
+compact-handoff: $(REV3_SRC)/applied
+	$(compact_make) rev1-handoff
+
+# the compact layout against its targets, on the routed netlist and DEF
+compact-layout-checks: $(REV3_SRC)/applied
+	$(compact_make) gds rev1-handoff routed-picture check-routed port-skew port-skew-bad spare-reach
+	scripts/own_check.sh compact-latency-netlist tests/run_latency.sh --design $(DEEP_DESIGN) \
+	  --netlist $(COMPACT)/route/$(DESIGN).v $(COMPACT)/latency_netlist
+	scripts/own_check.sh compact-latency-netlist-bad bash -c 'tests/run_latency.sh --design $(DEEP_DESIGN) --bad \
+	  --netlist $(COMPACT)/route/$(DESIGN).v $(COMPACT)/latency_netlist; test $$? -eq 1'
+	SCAN_DIR=$(COMPACT)/scan_routed SCAN_MODEL=fakeram_256x64 scripts/own_check.sh compact-scan tests/run_scan.sh \
+	  $(COMPACT)/route/$(DESIGN).v $(COMPACT)/stitch/chains.txt
+
+# the compact's layout and sign-off, after the derivative's, whose routed
+# layout its frozen check reads
+signoff-compact: deep-own-checks compact-layout-checks | signoff-deep
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-compact
+
+# continuous integration of the compact outline: its configuration, lock and
+# design, and its flow through global placement, spares and scan stitching,
+# with the floorplan, spare reach, equivalence, early and scan checks
+compact-design: $(REV3_SRC)/applied
+	signoff validate signoff/$(DESIGN)_compact.limits.toml
+	signoff validate $(COMPACT_CONFIG)
+	signoff run $(COMPACT_CONFIG) --only lock,design --out $(BUILD)/signoff-compact-design
+
+compact-ci-flow: $(REV3_SRC)/applied
+	$(compact_make) ci-flow check-floorplan spare-reach equivalence early SPARE_REACH_DEF=$(COMPACT)/stitched.def
+	SCAN_DIR=$(COMPACT)/scan SCAN_MODEL=fakeram_256x64 scripts/own_check.sh compact-scan-stitched tests/run_scan.sh \
+	  $(COMPACT)/stitch/$(DESIGN).v $(COMPACT)/stitch/chains.txt
+
+# the floorplan check passes the compact's placed plan and must reject a die
+# of another size, a bank in a third row, a pin on the wrong edge and an llr
+# slot away from its pair's row
+COMPACT_CHECK := FLOW_GRADE=compact python3 scripts/check_floorplan.py --settings flow/settings.tcl --def tests/cases
+compact-floorplan-bad:
+	$(COMPACT_CHECK)/compact_good.def --only outline --only macros --only pins --legal
+	$(call expect_fail,$(COMPACT_CHECK)/compact_die_resized.def --only outline,FAIL die 221.184 x 138.240 um. 214.272 x 133.920 um planned)
+	$(call expect_fail,$(COMPACT_CHECK)/compact_third_row.def --only macros,FAIL banks of the south row are not in one row)
+	$(call expect_fail,$(COMPACT_CHECK)/compact_pin_wrong_edge.def --only pins,FAIL pin llr_data.200. lies south)
+	$(call expect_fail,$(COMPACT_CHECK)/compact_slot_away.def --only pins,FAIL llr_data slot 1: .* pins outside the north row)
+
+# the trial order of the south row, to global route in a build folder of its
+# own: make compact-tx-east-groute
+compact-tx-east-%: $(REV3_SRC)/applied
+	$(compact_make) BUILD=$(BUILD)/compact_tx_east FLOW_GRADE=compact_tx_east \
+	  GRADE_SETTINGS="$(COMPACT_SETTINGS) flow/settings_compact_tx_east.tcl flow/bank_plan_compact_tx_east.tcl" $*

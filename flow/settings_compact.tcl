@@ -1,0 +1,30 @@
+# the derivative with 256-word banks in an outline of its own, sized by the
+# requirements' starting utilization of 47%: 62 steps of the 2.16 um grid high
+# at 1.6:1, with the derivative's settings, constraints and bank plan
+source flow/settings_deep.tcl
+
+# floorplan: 214.272 x 133.92 um, a core of 209.952 x 129.6 um inside the
+# 2.16 um margins, with pin sites planned from the bank plan
+set die_size {214.272 133.92}
+set pin_plan flow/pins_compact.tcl
+
+# the derivative's pin plan, whose edges, order and widths the compact keeps
+set pin_reference flow/pins_rev1.tcl
+
+# each llr slot's 64 pins are 6.1 um tall and their gather fence reaches
+# gather_margin beyond them, so two slots beside one row stand 12.96 um apart
+# (six rows of the 2.16 um grid) and their fences do not meet
+set llr_slot_pitch 12.96
+
+# the derivative's north row starts 113.076 um from its die's west edge (its
+# placed layout); the north pins keep their distance from that row's west end
+set pin_reference_north_row 113.076
+
+# the floorplan check holds each llr slot within its pair's row and the encoder
+# pins within the transmit pair's row
+set pins_beside_rows 1
+
+# The spare grid is centred in the core height, as in the derivative: 10.8 um
+# from the core's foot and head in a core of 129.6 um, which also puts a
+# column 2 um west of the north row's west halo
+set spare_offset 10.8
