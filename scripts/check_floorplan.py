@@ -19,6 +19,9 @@ SETTINGS = [
     "scan_chain_count", "scan_pclk_chain", "bank_plan",
 ]
 PLAN_SETTINGS = ["gather_margin"]
+# settings that only some levels give: the die as given, and llr and encoder
+# pins held beside their pairs' rows
+OPTIONAL = ["die_size", "pins_beside_rows"]
 PLAN = ["bank_pairs", "bank_orientations"]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -26,6 +29,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 def read_settings(path):
     script = f"source {path}\n" + "".join(f'puts "{name}\\t${name}"\n' for name in SETTINGS)
+    script += "".join(f'if {{[info exists {name}]}} {{ puts "{name}\\t${name}" }}\n' for name in OPTIONAL)
     # a bank plan of its own gives its pairs as {row {pair ...} ...}, each listed from the east edge
     script += 'if {$bank_plan ne ""} {\n  source $bank_plan\n' + "".join(
         f'  puts "{name}\\t[list {{*}}${name}]"\n' for name in PLAN + PLAN_SETTINGS) + "}\n"
@@ -239,6 +243,15 @@ class Checker:
         ratio = width / height
         target = self.number("aspect_ratio")
         self.expect(abs(ratio - target) <= 0.01 * target, f"die ratio {ratio:.3f}, target {target} long east-west")
+        # a level whose die is given holds it to the nanometre
+        size = self.settings.get("die_size", "").split()
+        if size:
+            planned = [round(float(value) * self.design.units) for value in size]
+            self.expect([width, height] == planned,
+                        f"die {self.design.um(width):.3f} x {self.design.um(height):.3f} um, "
+                        f"{self.design.um(planned[0]):.3f} x {self.design.um(planned[1]):.3f} um planned")
+            print(f"die {self.design.um(width):.3f} x {self.design.um(height):.3f} um, "
+                  f"{self.design.um(width) * self.design.um(height):.1f} um2")
 
     # utilization of cells, taps and macros over the core
     def check_utilization(self):
@@ -483,9 +496,34 @@ class Checker:
             return "south", (x0 + width / 2, x1), "south east half"
         return None, None, "no side"
 
+    # each llr slot beside the row of its realign pair, the encoder pins beside
+    # the transmit pair's row
+    def check_pins_beside_rows(self):
+        plan = tcl_dict(self.settings["bank_pairs"])
+        row_of = {pair: row for row, pairs in plan.items() for pair in pairs}
+        spans = {}
+        for row, pairs in plan.items():
+            boxes = [self.box(name) for pair in pairs for name in self.macro_rows().get(pair, {}).values()]
+            if boxes:
+                spans[row] = (min(box[1] for box in boxes), max(box[3] for box in boxes))
+        groups = [(f"llr_data slot {slot}", f"group{slot}", [f"llr_data[{bit}]" for bit in range(64 * slot, 64 * slot + 64)])
+                  for slot in range(4)]
+        groups.append(("encoder", "tx", ["enc_valid", "enc_ready"] + [f"enc_data[{bit}]" for bit in range(64)]))
+        for label, pair, names in groups:
+            row = row_of.get(pair)
+            if row not in spans:
+                self.failures.append(f"{label}: pair {pair} has no placed row")
+                continue
+            low, high = spans[row]
+            outside = [name for name in names if self.design.pins.get(name, {}).get("location") is None
+                       or not low <= self.design.pins[name]["location"][1] <= high]
+            self.expect(not outside, f"{label}: {len(outside)} pins outside the {row} row, such as {outside[:1]}")
+
     def check_pins(self):
         x0, y0, x1, y1 = self.design.die
         self.check_pin_order()
+        if self.settings.get("pins_beside_rows", "0") == "1":
+            self.check_pins_beside_rows()
         for name, pin in sorted(self.design.pins.items()):
             if pin["supply"]:
                 continue
