@@ -208,17 +208,25 @@ rev2-checks: $(REV2_CHECKS)
 
 # continuous integration: the flow through global placement and scan stitching,
 # whose scripts stop on unconstrained endpoints, unmatched constraints, illegal
-# macros and unconnected supplies
-CI_STEPS := signoff-bench signoff-rev2-lock signoff-rev3-function ci-flow check-floorplan check-floorplan-bad equivalence early $(OWN_CHECKS) \
-	signoff-fast-function fast-ci-flow fast-own-checks spare-reach-bad timing-compare-bad \
-	signoff-deep-function deep-ci-flow deep-own-checks deep-floorplan-bad
+# macros and unconnected supplies. The steps are independent but for the
+# outputs that make builds once for all (the rev 3 sources, each level's
+# stitched layout), so `make -j CI_JOBS ci` runs CI_JOBS of them side by side,
+# each sign-off step on CI_CORES cores and each flow and simulation on four
+# threads; the longest steps come first.
+CI_JOBS := 3
+CI_CORES := -j 4
+CI_STEPS := signoff-bench signoff-deep-function signoff-fast-function signoff-rev3-function \
+	compact-ci-flow deep-ci-flow fast-ci-flow ci-flow check-floorplan equivalence early $(OWN_CHECKS) \
+	signoff-rev2-lock compact-design check-floorplan-bad fast-own-checks deep-own-checks spare-reach-bad \
+	timing-compare-bad deep-floorplan-bad compact-floorplan-bad
 
-# make stops at the first failing step, so reaching the end means every step passed
+# make stops starting steps at the first failure and fails, so reaching the
+# end means every step passed
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # the rev 2 configuration is read, its lock compared where there is one, and
 # its design checked, so that the run judges something without the lock;
@@ -226,7 +234,7 @@ signoff-bench:
 signoff-rev2-lock:
 	signoff validate signoff/$(DESIGN)_rev2.limits.toml
 	signoff validate $(REV2_CONFIG)
-	signoff run $(REV2_CONFIG) --only lock,design --out $(BUILD)/signoff-rev2-lock
+	signoff run $(REV2_CONFIG) $(CI_CORES) --only lock,design --out $(BUILD)/signoff-rev2-lock
 
 ci-flow: $(BUILD)/stitched.odb $(BUILD)/stitch/shift_check.txt
 
@@ -240,7 +248,7 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 equivalence: $(BUILD)/equivalence/passed
 
 early: $(BUILD)/stitched.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/stitched.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) $(CI_CORES) --early $(BUILD)/stitched.def --out $(BUILD)/signoff-early
 
 check-floorplan: $(BUILD)/stitched.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/stitched.def --settings flow/settings.tcl
@@ -307,3 +315,8 @@ include tests/deep.mk
 
 # the derivative in an outline of its own
 include flow/compact.mk
+
+# the number of CI steps that .ci/run starts side by side
+.PHONY: ci-jobs
+ci-jobs:
+	@echo $(CI_JOBS)

@@ -115,7 +115,7 @@ rev3-checks: $(REV3_CHECKS)
 # the bench, coverage and mutants on the changed RTL, for CI
 signoff-rev3-function: $(REV3_SRC)/applied
 	signoff validate $(REV3_CONFIG)
-	signoff run $(REV3_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-rev3-function
+	signoff run $(REV3_CONFIG) $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-rev3-function
 
 signoff-rev3: $(REV3_GDS) rev3-handoff rev3-picture rev3-checks rev3-paths | signoff-rev2
 	signoff run $(REV3_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-rev3

@@ -39,7 +39,7 @@ signoff-compact: deep-own-checks compact-layout-checks | signoff-deep
 compact-design: $(REV3_SRC)/applied
 	signoff validate signoff/$(DESIGN)_compact.limits.toml
 	signoff validate $(COMPACT_CONFIG)
-	signoff run $(COMPACT_CONFIG) --only lock,design --out $(BUILD)/signoff-compact-design
+	signoff run $(COMPACT_CONFIG) $(CI_CORES) --only lock,design --out $(BUILD)/signoff-compact-design
 
 compact-ci-flow: $(REV3_SRC)/applied
 	$(compact_make) ci-flow check-floorplan spare-reach equivalence early SPARE_REACH_DEF=$(COMPACT)/stitched.def

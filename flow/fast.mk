@@ -70,7 +70,7 @@ timing-compare-bad:
 signoff-fast-function:
 	signoff validate signoff/$(DESIGN)_fast.limits.toml
 	signoff validate $(FAST_CONFIG)
-	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-fast-bench
+	signoff run $(FAST_CONFIG) $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-fast-bench
 
 fast-ci-flow: $(REV3_SRC)/applied
 	$(fast_make) ci-flow check-floorplan spare-reach equivalence early SPARE_REACH_DEF=$(FAST)/stitched.def

@@ -30,4 +30,4 @@ deep-own-checks: $(REV3_SRC)/applied
 signoff-deep-function: $(REV3_SRC)/applied
 	signoff validate signoff/$(DESIGN)_deep.limits.toml
 	signoff validate $(DEEP_CONFIG)
-	signoff run $(DEEP_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-deep-bench
+	signoff run $(DEEP_CONFIG) $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-deep-bench
