@@ -48,7 +48,7 @@ clock: $(BUILD)/clocked.odb
 groute: $(BUILD)/routed_global.odb
 droute: $(BUILD)/routed.odb
 gds: $(GDS)
-handoff: rev1-handoff rev2-handoff rev3-handoff fast-handoff deep-handoff
+handoff: rev1-handoff rev2-handoff rev3-handoff fast-handoff deep-handoff compact-handoff
 
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTHESIS_SCRIPT) flow/settings.tcl $(GRADE_SETTINGS) $(SDC)
 $(STAMPS)/synth: FORCE $(SYNTH_INPUTS)
@@ -283,7 +283,7 @@ check-routed: $(BUILD)/routed.odb
 # the whole sign-off from a clean build, with the project's own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv), rev 3, the faster grade and
 # the derivative included
-signoff: signoff-rev1 signoff-rev2 signoff-rev3 signoff-fast signoff-deep
+signoff: signoff-rev1 signoff-rev2 signoff-rev3 signoff-fast signoff-deep signoff-compact
 
 signoff-rev1: $(GDS) rev1-handoff routed-picture check-routed port-skew port-skew-bad
 	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/route/$(DESIGN).v

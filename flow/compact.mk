@@ -32,6 +32,20 @@ compact-layout-checks: $(REV3_SRC)/applied
 # layout its frozen check reads
 signoff-compact: deep-own-checks compact-layout-checks | signoff-deep
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-compact
+	$(MAKE) --no-print-directory compact-timing-compare
+
+# the flow's final timing against sign-off's for each path group, as for the
+# derivative
+COMPACT_TIMING_REPORT ?= $(BUILD)/signoff-compact/report.json
+.PHONY: compact-timing-compare
+compact-timing-compare: $(REV3_SRC)/applied
+	$(compact_make) rev1-handoff
+	mkdir -p $(COMPACT)/report
+	FLOW_GRADE=compact BUILD_DIR=$(COMPACT) FLOW_TIMING_DB=$(COMPACT)/routed.odb FLOW_TIMING_SPEF=$(COMPACT)/handoff/$(DESIGN).spef \
+	  FLOW_TIMING_SDC=$(DEEP_SDC) FLOW_TIMING_OUT=$(COMPACT)/report/flow_timing.tsv \
+	  scripts/run_stage.sh $(COMPACT)/logs flow_timing $(PLACE_ROUTE) scripts/flow_timing.tcl
+	scripts/own_check.sh compact-timing-compare python3 scripts/timing_compare.py --flow $(COMPACT)/report/flow_timing.tsv \
+	  --signoff $(COMPACT_TIMING_REPORT) --limit $(TIMING_COMPARE_LIMIT) --report $(COMPACT)/report/timing_compare.txt
 
 # continuous integration of the compact outline: its configuration, lock and
 # design, and its flow through global placement, spares and scan stitching,

@@ -33,6 +33,21 @@ deep-layout-checks: $(REV3_SRC)/applied
 # the derivative's layout and sign-off, after the faster grade
 signoff-deep: deep-own-checks deep-layout-checks | signoff-fast
 	signoff run $(DEEP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-deep
+	$(MAKE) --no-print-directory deep-timing-compare
+
+# the flow's final timing, on its own extraction, against sign-off's for each
+# path group, as for the faster grade; DEEP_TIMING_REPORT names a sign-off
+# report that holds the slack check
+DEEP_TIMING_REPORT ?= $(BUILD)/signoff-deep/report.json
+.PHONY: deep-timing-compare
+deep-timing-compare: $(REV3_SRC)/applied
+	$(deep_make) rev1-handoff
+	mkdir -p $(DEEP)/report
+	FLOW_GRADE=deep BUILD_DIR=$(DEEP) FLOW_TIMING_DB=$(DEEP)/routed.odb FLOW_TIMING_SPEF=$(DEEP)/handoff/$(DESIGN).spef \
+	  FLOW_TIMING_SDC=$(DEEP_SDC) FLOW_TIMING_OUT=$(DEEP)/report/flow_timing.tsv \
+	  scripts/run_stage.sh $(DEEP)/logs flow_timing $(PLACE_ROUTE) scripts/flow_timing.tcl
+	scripts/own_check.sh deep-timing-compare python3 scripts/timing_compare.py --flow $(DEEP)/report/flow_timing.tsv \
+	  --signoff $(DEEP_TIMING_REPORT) --limit $(TIMING_COMPARE_LIMIT) --report $(DEEP)/report/timing_compare.txt
 
 # continuous integration of the derivative: its flow through global placement,
 # spares and scan stitching, with the floorplan, spare reach, equivalence,

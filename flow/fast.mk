@@ -67,7 +67,7 @@ timing-compare-bad:
 # continuous integration of the faster grade: its configuration, bench,
 # coverage and mutants, and its flow through global placement, spares and scan
 # stitching, with the floorplan, spare reach, equivalence and early checks
-signoff-fast-function:
+signoff-fast-function: $(REV3_SRC)/applied
 	signoff validate signoff/$(DESIGN)_fast.limits.toml
 	signoff validate $(FAST_CONFIG)
 	signoff run $(FAST_CONFIG) $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-fast-bench

@@ -42,3 +42,9 @@ fast-rtl-1,10,fast RTL routed (sign-off slack and power),26.9,0.0,7.9,0,0,not re
 fast-rtl-2,10,fast RTL routed with port buffers held (sign-off slack and power),19.7,0.0,8.1,0,0,not recorded,47511,not recorded,7.0,fast_power.rst
 fast-vt,10,fast RTL routed with threshold recovery (sign-off slack and power; dropped),18.2,0.0,10.1,0,0,not recorded,47630,not recorded,7.1,fast_power.rst
 fast-final,10,fast grade routed (whole sign-off with --record),21.6,0.0,4.6,0,0,6626.7,43790,48.2,6.8,fast_power.rst
+deep-groute-1,10,deep first run to global route (flow slack after repair; overflow left after the extra iteration),20.9,0.0,8.1,1,not routed,not recorded,not recorded,44.3,not recorded,deep_layout.rst
+deep-408380a,10,deep routed with free gathers (sign-off slack; hold at FF),33.9,0.0,7.3,not recorded,0,not recorded,not recorded,44.4,not recorded,deep_layout.rst
+deep-0004429,10,deep routed with fenced gathers (flow slack at global route; overflow of the first routes),19.4,0.0,8.6,114,0,not recorded,43522,46.3,10.5,deep_layout.rst
+deep-final,10,deep record sign-off of the build of 0004429 (sign-off slack; hold at FF),33.2,0.0,7.9,114,0,not recorded,43522,46.3,10.5,deep_layout.rst
+compact-groute-1,10,compact kept pair order to global route (flow slack after repair; overflow of the first routes),21.0,0.0,8.1,489,not routed,not recorded,not recorded,47.3,not recorded,compact_layout.rst
+compact-tx-east,10,compact trial with the transmit pair at the east end to global route (flow slack; overflow of the first routes; dropped),26.1,0.0,8.8,1047,not routed,not recorded,not recorded,47.3,not recorded,compact_layout.rst
