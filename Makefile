@@ -78,6 +78,13 @@ $(eval $(call stage,groute,$(BUILD)/clocked.odb flow/global_route.tcl $(COMMON) 
 $(eval $(call stage,droute,$(BUILD)/routed_global.odb flow/detail_route.tcl $(COMMON) $(SDC),$(BUILD)/routed.odb,flow/detail_route.tcl))
 $(eval $(call stage,report,$(BUILD)/placed.odb flow/report.tcl $(COMMON) $(SDC),$(BUILD)/report/summary.txt,flow/report.tcl))
 
+# files that a stage writes beside its database, so that steps run side by
+# side wait for the stage that writes them
+$(STITCHED_NETLIST) $(BUILD)/stitched.def $(BUILD)/stitch/chains.txt: $(BUILD)/stitched.odb
+	@test -f $@
+$(BUILD)/routed.def: $(BUILD)/routed.odb
+	@test -f $@
+
 # the GDS merge of a routed revision, with the kit's drawn cells and the SRAMs
 # left as empty views: $(1) stage name, $(2) folder of routed.def, $(3) GDS
 define stream_gds

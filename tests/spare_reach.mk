@@ -5,7 +5,7 @@ SPARE_REACH_CHECK := python3 scripts/spare_reach.py --settings flow/settings.tcl
 
 .PHONY: spare-reach spare-reach-bad
 
-spare-reach: $(if $(filter $(BUILD)/routed.def,$(SPARE_REACH_DEF)),$(BUILD)/routed.odb)
+spare-reach: $(filter $(BUILD)/%,$(SPARE_REACH_DEF))
 	scripts/own_check.sh spare-reach $(SPARE_REACH_CHECK) --def $(SPARE_REACH_DEF) $(if $(SPARE_REACH),--reach $(SPARE_REACH))
 
 # the good case passes, each bad case must stop with its exit status and message
