@@ -76,3 +76,8 @@ compact-floorplan-bad:
 compact-tx-east-%: $(REV3_SRC)/applied
 	$(compact_make) BUILD=$(BUILD)/compact_tx_east FLOW_GRADE=compact_tx_east \
 	  GRADE_SETTINGS="$(COMPACT_SETTINGS) flow/settings_compact_tx_east.tcl flow/bank_plan_compact_tx_east.tcl" $*
+
+# clock arrival at every register and bank clock pin, at SS and FF
+.PHONY: compact-clock-arrival
+compact-clock-arrival: $(REV3_SRC)/applied
+	$(compact_make) $(COMPACT)/report/clock_arrival_SS.tsv $(COMPACT)/report/clock_arrival_FF.tsv
