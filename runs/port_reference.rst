@@ -340,3 +340,47 @@ Every group picks the same worst path on both sides. The flow reads setup
 3.8 to 7.8 ps lower than sign-off, which matches the larger net capacitance
 of the flow's extraction measured above. The check allows 15 ps
 (``TIMING_COMPARE_LIMIT``).
+
+The derivative and the compact outline
+--------------------------------------
+
+The same comparison (``make deep-timing-compare``, ``make
+compact-timing-compare``), the flow's final timing on its own extraction
+against sign-off's slack check, by path group. The derivative's routed
+layout is the build of release 1.4's commit on this machine, byte for byte
+that of its record sign-off, against ``signoff run
+signoff/mdm_slice_deep.toml --only slack``; the compact's is its signed-off
+build against its whole sign-off (``runs/compact_layout.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - check
+     - derivative: flow, sign-off, difference
+     - compact: flow, sign-off, difference
+   * - registers
+     - setup, SS
+     - +20.52, +33.20, -12.68 ps
+     - +29.43, +36.28, -6.85 ps
+   * - registers
+     - hold, FF
+     - +7.67, +7.87, -0.20 ps
+     - +8.03, +7.41, +0.62 ps
+   * - outputs
+     - setup, SS
+     - +165.93, +166.78, -0.85 ps
+     - +153.34, +161.71, -8.37 ps
+   * - outputs
+     - hold, FF
+     - +46.16, +45.33, +0.83 ps
+     - +52.61, +52.21, +0.40 ps
+
+Both pass within 15 ps. In the derivative three groups pick the same worst
+path on both sides; its register setup does not: the flow's worst is a
+receive control register (``u_rx_control.beat_k64_6[14]``) into a lane's
+``llr``, sign-off's a lane's ``low_q64`` to ``triple_q64``, and its 12.7 ps
+difference is the largest of any level, near the 15 ps allowed. In the
+compact the output setup path is the same on both sides and the other groups
+pick neighbouring paths of the same kind (another lane, the next bit of the
+same shift register or bus).

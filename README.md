@@ -23,7 +23,11 @@ banks in place of twenty 128-word ones, in the same outline and pins, so a
 chip of 32 slices holds 320 banks in place of 640. All five are signed off:
 the whole sign-off ended SIGNOFF PASS for `mdm_slice`, `mdm_slice_rev2`,
 `mdm_slice_rev3`, `mdm_slice_fast` and `mdm_slice_deep`, with every project
-script passing.
+script passing. The compact outline `mdm_slice_compact` is the derivative in a
+die of its own, 214.272 x 133.92 um (28,695.3 um2, 6.2% less than rev 1's),
+sized by the requirements' 47% starting utilization; its record sign-off on
+the build of e064842 ended SIGNOFF PASS (30 passed), but it is not yet in a
+release (see *Open items*).
 
 | grade, revision | clk | what it changes | built from | picture |
 |---|---|---|---|---|
@@ -32,6 +36,7 @@ script passing.
 | rev 3 | 1.06 GHz | spectral inversion (`CONTROL` bits 2 `rx_invert` and 3 `tx_invert`) in metal and vias only; 245 spares connected, 418 nets rerouted, no cell touched | the rev 2 routed database, and the changed RTL: `rtl/` with `eco/rev3/rtl.patch`, synthesized, its patch mapped onto spares by `scripts/eco_patch.py` and `eco/rev3/patch.tcl` | `runs/layout_rev3.png` |
 | fast | 1.2 GHz | rev 3's function with four lane stages, the sequencers' slots read a cycle ahead and the encoder inputs registered at the pins; latency at most 10 cycles; rev 1's outline, pin sites and budget shares; 83 spare clusters | the rev 3 RTL with the modules in `fast/rtl/` in place of theirs (`make fast-diff`), through the whole flow with `flow/settings_fast.tcl` | `runs/layout_fast.png` |
 | deep | 1.06 GHz | rev 3's function with ten `fakeram_256x64` banks: 8 in the realign buffer (group, half) and 2 in the transmit buffer (half), in two rows of facing pairs, each slot's gather registers fenced beside its pins; latency at most 9 cycles as rev 3; rev 1's outline, pin sites and budgets; 68 spare clusters | the rev 3 RTL with the modules in `deep/rtl/` in place of theirs (`make deep-diff`), through the whole flow with `flow/settings_deep.tcl` and the bank plan `flow/bank_plan_deep.tcl` | `runs/layout_deep.png` |
+| compact | 1.06 GHz | the derivative's RTL, function, constraints, bank plan and targets in its own 214.272 x 133.92 um die at 47.3% starting utilization; pin sites planned again from the bank plan with the derivative's edges and order; 65 spare clusters | the derivative's RTL through the whole flow with `flow/settings_compact.tcl` and the pin plan `flow/pins_compact.tcl` (`runs/compact_layout.rst`) | `runs/layout_compact.png` |
 
 With both inversion bits at 0, rev 3's function is that of rev 1 and rev 2,
 which is release 1.1's. The base layers of release 1.2 are those of commit
@@ -90,8 +95,10 @@ SIGNOFF PASS with the release bars for `mdm_slice`, `mdm_slice_rev2`,
 all 44 own checks passing, in 68 min 21 s (`runs/release_signoff.rst`). The
 routed DEFs and GDS of the first four are byte for byte those of release 1.3,
 and the derivative's those of its recorded sign-off. Releases 1.0 to 1.3
-still build from their own commits, 1.3 byte for byte. Later commits change
-only documents. Open items of release 1.4 are listed below.
+still build from their own commits, 1.3 byte for byte. Later commits add the
+compact outline, CI steps side by side, make rules and floorplan checks; no
+file that a released level's flow stage reads was changed. Open items are
+listed below.
 
 **Release 1.3 is declared at commit a0cd8d2.** One `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of that commit rebuilt rev 1, rev 2
@@ -120,43 +127,45 @@ Figures come from the whole sign-off of each revision, recorded in
 `runs/signoff.csv`: rev 1 and rev 2 on the base built from commit c75c35b
 (recorded at f961d14), rev 3 built from commit 113b83a, the faster grade
 built from commit b8c2843 (recorded at a0cd8d2), the derivative built from
-commit 0004429 (recorded at e57a9e0), unless the last column names another
-source. The 1.06 GHz limits are those of `signoff/mdm_slice.limits.toml`, the
+commit 0004429 (recorded at e57a9e0), the compact outline built from commit
+e064842 (recorded at 091b869), unless the last column names another source.
+The compact's limits are those of `signoff/mdm_slice_compact.limits.toml`. The 1.06 GHz limits are those of `signoff/mdm_slice.limits.toml`, the
 faster grade's those of `signoff/mdm_slice_fast.limits.toml` and the
 derivative's those of `signoff/mdm_slice_deep.limits.toml`. Figures
 that involve the SRAMs rest on their typical-only model and are estimates.
 
-| target | limit | rev 1 | rev 2 | rev 3 | fast | deep | source |
-|---|---|---|---|---|---|---|---|
-| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | 26.7 mW (limit 29.1 mW) | 21.3 mW | sign-off goal |
-| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +46.6 ps | +39.0 ps (`rx_data[1]`) | +9.0 ps | +21.6 ps (`rx_data[77]`) | +33.2 ps (`g_lane[3]` `triple_q64`) | sign-off, func and shift |
-| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +25.8 / +16.7 / +9.3 ps | the same | +25.8 / +16.7 / +9.3 ps | +22.1 / +12.4 / +4.6 ps | +22.7 / +12.8 / +7.9 ps | sign-off |
-| every port budget of the revision (sample inputs 547 or 613 ps, LLR outputs 396 or 472 ps, TX outputs 424 ps, encoder 377 ps, APB 40%) | met | met | met | met | met (58%, 45%, 42%, 40% of 833 ps) | met (rev 1's) | sign-off slack, 42 of 42 items |
-| worst output path at SS | >= 0 ps | +183.9 ps (`tx_data[21]`) | +164.4 ps (`tx_data[21]`) | +29.7 ps (`tx_data[62]`, through the new negation) | +143.1 ps (`tx_data[61]`) | +166.8 ps (`tx_data[15]`) | sign-off |
-| registers on port paths, from their mean arrival | <= 30 ps | 17.0 ps | 17.0 ps | 17.2 ps | 13.2 ps | 19.2 ps | own script, SS |
-| clock pin slew at TT | <= 60 ps | 29.4 ps | 29.4 ps | 29.4 ps | 30.7 ps | 29.0 ps | sign-off |
-| clock arrival against the revision before, SS / FF | <= 5 ps | | 0.33 / 0.18 ps, 0 pins over | 1.86 / 1.04 ps, 0 pins over |  | | own script, 7,248 clock pins |
-| instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 418 nets rerouted) |  | | sign-off frozen check, own script |
-| base layers, cells and fill (rev 3) | unchanged | | | unchanged; shapes differ on M2 to M7 and V1 to V6 only |  | | sign-off frozen check, own GDS layer script |
-| macros moved, clock cells changed | none | | none | none |  | | sign-off frozen check, own script |
-| TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | as rev 2 | west edge, as rev 1 | west edge, as rev 1 | own floorplan check, sign-off frozen check (fast) |
-| SLVT cells | <= 25% | 14.0% (6,214 of 44,361) | 14.0% | 14.0% | 6.8% (2,956 of 43,790) | 10.5% (4,585 of 43,522) | own script on the routed DEF |
-| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.35 mV), estimate | 0.76%, estimate | 0.76%, estimate | 0.93% (6.5 mV), estimate | 0.78% (5.43 mV) with each bank at 6 mW, estimate | sign-off |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
-| outline | 1.6:1, <= 30,600 um2 | 221.184 x 138.24 um, 30,576 um2 | the same | the same | rev 1's, 30,576 um2 | rev 1's, 30,576 um2 | sign-off goal |
-| starting utilization, spares counted | 47% | 46.0% at the floorplan, 47.9% final | 47.9% | 47.9% | 46.1% at the floorplan, 48.2% final | 44.4% at the floorplan, 46.3% final | flow, own floorplan check |
-| sample to LLR written | <= 10 cycles | 9 cycles (RTL and routed netlist) | 9 cycles (routed netlist) | 9 cycles (routed netlist) | 10 cycles (RTL and routed netlist) | 9 cycles (RTL and routed netlist) | own latency test |
-| throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | bench workload |
-| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | 10 lanes, 43,790 placed cells | 10 lanes, 43,522 placed cells | sign-off |
-| router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
-| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | 100%, 100% (its RTL) | 100%, 100% (its RTL) | sign-off |
-| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20) | 100% / 100% (30 of 30, 20 of 20) | sign-off |
-| scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
-| power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM, estimate | 82.6 mW, estimate | 82.6 mW, estimate | 94.6 mW, 67.9 mW of it SRAM, estimate | 81.3 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | sign-off |
-| ports, pin sites, pin order and outline of rev 1 | unchanged (fast) | | | | 0 changes of each | 0 changes of each | sign-off frozen check against the rev 1 routed DEF |
-| a spare cluster within reach of every unit's registers and every bank channel | 25 um | 27 items beyond | | | all 7 units and 39 channels | all 7 units and 11 channels | own script |
-| the flow's final timing against sign-off's, by path group | within 15 ps | | | | within 7.8 ps, same worst paths | | own script (`runs/port_reference.rst`) |
-| macro area, ten `fakeram_256x64` and no other macro (deep) | 7,022 to 7,023 um2 | | | | | 7,022.4 um2 | sign-off goal |
+| target | limit | rev 1 | rev 2 | rev 3 | fast | deep | compact | source |
+|---|---|---|---|---|---|---|---|---|
+| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | 26.7 mW (limit 29.1 mW) | 21.3 mW | 21.4 mW | sign-off goal |
+| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +46.6 ps | +39.0 ps (`rx_data[1]`) | +9.0 ps | +21.6 ps (`rx_data[77]`) | +33.2 ps (`g_lane[3]` `triple_q64`) | +36.3 ps (`g_lane[5]` `triple_q64`) | sign-off, func and shift |
+| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +25.8 / +16.7 / +9.3 ps | the same | +25.8 / +16.7 / +9.3 ps | +22.1 / +12.4 / +4.6 ps | +22.7 / +12.8 / +7.9 ps | +22.7 / +12.4 / +7.4 ps | sign-off |
+| every port budget of the revision (sample inputs 547 or 613 ps, LLR outputs 396 or 472 ps, TX outputs 424 ps, encoder 377 ps, APB 40%) | met | met | met | met | met (58%, 45%, 42%, 40% of 833 ps) | met (rev 1's) | met (the derivative's) | sign-off slack, 42 of 42 items |
+| worst output path at SS | >= 0 ps | +183.9 ps (`tx_data[21]`) | +164.4 ps (`tx_data[21]`) | +29.7 ps (`tx_data[62]`, through the new negation) | +143.1 ps (`tx_data[61]`) | +166.8 ps (`tx_data[15]`) | +161.7 ps (`tx_data[7]`) | sign-off |
+| registers on port paths, from their mean arrival | <= 30 ps | 17.0 ps | 17.0 ps | 17.2 ps | 13.2 ps | 19.2 ps | 19.6 ps | own script, SS |
+| clock pin slew at TT | <= 60 ps | 29.4 ps | 29.4 ps | 29.4 ps | 30.7 ps | 29.0 ps | 28.4 ps | sign-off |
+| clock arrival against the revision before, SS / FF | <= 5 ps | | 0.33 / 0.18 ps, 0 pins over | 1.86 / 1.04 ps, 0 pins over |  | |  | own script, 7,248 clock pins |
+| instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 418 nets rerouted) |  | |  | sign-off frozen check, own script |
+| base layers, cells and fill (rev 3) | unchanged | | | unchanged; shapes differ on M2 to M7 and V1 to V6 only |  | |  | sign-off frozen check, own GDS layer script |
+| macros moved, clock cells changed | none | | none | none |  | |  | sign-off frozen check, own script |
+| TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | as rev 2 | west edge, as rev 1 | west edge, as rev 1 | west edge, in the derivative's order | own floorplan check, sign-off frozen check (fast) |
+| SLVT cells | <= 25% | 14.0% (6,214 of 44,361) | 14.0% | 14.0% | 6.8% (2,956 of 43,790) | 10.5% (4,585 of 43,522) | 7.7% (3,363 of 43,835) | own script on the routed DEF |
+| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.35 mV), estimate | 0.76%, estimate | 0.76%, estimate | 0.93% (6.5 mV), estimate | 0.78% (5.43 mV) with each bank at 6 mW, estimate | 0.80% (5.62 mV) with each bank at 6 mW, estimate | sign-off |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
+| outline | 1.6:1, <= 30,600 um2 | 221.184 x 138.24 um, 30,576 um2 | the same | the same | rev 1's, 30,576 um2 | rev 1's, 30,576 um2 | 214.272 x 133.92 um, 28,695.3 um2 (goal 28,695 to 28,696 um2) | sign-off goal |
+| starting utilization, spares counted | 47% | 46.0% at the floorplan, 47.9% final | 47.9% | 47.9% | 46.1% at the floorplan, 48.2% final | 44.4% at the floorplan, 46.3% final | 47.3% at the floorplan, 49.4% final | flow, own floorplan check |
+| die area and starting utilization, with the run and commit | | 30,576 um2, 46.0% (record sign-off, build of c75c35b) | 30,576 um2, rev 1's layers (rev 2 ECO on the same build) | 30,576 um2, rev 1's layers (rev 3 ECO, build of 113b83a) | 30,576 um2, 46.1% (record sign-off, build of b8c2843) | 30,576 um2, 44.4% (record sign-off, build of 0004429) | 28,695 um2, 47.3% (record sign-off, build of e064842) | flow floorplan report, sign-off goal |
+| sample to LLR written | <= 10 cycles | 9 cycles (RTL and routed netlist) | 9 cycles (routed netlist) | 9 cycles (routed netlist) | 10 cycles (RTL and routed netlist) | 9 cycles (RTL and routed netlist) | 9 cycles (RTL and routed netlist) | own latency test |
+| throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | bench workload |
+| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | 10 lanes, 43,790 placed cells | 10 lanes, 43,522 placed cells | 10 lanes, 43,835 placed cells | sign-off |
+| router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
+| coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | 100%, 100% (its RTL) | 100%, 100% (its RTL) | 100%, 100% (the derivative's RTL) | sign-off |
+| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20) | 100% / 100% (30 of 30, 20 of 20) | 96.7% / 100% (29 of 30, 20 of 20) | sign-off |
+| scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
+| power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM, estimate | 82.6 mW, estimate | 82.6 mW, estimate | 94.6 mW, 67.9 mW of it SRAM, estimate | 81.3 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | 81.4 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | sign-off |
+| ports, pin sites, pin order and outline of rev 1 | unchanged (fast) | | | | 0 changes of each | 0 changes of each | ports and pin order of the derivative, 0 changes of each; sites and outline its own | sign-off frozen check against the rev 1 routed DEF |
+| a spare cluster within reach of every unit's registers and every bank channel | 25 um | 27 items beyond | | | all 7 units and 39 channels | all 7 units and 11 channels | all 7 units and 11 channels | own script |
+| the flow's final timing against sign-off's, by path group | within 15 ps | | | | within 7.8 ps, same worst paths | within 12.7 ps | within 8.4 ps | own script (`runs/port_reference.rst`) |
+| macro area, ten `fakeram_256x64` and no other macro (deep) | 7,022 to 7,023 um2 | | | | | 7,022.4 um2 | 7,022.4 um2 | sign-off goal |
 
 The tightest figure is rev 3's setup, +9.0 ps from a lane's Q sign sample to
 its first product stage, whose net also feeds a spare buffer of the patch. The
@@ -251,9 +260,31 @@ corner.
 - The latency and scan tests read netlists as the router writes them. On a
   synthesized netlist they stop at its opening block comment and give no
   result.
-- The flow's timing was compared with sign-off's by path group only for the
-  faster grade, not for the derivative.
-- The floorplan check now counts the core's top row, which it left out
+- The flow's timing against sign-off's by path group now covers the
+  derivative and the compact (`runs/port_reference.rst`). The derivative's
+  register setup differs by 12.7 ps, near the 15 ps allowed, with different
+  worst paths on the two sides.
+- Release 1.5 is not declared. The compact's record sign-off passed on its
+  build, but the one `make signoff SIGNOFF_FLAGS=--release` of all six levels
+  in a fresh clone was not run, nor were releases 1.0 to 1.3 rebuilt from
+  their commits this time. Release 1.4's commit was rebuilt from a fresh
+  clone (`make gds rev2 rev3 fast-gds deep-gds`, 11 min 2 s); the release
+  run's own files were lost with an earlier machine, so the rebuild's hashes
+  are now kept in `runs/release14.sha256` for later comparisons.
+- CI with the compact took 22 min 53 s alone on a fresh clone of 091b869
+  (30 steps, three side by side) and 27 min 12 s on a fresh clone of d5e0085
+  beside the compact's record sign-off: both past the 20 minutes aimed at.
+  Only one run alone was made.
+- In CI's first parallel runs, two steps read outputs that the sequential
+  order had built before them (the rev 3 sources, the stitched netlist); the
+  make rules now name them. One run also failed the base's bench build after
+  14 s with no compiler output while other steps compiled; it did not recur
+  in the next two runs and its cause was not found.
+- The compact's `clk` insertion delay is 362.8 ps at SS, 52 ps more than the
+  derivative's in a smaller die; the tree was not studied further.
+- The compact's trial with the transmit pair at the east end of the south row
+  went to global route only (`runs/compact_layout.rst`); other orders had no
+  reason from the data flow and were not run.- The floorplan check now counts the core's top row, which it left out
   before. On rev 1's routed layout it reads 47.8% where the table above, from
   the earlier check, gives 47.9%.
 - A second mutant draw on the derivative (`--seed 2`) left one survivor in
@@ -297,23 +328,34 @@ placement, spares and scan stitching with the floorplan and spare reach
 checks, equivalence, the early check, the scan shift of the stitched netlist,
 its own RTL tests (latency and its fault, sequencer, four-state, model check,
 and the close run with the busy-half assertion and its fault), and the bad
-cases of its bank plan check. The reset synchronizer's test and its fault run
-for every level. On a fresh clone of 6493a36 with an empty HOME, `make ci`
+cases of its bank plan check. For the compact outline it adds validation,
+lock and design of its configuration, its flow through global placement,
+spares and scan stitching with the floorplan, spare reach and scan checks,
+equivalence, the early check and the floorplan check's bad cases (a resized
+die, a bank in a third row, a pin on the wrong edge, a slot away from its
+row). Its RTL is the derivative's file list, so its bench, coverage, mutants
+and RTL tests are the derivative's steps. The reset synchronizer's test and
+its fault run for every level. On a fresh clone of 6493a36 with an empty HOME, `make ci`
 passed its 27 steps in 21 min 46 s beside the release run on the same
 machine, past the 20 minutes aimed at, and in 19 min 7 s alone on a fresh
-clone of d1a5c81. The steps run one after another with
-four threads each, and the four configurations' mutant runs take most of the
-time. Layouts to GDS, the whole sign-offs and the hand-off views run only in
+clone of d1a5c81. Since 091b869, `.ci/run` calls `make -j 3 --output-sync=target ci`: three
+steps side by side, the longest (the four bench, coverage and mutant runs)
+first, each sign-off step on four cores (`CI_CORES`) and each flow and
+simulation on four threads, 12 of the machine's 15 cores. With the compact's
+steps the 30 steps took 22 min 53 s alone on a fresh clone of 091b869 with an
+empty HOME, and 27 min 12 s on a fresh clone of d5e0085 beside a sign-off. Layouts to GDS, the whole sign-offs and the hand-off views run only in
 `make signoff`.
 
 `make signoff` rebuilds every result from a clean checkout to GDS: rev 1,
 then the rev 2 ECO (`make rev2`, scripts in `eco/`), then the rev 3 ECO
 (`make rev3`, patches and scripts in `eco/rev3`), then the faster grade
 (`make fast-droute`, settings in `flow/settings_fast.tcl`), then the derivative
-(`make deep-droute`, settings in `flow/settings_deep.tcl`), and runs the whole
-sign-off of each with the project's own scripts. `make handoff` writes the
-hand-off views of all five, the faster grade's in `build/fast/handoff/` and
-the derivative's in `build/deep/handoff/`. `make fast-diff` and `make
+(`make deep-droute`, settings in `flow/settings_deep.tcl`), then the compact
+outline (`make compact-droute`, settings in `flow/settings_compact.tcl`), and
+runs the whole sign-off of each with the project's own scripts. `make
+handoff` writes the hand-off views of all six, the faster grade's in
+`build/fast/handoff/`, the derivative's in `build/deep/handoff/` and the
+compact's in `build/compact/handoff/`. `make fast-diff` and `make
 deep-diff` print their RTL against rev 3's.
 
 The project needs the installed `signoff` command (the project's sign-off),
