@@ -97,8 +97,9 @@ routed DEFs and GDS of the first four are byte for byte those of release 1.3,
 and the derivative's those of its recorded sign-off. Releases 1.0 to 1.3
 still build from their own commits, 1.3 byte for byte. Later commits add the
 compact outline, CI steps side by side, make rules and floorplan checks; no
-file that a released level's flow stage reads was changed. Open items are
-listed below.
+file that a released level's flow stage reads was changed: main at ca2ff6f rebuilt the released levels'
+ten routed DEFs and GDS byte for byte as `runs/release14.sha256` lists them.
+Open items are listed below.
 
 **Release 1.3 is declared at commit a0cd8d2.** One `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of that commit rebuilt rev 1, rev 2
