@@ -1,7 +1,7 @@
 # synthesis, place and route, and equivalence, with their versions for the stage hashes
 SYNTHESIS_SCRIPT := tools/synth.tcl
 SYNTHESIS := gatesyn $(SYNTHESIS_SCRIPT)
-PLACE_ROUTE := laypnr -threads 4 -no_init -exit
+PLACE_ROUTE := laypnr -threads $(JOB_THREADS) -no_init -exit
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 EQUIVALENCE := $(EQUIVALENCE_SCRIPT)
 SIMULATOR := poppy sim
