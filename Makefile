@@ -21,7 +21,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 GDS := $(BUILD)/$(DESIGN).gds
 setting = $(shell tclsh scripts/setting.tcl $(1))
 VIEW_CORNERS := SS TT FF
-export STAMP_SETTINGS := $(TOOL_VERSIONS)
+export STAMP_SETTINGS := $(TOOL_VERSIONS) threads $(JOB_THREADS)
 export BUILD_DIR := $(BUILD)
 export FLOW_GRADE
 
@@ -215,22 +215,32 @@ rev2-checks: $(REV2_CHECKS)
 
 # continuous integration: the flow through global placement and scan stitching,
 # whose scripts stop on unconstrained endpoints, unmatched constraints, illegal
-# macros and unconnected supplies. The steps are independent but for the
-# outputs that make builds once for all (the rev 3 sources, each level's
-# stitched layout), so `make -j CI_JOBS ci` runs CI_JOBS of them side by side,
-# each sign-off step on CI_CORES cores and each flow and simulation on four
-# threads; the longest steps come first.
-CI_JOBS := 3
-CI_CORES := -j 4
-CI_STEPS := signoff-bench signoff-deep-function signoff-fast-function signoff-rev3-function \
-	compact-ci-flow deep-ci-flow fast-ci-flow ci-flow check-floorplan equivalence early $(OWN_CHECKS) \
-	signoff-rev2-lock compact-design check-floorplan-bad fast-own-checks deep-own-checks spare-reach-bad \
-	timing-compare-bad deep-floorplan-bad compact-floorplan-bad
+# macros and unconnected supplies, and the project's checks on each level's
+# RTL. The steps are independent but for the outputs that make builds once for
+# all (each level's stitched layout), so `make -j CI_JOBS ci` runs CI_JOBS of
+# them side by side, every tool run and simulator build in each on CI_THREADS
+# threads (JOB_THREADS), CI_JOBS x CI_THREADS within the machine's 15 cores.
+# The rev 3 sources, which most steps read, are made first, so that make
+# starts the steps in the order listed: longest first, by their lengths in
+# the CI runs recorded in tests/README.rst.
+CI_JOBS := 5
+CI_THREADS := 3
+CI_CORES = -j $(JOB_THREADS)
+CI_STEPS := signoff-rev3-function signoff-fast-function signoff-deep-function compact-ci-flow fast-ci-flow \
+	deep-ci-flow ci-flow signoff-bench deep-busy-half early fast-latency latency-fault latency deep-latency-fault \
+	deep-latency deep-model-check fast-model-check model-check sequencer deep-sequencer-fault sequencer-fault \
+	fast-sequencer fast-sequencer-fault deep-sequencer scan-bad equivalence scan reset-sync reset-sync-fault \
+	check-floorplan compact-design signoff-rev2-lock xprop deep-xprop fast-xprop check-floorplan-bad \
+	spare-reach-bad timing-compare-bad deep-floorplan-bad compact-floorplan-bad
 
 # make stops starting steps at the first failure and fails, so reaching the
 # end means every step passed
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+.PHONY: ci-steps
+ci:
+	$(MAKE) --no-print-directory rev3-src
+	$(MAKE) --no-print-directory ci-steps
+ci-steps: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) steps passed, 0 failed"
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
@@ -323,7 +333,9 @@ include tests/deep.mk
 # the derivative in an outline of its own
 include flow/compact.mk
 
-# the number of CI steps that .ci/run starts side by side
-.PHONY: ci-jobs
+# the number of CI steps that .ci/run starts side by side, and their threads
+.PHONY: ci-jobs ci-threads
 ci-jobs:
 	@echo $(CI_JOBS)
+ci-threads:
+	@echo $(CI_THREADS)

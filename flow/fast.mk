@@ -22,14 +22,22 @@ fast-diff: $(REV3_SRC)/applied
 	  case $$file in fast/*) diff -u --label rev3/$${file#fast/} --label $$file $(REV3_SRC)/$${file#fast/} $$file || true ;; esac; \
 	done
 
-# the project's own checks on the faster grade's RTL
+# the project's own checks on the faster grade's RTL, each a target of its own
+# in a folder of its own, so that they can run side by side
 FAST_CHECKS := $(BUILD)/fast-checks
-fast-own-checks: $(REV3_SRC)/applied
-	scripts/own_check.sh fast-latency tests/run_latency.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/latency
-	scripts/own_check.sh fast-sequencer tests/run_sequencer.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/sequencer
-	scripts/own_check.sh fast-sequencer-fault tests/run_sequencer_fault.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/sequencer_fault
-	scripts/own_check.sh fast-xprop tests/run_xprop.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/xprop
-	scripts/own_check.sh fast-model-check tests/run_model_check.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/model_check
+FAST_OWN_CHECKS := fast-latency fast-sequencer fast-sequencer-fault fast-xprop fast-model-check
+.PHONY: $(FAST_OWN_CHECKS)
+fast-own-checks: $(FAST_OWN_CHECKS)
+fast-latency: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_latency.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/latency
+fast-sequencer: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_sequencer.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/sequencer
+fast-sequencer-fault: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_sequencer_fault.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/sequencer_fault
+fast-xprop: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_xprop.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/xprop
+fast-model-check: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_model_check.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/model_check
 
 # hand-off views of the faster grade, as those of rev 1
 fast-handoff: $(REV3_SRC)/applied

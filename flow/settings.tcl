@@ -2,7 +2,8 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set design_top mdm_slice
-set thread_count 4
+# threads of every tool run, JOB_THREADS where it is set (make sets it)
+set thread_count [expr {[info exists ::env(JOB_THREADS)] ? $::env(JOB_THREADS) : 4}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 
 # threshold flavours

@@ -48,3 +48,4 @@ deep-0004429,10,deep routed with fenced gathers (flow slack at global route; ove
 deep-final,10,deep record sign-off of the build of 0004429 (sign-off slack; hold at FF),33.2,0.0,7.9,114,0,not recorded,43522,46.3,10.5,deep_layout.rst
 compact-groute-1,10,compact kept pair order to global route (flow slack after repair; overflow of the first routes),21.0,0.0,8.1,489,not routed,not recorded,not recorded,47.3,not recorded,compact_layout.rst
 compact-tx-east,10,compact trial with the transmit pair at the east end to global route (flow slack; overflow of the first routes; dropped),26.1,0.0,8.8,1047,not routed,not recorded,not recorded,47.3,not recorded,compact_layout.rst
+compact-final,10,compact record sign-off of the build of e064842 (sign-off slack; hold at FF),36.3,0.0,7.4,489,0,6302.9,43835,49.4,7.7,compact_layout.rst

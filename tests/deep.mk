@@ -13,17 +13,28 @@ deep-diff: $(REV3_SRC)/applied
 	  esac; \
 	done
 
-# the project's own checks on the derivative's RTL
+# the project's own checks on the derivative's RTL, each a target of its own
+# in a folder of its own, so that they can run side by side
 DEEP_CHECKS := $(BUILD)/deep-checks
-deep-own-checks: $(REV3_SRC)/applied
-	scripts/own_check.sh deep-latency tests/run_latency.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/latency
-	scripts/own_check.sh deep-latency-fault tests/run_latency_fault.sh --design $(DEEP_DESIGN) \
+DEEP_OWN_CHECKS := deep-latency deep-latency-fault deep-sequencer deep-sequencer-fault deep-xprop deep-model-check \
+	deep-busy-half
+.PHONY: $(DEEP_OWN_CHECKS)
+deep-own-checks: $(DEEP_OWN_CHECKS)
+deep-latency: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_latency.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/latency
+deep-latency-fault: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_latency_fault.sh --design $(DEEP_DESIGN) \
 	  --patch tests/faults/deep_latency_extra_stages.patch $(DEEP_CHECKS)/latency_fault
-	scripts/own_check.sh deep-sequencer tests/run_sequencer.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/sequencer
-	scripts/own_check.sh deep-sequencer-fault tests/run_sequencer_fault.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/sequencer_fault
-	scripts/own_check.sh deep-xprop tests/run_xprop.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/xprop
-	scripts/own_check.sh deep-model-check tests/run_model_check.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/model_check
-	scripts/own_check.sh deep-busy-half tests/run_busy_half.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/busy_half
+deep-sequencer: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_sequencer.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/sequencer
+deep-sequencer-fault: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_sequencer_fault.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/sequencer_fault
+deep-xprop: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_xprop.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/xprop
+deep-model-check: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_model_check.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/model_check
+deep-busy-half: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_busy_half.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/busy_half
 
 # continuous integration of the derivative: its configuration, bench, coverage
 # and mutants

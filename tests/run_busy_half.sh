@@ -42,7 +42,7 @@ control=$(grep '/rx_control\.sv$' "$out/rtl.f" | head -1)
 close_run() {
   local name=$1
   local rtl=$2
-  verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  verilator --binary --timing --assert --timescale 1ns/1ps -j "${JOB_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --top-module "$top" -o bench --Mdir "$out/$name/obj" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     -f "$rtl" -f "$out/bench.f" tests/busy_half/busy_half_monitor.sv > "$out/$name/build.log" 2>&1 ||
     { grep -m5 "%Error" "$out/$name/build.log"; return 2; }

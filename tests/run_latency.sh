@@ -67,7 +67,7 @@ address_msb=$(sed -n 's/.*input *logic *\[\([0-9]*\):0\] *addr_in.*/\1/p' "$macr
 address_bits=$((address_msb + 1))
 
 if [ -z "$netlist" ]; then
-  verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  verilator --binary --timing --timescale 1ns/1ps -j "${JOB_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --top-module latency_tb -GLANES="$lanes" -GADDRESS_BITS="$address_bits" -o latency --Mdir "$out/obj" \
     tests/models/icg_cell.sv "$macro_model" $files "$model" tests/latency/latency_tb.sv \
     > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }
@@ -99,13 +99,13 @@ else
   # an empty SIMULATOR selects the Verilator build
   simulator=${SIMULATOR-$(sed -n 's/^SIMULATOR *:\?= *//p' tools/tools.mk 2>/dev/null | head -1)}
   if [ -n "$simulator" ]; then
-    # the simulator starts a thread for every CPU it may use, so it is given four of them
-    cpus=$(python3 -c 'import os; print(",".join(str(c) for c in sorted(os.sched_getaffinity(0))[:4]))')
+    # the simulator starts a thread for every CPU it may use, so it is given JOB_THREADS of them
+    cpus=$(python3 tests/cpu_set.py)
     taskset -c "$cpus" $simulator -f "$out/files.f" --top latency_tb --timescale 1ns/1ps --seed 1 \
       -GLANES="$lanes" -GADDRESS_BITS="$address_bits" -DNETLIST > "$out/run.log" 2>&1 || true
   else
     # unoptimized C++ builds in under two minutes against three, and still runs in seconds
-    verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    verilator --binary --timing --timescale 1ns/1ps -j "${JOB_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       --x-assign unique --x-initial unique --top-module latency_tb -GLANES="$lanes" -GADDRESS_BITS="$address_bits" -DNETLIST -o latency \
       --Mdir "$out/obj" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -f "$out/files.f" \
       > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }

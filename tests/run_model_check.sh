@@ -17,7 +17,7 @@ out=$(realpath -m "${1:-$default_out}")
 mkdir -p "$out"
 cd "$root"
 [ -f "$model" ] || { echo "missing $model"; exit 2; }
-verilator --binary -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module model_check --Mdir "$out/obj" \
+verilator --binary -j "${JOB_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module model_check --Mdir "$out/obj" \
   "$model" tests/model/model_check.sv > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }
 "$out/obj/Vmodel_check" | grep -v "^- "
 "$out/obj/Vmodel_check" | grep -q "^MODEL PASS"

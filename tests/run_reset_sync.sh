@@ -9,7 +9,7 @@ out=$(realpath -m "${2:-$root/build/reset_sync}")
 mkdir -p "$out"
 cd "$root"
 
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ns/1ps -j "${JOB_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module reset_sync_tb -o reset_sync --Mdir "$out/obj" \
   "$rtl/reset_sync.sv" tests/reset_sync/reset_sync_tb.sv > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }
 "$out/obj/reset_sync" +verilator+seed+"${SEED:-1}" +verilator+rand+reset+2 +pulses="${PULSES:-400}" > "$out/run.log" 2>&1 || true

@@ -40,10 +40,11 @@ printf '%s\n' "$out/cells.v" "$root/sim/$macro.sv" "$netlist" "$root/tests/scan/
 
 simulator=${SIMULATOR:-$(sed -n 's/^SIMULATOR *:\?= *//p' tools/tools.mk 2>/dev/null | head -1)}
 if [ -n "$simulator" ]; then
-  $simulator -f "$out/files.f" --top scan_tb --timescale 1ns/1ps --seed 1 "+chains=$out/chains.txt" > "$out/run.log" 2>&1 || true
+  # the simulator starts a thread for every CPU it may use, so it is given JOB_THREADS of them
+  taskset -c "$(python3 tests/cpu_set.py)" $simulator -f "$out/files.f" --top scan_tb --timescale 1ns/1ps --seed 1 "+chains=$out/chains.txt" > "$out/run.log" 2>&1 || true
 else
   # the C++ is compiled without optimization, which more than halves its build and costs little in so short a run
-  verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  verilator --binary --timing --timescale 1ns/1ps -j "${JOB_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --x-assign unique --x-initial unique --top-module scan_tb -o scan --Mdir "$out/obj" \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -f "$out/files.f" \
     > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }

@@ -29,7 +29,7 @@ fi
 mkdir -p "$out"
 cd "$root"
 
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ns/1ps -j "${JOB_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module sequencer_tb -o sequencer --Mdir "$out/obj" \
   tests/models/icg_cell.sv "$gate" "$sequencer" tests/models/slot_sequencer_rotating.sv \
   tests/sequencer/sequencer_tb.sv > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }

@@ -38,7 +38,8 @@ for file in $macro_models; do
 done
 printf '%s\n' tests/models/icg_cell.sv $macro_models tests/xprop/xprop_tb.sv >> "$out/files.f"
 
-$simulator -f "$out/files.f" --top xprop_tb -GLANES="$lanes" --timescale 1ns/1ps --seed 1 > "$out/run.log" 2>&1 || true
+# the simulator starts a thread for every CPU it may use, so it is given JOB_THREADS of them
+taskset -c "$(python3 tests/cpu_set.py)" $simulator -f "$out/files.f" --top xprop_tb -GLANES="$lanes" --timescale 1ns/1ps --seed 1 > "$out/run.log" 2>&1 || true
 grep -m10 "^xprop:" "$out/run.log" || true
 failed=$(grep -c "assertion failed" "$out/run.log" || true)
 [ "$failed" -eq 0 ] || echo "$failed design assertion failures with unknown inputs, first: $(grep -m1 -A1 'assertion failed' "$out/run.log" | tail -1 | xargs)"

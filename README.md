@@ -285,7 +285,8 @@ corner.
   derivative's in a smaller die; the tree was not studied further.
 - The compact's trial with the transmit pair at the east end of the south row
   went to global route only (`runs/compact_layout.rst`); other orders had no
-  reason from the data flow and were not run.- The floorplan check now counts the core's top row, which it left out
+  reason from the data flow and were not run.
+- The floorplan check now counts the core's top row, which it left out
   before. On rev 1's routed layout it reads 47.8% where the table above, from
   the earlier check, gives 47.9%.
 - A second mutant draw on the derivative (`--seed 2`) left one survivor in
