@@ -17,7 +17,7 @@ deep-diff: $(REV3_SRC)/applied
 # in a folder of its own, so that they can run side by side
 DEEP_CHECKS := $(BUILD)/deep-checks
 DEEP_OWN_CHECKS := deep-latency deep-latency-fault deep-sequencer deep-sequencer-fault deep-xprop deep-model-check \
-	deep-busy-half
+	deep-busy-half deep-demap-mutant-proof
 .PHONY: $(DEEP_OWN_CHECKS)
 deep-own-checks: $(DEEP_OWN_CHECKS)
 deep-latency: $(REV3_SRC)/applied
@@ -33,6 +33,8 @@ deep-xprop: $(REV3_SRC)/applied
 	scripts/own_check.sh $@ tests/run_xprop.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/xprop
 deep-model-check: $(REV3_SRC)/applied
 	scripts/own_check.sh $@ tests/run_model_check.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/model_check
+deep-demap-mutant-proof: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_demap_mutant_proof.sh $(REV3_SRC)/rtl $(DEEP_CHECKS)/demap_mutant_proof
 deep-busy-half: $(REV3_SRC)/applied
 	scripts/own_check.sh $@ tests/run_busy_half.sh --design $(DEEP_DESIGN) $(DEEP_CHECKS)/busy_half
 

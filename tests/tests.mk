@@ -1,5 +1,6 @@
 # the project's own checks, each run through scripts/own_check.sh
-OWN_CHECKS := latency latency-fault sequencer sequencer-fault reset-sync reset-sync-fault xprop model-check scan scan-bad
+OWN_CHECKS := latency latency-fault sequencer sequencer-fault reset-sync reset-sync-fault xprop model-check scan scan-bad \
+	demap-mutant-proof demap-mutant-proof-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -28,6 +29,14 @@ xprop:
 
 model-check:
 	scripts/own_check.sh model-check tests/run_model_check.sh
+
+# sign-off's surviving demapper mutant (bit 0 of the level inverted in a
+# comparison with 7) proved equivalent, and a mutant of bit 3 must fail the proof
+demap-mutant-proof:
+	scripts/own_check.sh demap-mutant-proof tests/run_demap_mutant_proof.sh
+
+demap-mutant-proof-bad:
+	scripts/own_check.sh demap-mutant-proof-bad bash -c 'tests/run_demap_mutant_proof.sh --bit 3; test $$? -eq 1'
 
 SCAN_KEY ?= scan
 scan: $(BUILD)/stitched.odb

@@ -215,9 +215,10 @@ corner.
   recovery was kept in 1.1 and dropped in 1.2; placement seeds 1 to 5 spread
   1.1 over 6.2 to 12.5% and 1.2 over 6.4 to 14.4% (`runs/slvt_rise.rst`). The
   1.06 GHz layers are not changed for it.
-- One mutant survives (demap_lane, bit 0 of `level > 7`). It is equivalent by
-  reasoning, since 2k and 2k+1 lie on the same side of 7.5, but no tool proved
-  it. It is listed, not mended.
+- One mutant survives (demap_lane, bit 0 of `level > 7`), in the base's draw
+  and in the derivative's and the compact's. Sign-off's own proof of it ends
+  at its CPU limit undecided; `make demap-mutant-proof` proves the changed
+  lane equal to the lane (`tests/README.rst`). It is listed, not mended.
 - The plan puts clock nets on M5 and M6. The trunks run there, and the leaf
   nets run on M2 to M4.
 - The three SPEF files of each revision's hand-off are the same, because the
