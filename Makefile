@@ -213,34 +213,41 @@ rev2-checks: $(REV2_CHECKS)
 	  LATENCY_KEY=rev2-latency-netlist
 	$(MAKE) scan SCAN_NETLIST=$(REV2_NETLIST) SCAN_DIR=$(REV2)/scan SCAN_KEY=rev2-scan
 
-# continuous integration: the flow through global placement and scan stitching,
-# whose scripts stop on unconstrained endpoints, unmatched constraints, illegal
-# macros and unconnected supplies, and the project's checks on each level's
-# RTL. The steps are independent but for the outputs that make builds once for
-# all (each level's stitched layout), so `make -j CI_JOBS ci` runs CI_JOBS of
-# them side by side, every tool run and simulator build in each on CI_THREADS
-# threads (JOB_THREADS), CI_JOBS x CI_THREADS within the machine's 15 cores.
-# The rev 3 sources, which most steps read, are made first, so that make
-# starts the steps in the order listed: longest first, by their lengths in
-# the CI runs recorded in tests/README.rst.
+# continuous integration: each level's flow through global placement and scan
+# stitching, whose scripts stop on unconstrained endpoints, unmatched
+# constraints, illegal macros and unconnected supplies, and the project's
+# checks on each level's RTL. `make -j CI_JOBS ci` runs CI_JOBS steps side by
+# side, every tool run and simulator build in each on CI_THREADS threads
+# (JOB_THREADS), so CI_JOBS x CI_THREADS stays within the machine's 15 cores.
+# Make starts ready steps in the order listed and puts a step that waits for a
+# prerequisite behind all of them, so the rev 3 sources, which most steps
+# read, are made first and then taken as they are (-o), and each level's flow
+# is one step that runs its own stages in a make of its own. The steps are
+# listed longest first, by their lengths in the CI runs recorded in
+# tests/README.rst.
 CI_JOBS := 5
 CI_THREADS := 3
 CI_CORES = -j $(JOB_THREADS)
-CI_STEPS := signoff-rev3-function signoff-fast-function signoff-deep-function compact-ci-flow fast-ci-flow \
-	deep-ci-flow ci-flow signoff-bench deep-busy-half early fast-latency latency-fault latency deep-latency-fault \
-	deep-latency deep-model-check fast-model-check model-check sequencer deep-sequencer-fault sequencer-fault \
-	fast-sequencer fast-sequencer-fault deep-sequencer scan-bad equivalence scan reset-sync reset-sync-fault \
-	check-floorplan compact-design signoff-rev2-lock xprop deep-xprop fast-xprop check-floorplan-bad \
-	spare-reach-bad timing-compare-bad deep-floorplan-bad compact-floorplan-bad
+CI_STEPS := fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-function signoff-deep-function \
+	compact-ci-flow signoff-bench base-ci-flow deep-busy-half latency latency-fault fast-latency deep-latency-fault \
+	deep-latency model-check deep-model-check fast-model-check sequencer sequencer-fault deep-sequencer-fault \
+	fast-sequencer compact-design fast-sequencer-fault deep-sequencer reset-sync reset-sync-fault signoff-rev2-lock \
+	demap-mutant-proof demap-mutant-proof-bad deep-demap-mutant-proof compact-floorplan-bad spare-reach-bad \
+	deep-floorplan-bad check-floorplan-bad xprop deep-xprop fast-xprop timing-compare-bad
 
 # make stops starting steps at the first failure and fails, so reaching the
 # end means every step passed
-.PHONY: ci-steps
+.PHONY: ci-steps base-ci-flow
 ci:
 	$(MAKE) --no-print-directory rev3-src
-	$(MAKE) --no-print-directory ci-steps
+	$(MAKE) --no-print-directory -o $(REV3_SRC)/applied ci-steps
 ci-steps: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) steps passed, 0 failed"
+
+# the base's flow through scan stitching, with its floorplan, equivalence,
+# early and scan checks
+base-ci-flow:
+	$(MAKE) --no-print-directory ci-flow check-floorplan equivalence early scan scan-bad
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
