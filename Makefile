@@ -224,12 +224,15 @@ rev2-checks: $(REV2_CHECKS)
 # read, are made first and then taken as they are (-o), and each level's flow
 # is one step that runs its own stages in a make of its own. The steps are
 # listed longest first, by their lengths in the CI runs recorded in
-# tests/README.rst.
+# tests/README.rst. The base's bench step runs alone before them, on all the
+# cores, since one CI run failed its bench build side by side with other steps
+# for a cause not found (tests/README.rst).
 CI_JOBS := 5
 CI_THREADS := 3
+CI_ALONE_THREADS := 15
 CI_CORES = -j $(JOB_THREADS)
 CI_STEPS := fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-function signoff-deep-function \
-	compact-ci-flow signoff-bench base-ci-flow deep-busy-half latency latency-fault fast-latency deep-latency-fault \
+	compact-ci-flow base-ci-flow deep-busy-half latency latency-fault fast-latency deep-latency-fault \
 	deep-latency model-check deep-model-check fast-model-check sequencer sequencer-fault deep-sequencer-fault \
 	fast-sequencer compact-design fast-sequencer-fault deep-sequencer reset-sync reset-sync-fault signoff-rev2-lock \
 	demap-mutant-proof demap-mutant-proof-bad deep-demap-mutant-proof compact-floorplan-bad spare-reach-bad \
@@ -240,9 +243,10 @@ CI_STEPS := fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-functio
 .PHONY: ci-steps base-ci-flow
 ci:
 	$(MAKE) --no-print-directory rev3-src
+	$(MAKE) --no-print-directory signoff-bench JOB_THREADS=$(CI_ALONE_THREADS)
 	$(MAKE) --no-print-directory -o $(REV3_SRC)/applied ci-steps
+	@echo "ci: the base's bench step alone and $(words $(CI_STEPS)) steps side by side passed, 0 failed"
 ci-steps: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) steps passed, 0 failed"
 
 # the base's flow through scan stitching, with its floorplan, equivalence,
 # early and scan checks
