@@ -189,6 +189,13 @@ $(1)/report/clock_arrival_$(2).tsv: $(1)/handoff/$(DESIGN).spef scripts/clock_ar
 	  scripts/run_stage.sh $(LOGS) $(3)clock_arrival_$(2) $(PLACE_ROUTE) scripts/clock_arrival.tcl
 endef
 $(foreach corner,SS FF,$(eval $(call clock_arrival_dump,$(BUILD),$(corner),)))
+
+# the clk tree level by level from the port to the sinks, and the latest
+# sink's branch, on a routed level's own extraction
+$(BUILD)/report/clock_tree_%.txt: $(BUILD)/handoff/$(DESIGN).spef scripts/clock_tree_levels.tcl
+	mkdir -p $(@D)
+	CLOCK_TREE_DB=$(BUILD)/routed.odb CLOCK_TREE_CORNER=$* CLOCK_TREE_SPEF=$< CLOCK_TREE_OUT=$@ \
+	  scripts/run_stage.sh $(LOGS) clock_tree_$* $(PLACE_ROUTE) scripts/clock_tree_levels.tcl
 $(foreach corner,SS FF,$(eval $(call clock_arrival_dump,$(REV2),$(corner),rev2_)))
 
 # rev 2 against rev 1: instances added and moved, clock arrivals within 5 ps,

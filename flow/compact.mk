@@ -81,3 +81,9 @@ compact-tx-east-%: $(REV3_SRC)/applied
 .PHONY: compact-clock-arrival
 compact-clock-arrival: $(REV3_SRC)/applied
 	$(compact_make) $(COMPACT)/report/clock_arrival_SS.tsv $(COMPACT)/report/clock_arrival_FF.tsv
+
+# the clk tree level by level, of the derivative and of the compact, at SS
+.PHONY: compact-clock-tree
+compact-clock-tree: $(REV3_SRC)/applied
+	$(deep_make) $(DEEP)/report/clock_tree_SS.txt
+	$(compact_make) $(COMPACT)/report/clock_tree_SS.txt

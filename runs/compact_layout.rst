@@ -171,8 +171,129 @@ typical-only model are estimates.
 
 Each bank is clocked ahead of the registers that write it (banks 126.6 to
 183.1 ps at FF against a register mean of 206.6 ps). The insertion delay is
-52 ps longer at SS than the derivative's though the die is smaller; the tree
-was not studied further, as no budget or limit is near.
+52 ps longer at SS than the derivative's though the die is smaller; the next
+section reads both trees.
+
+The two clock trees
+-------------------
+
+Both trees were read on fresh builds of e064842 (``make compact-gds
+compact-handoff deep-gds deep-handoff``, four threads), whose derivative's
+routed DEF and GDS are byte for byte release 1.4's and whose compact gives
+the record's register mean of 362.8 ps, by ``scripts/clock_tree_levels.tcl``
+(``make compact-clock-tree``) at SS on each level's own extraction, and by
+the tree builder's own summary in each clock stage's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivative
+     - compact
+   * - ``clk`` pin to the root buffer (``BUFx16f``)
+     - 23.1 um, pin at (114.9, 138.2) um
+     - 22.3 um, pin at (108.0, 133.8) um
+   * - root buffer's output at SS
+     - 42.9 ps
+     - 42.9 ps
+   * - tree builder: buffers, leaf buffers, levels
+     - 531, 430, 8
+     - 705, 525, 10
+   * - tree builder: latency, skew, wire
+     - 309.3 to 336.8 ps, 27.5 ps, 13,289 um
+     - 373.1 to 384.3 ps, 11.2 ps, 13,341 um
+   * - cells from the pin to the registers
+     - 6 (83), 7 (4,692), 8 (1,288)
+     - 9 (4,122), 10 (1,935)
+   * - cells from the pin to the banks
+     - 3 (2), 5 (8)
+     - 4 (2), 7 (6), 8 (2)
+   * - the port's own tree (to registers and 25 clock gates)
+     - 148 buffers in 7 levels, 1,552 sinks; branch levels 0 and 2 to 5
+     - 204 buffers in 9 levels, 1,546 sinks; branch levels 0 to 7
+   * - its leaf buffers
+     - 115: 43 ``BUFx4``, 67 ``BUFx8``, 5 ``BUFx12``
+     - 146: 125 ``BUFx4``, 17 ``BUFx8``, 4 ``BUFx12``
+   * - the 52 clock gates' trees (4,521 registers)
+     - 393 buffers; 14 of 1 level, 34 of 2, 1 of 3, 3 of 4
+     - 511 buffers; 11 of 1 level, 36 of 2, 1 of 3, 3 of 5, 1 of 6
+   * - register arrival, mean and range at SS
+     - 310.5 ps, 278.4 to 321.5
+     - 362.8 ps, 339.2 to 377.4
+
+Mean output arrival of each level's cells at SS (clock gates counted as a
+level), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - derivative
+     - 42.9
+     - 94.9
+     - 146.9
+     - 180.6
+     - 232.7
+     - 265.7
+     - 306.7
+     - 314.1
+     -
+     -
+   * - compact
+     - 42.9
+     - 95.5
+     - 146.7
+     - 185.9
+     - 214.1
+     - 254.1
+     - 283.6
+     - 315.5
+     - 357.1
+     - 364.4
+
+The latest register of the derivative, ``g_lane[7].u_lane.triple_q64[4]`` at
+(35.2, 86.7) um, arrives at 321.5 ps through 8 cells: the root, a leaf buffer
+of the port's tree at (92.3, 67.5) um driving 288.5 um of wire to 9 loads,
+lane gate 1's gate, a 158.4 um gated net, the lane's wide gate and two
+buffers. The compact's, ``u_rx_control.beat_k64_6[2]`` at (59.8, 71.8) um,
+arrives at 377.4 ps through 10: the root, five branch buffers of the port's
+tree (182.1 um from the first to its four loads, then 56.3, 9.8 and 114.2 um),
+a leaf buffer, the constant gate of the receive control, and two buffers of
+its tree.
+
+The cause: the same 6,057 sinks and 52 clock gates in a die 6.2% smaller got
+95 more leaf buffers (525 against 430, 11.5 sinks a leaf against 14.1), most
+of them ``BUFx4`` where the derivative's leaves are mostly ``BUFx8``, and with
+more leaves the builder put two more branch levels above them: the registers
+sit two cells deeper (9 and 10 against 7 and 8), at 30 to 42 ps a level at
+SS. The wire is the same (13,341 against 13,289 um) and the pin-to-root wire
+and root delay are equal, so the added delay is cells, not distance. The
+builder's log says that leaves aim at a 37.5 ps slew and 24 pins "where the
+rows have room"; the compact's rows are fuller (49.4% routed against 46.3%),
+which is the likely reason for the small leaves, though the room near each
+leaf was not measured. The builder also balanced the compact's tree to 11.2
+ps of skew where the derivative's stayed at 27.5 ps under the same 25 ps
+bound, so its fast branches were padded up to the slow ones.
+
+The fix that this calls for, left for a later job: leaves as strong as the
+derivative's, by keeping ``BUFx4`` out of the compact's leaf buffers or by
+keeping room for them beside the register groups before the tree is built,
+so that the leaf count falls back to about 430 and the port's tree to
+branch levels 0 to 5. The expected gain is the two levels less the
+balancing: about 50 ps of insertion delay at SS, back to the derivative's
+310 ps, and about 170 fewer clock buffers. The released compact keeps its signed-off tree; no budget or
+limit is near, since the port registers stay within 19.6 ps of their mean
+arrival.
 
 ``layout_compact.png`` shows the routed layout.
 
