@@ -233,7 +233,6 @@ corner.
 - Started from random register values, the realign buffer's assertion that
   no write lands in a busy half fires at time 0, before reset acts. Every
   bench run passes from reset; the assertion is unchanged since release 1.0.
-- `tests/run_scan.sh` does not cap the simulator's threads.
 - The faster grade keeps +4.6 ps of hold at FF and +21.6 ps of setup. Its
   flow reads 3.8 to 7.8 ps lower than sign-off, from the larger net
   capacitance of its own extraction. No violation was left after routing, so
@@ -277,13 +276,26 @@ corner.
   (30 steps, three side by side) and 27 min 12 s on a fresh clone of d5e0085
   beside the compact's record sign-off: both past the 20 minutes aimed at.
   Only one run alone was made.
-- In CI's first parallel runs, two steps read outputs that the sequential
-  order had built before them (the rev 3 sources, the stitched netlist); the
-  make rules now name them. One run also failed the base's bench build after
-  14 s with no compiler output while other steps compiled; it did not recur
-  in the next two runs and its cause was not found.
+- One CI run of an earlier session failed the base's bench build side by
+  side with other steps, after 14 s with no compiler output. No two steps
+  write one folder; 20 repeats of that build four at a time under load and
+  four CI runs side by side passed, and the cause was not found. The step
+  now runs alone before the others (`tests/README.rst`, *CI steps side by
+  side*).
 - The compact's `clk` insertion delay is 362.8 ps at SS, 52 ps more than the
-  derivative's in a smaller die; the tree was not studied further.
+  derivative's: its tree has 95 more leaf buffers, mostly `BUFx4`, and two
+  more levels above them, and was balanced to 11.2 ps of skew against 27.5
+  ps (`runs/compact_layout.rst`). Leaves as strong as the derivative's
+  (no `BUFx4` leaves, or room beside the register groups before the tree)
+  should give back about 50 ps and 170 clock buffers; left for a later job,
+  and release 1.5 keeps the signed-off tree.
+- The faster grade's mutant draw leaves a survivor of the same kind in its
+  own demap lane (`fast/rtl/demap_lane.sv` line 25, bit 0 of the level in
+  `level > 7`). `make demap-mutant-proof` covers the base's and the rev 3
+  lane only, since the faster lane's code differs.
+- The derivative's record sign-off caught 30 of 30 mutants; its CI runs of
+  this session catch 29 of 30, the survivor being the demapper's mutant above
+  (`tests/README.rst`).
 - The compact's trial with the transmit pair at the east end of the south row
   went to global route only (`runs/compact_layout.rst`); other orders had no
   reason from the data flow and were not run.
