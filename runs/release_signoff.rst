@@ -1,6 +1,141 @@
 Release sign-off of every revision
 ==================================
 
+Release 1.5
+-----------
+
+Commit 2b01769 was cloned afresh beside the project's lock folder, with
+``build/`` an empty folder, and built with ``make signoff
+SIGNOFF_FLAGS=--release`` (four threads a tool run). The one run rebuilt rev
+1, the rev 2 ECO, the rev 3 ECO, the faster grade and the derivative as in
+release 1.4, then the compact outline from the derivative's RTL to GDS with
+its views and own checks, and ran the whole sign-off of each configuration
+with the release bars, one after another. It took 137 min 52 s, beside the
+rebuilds of releases 1.0 to 1.4, five rounds of the bench build repeat
+(``tests/run_bench_build_race.sh``) and a rebuild of the compact at e064842
+on the same machine, with a load average of up to 17 on 15 cores. The lock
+folder lay beside the clone, so every configuration's lock check compared it.
+
+::
+
+  SIGNOFF PASS mdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS mdm_slice_rev2: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS mdm_slice_rev3: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS mdm_slice_fast: 31 passed; not applicable: antenna, rebuilt, levels
+  timing compare: 4 checks within 15 ps of sign-off
+  SIGNOFF PASS mdm_slice_deep: 31 passed; not applicable: antenna, rebuilt, levels
+  timing compare: 4 checks within 15 ps of sign-off
+  signoff 1.6d: mdm_slice_compact (block, asap7)
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 251 s
+  PASS  frozen       2 of 2 items passed, 257 s
+  PASS  mutants      2 of 2 items passed, 764 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS mdm_slice_compact: 31 passed; not applicable: antenna, rebuilt, levels
+  timing compare: 4 checks within 15 ps of sign-off
+
+The six reports give ``"release": true``. From them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic / total power (estimate), mW
+     - setup at SS, ps
+     - hold at SS / TT / FF, ps
+     - placed cells
+     - die area, um2
+     - mutants, all / control
+   * - ``mdm_slice``
+     - 22.203 / 82.511
+     - +46.6
+     - +25.8 / +16.7 / +9.3
+     - 44,361
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_rev2``
+     - 22.243 / 82.550
+     - +39.0
+     - +25.8 / +16.7 / +9.3
+     - 44,361
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_rev3``
+     - 22.331 / 82.639
+     - +9.0
+     - +25.8 / +16.7 / +9.3
+     - 44,361
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_fast``
+     - 26.661 / 94.571
+     - +21.6
+     - +22.1 / +12.4 / +4.6
+     - 43,790
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_deep``
+     - 21.260 / 81.342
+     - +33.2
+     - +22.7 / +12.8 / +7.9
+     - 43,522
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_compact``
+     - 21.355 / 81.444
+     - +36.3
+     - +22.7 / +12.4 / +7.4
+     - 43,835
+     - 28,695.3
+     - 96.7% / 100%
+
+``make`` ended without an error, so every project script of the run passed:
+53 own checks by ``scripts/own_check.sh`` (among them the demapper mutant's
+proof on both RTLs and its bad case) and the scripts that make calls
+directly (floorplan, SLVT, port skew and their bad cases, the ECO checks,
+spare reach, the timing comparisons). The hand-off views of all six were
+built, the compact's in ``build/compact/handoff``.
+
+The routed DEFs and GDS of rev 1, rev 2, rev 3, the faster grade and the
+derivative match ``runs/release14.sha256`` (``sha256sum -c`` from the build
+folder: 10 of 10 OK). The compact's routed DEF and GDS (sha256 2309f4a6...
+and ce82d2c2...) are byte for byte those of a fresh rebuild of e064842, the
+commit of its recorded build, whose own files were not kept; that rebuild's
+register arrival (362.8 ps mean at SS) and the release run's sign-off figures
+above equal the record's.
+
+Releases 1.0 to 1.4 were rebuilt from fresh clones of their commits in the
+same session, one after another beside the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, commit
+     - make
+     - time
+     - routed DEFs and GDS
+   * - 1.4, 6493a36
+     - ``gds rev2 rev3 fast-gds deep-gds``
+     - 20 min 36 s
+     - all 10 match ``runs/release14.sha256``
+   * - 1.3, a0cd8d2
+     - ``gds rev2 rev3 fast-gds``
+     - 11 min 29 s
+     - all 8 match the same levels' lines of ``runs/release14.sha256``
+   * - 1.2, 451e5e2
+     - ``gds rev2 rev3``
+     - 8 min 25 s
+     - all 6 match the same levels' lines of ``runs/release14.sha256``
+   * - 1.1, 3cb8fce
+     - ``gds rev2``
+     - 3 min 57 s
+     - built; hashes kept in ``runs/release10_11.sha256`` (none was kept before)
+   * - 1.0, 6d79ef7
+     - ``gds rev2``
+     - 4 min 4 s
+     - built; hashes kept in ``runs/release10_11.sha256``
+
 Release 1.4
 -----------
 

@@ -20,14 +20,13 @@ grade has three layout revisions on one set of base layers. The faster grade,
 and pins of rev 1, for the top level's floorplan revision 1. The derivative
 `mdm_slice_deep` is the 1.06 GHz grade with rev 3's function and ten 256-word
 banks in place of twenty 128-word ones, in the same outline and pins, so a
-chip of 32 slices holds 320 banks in place of 640. All five are signed off:
-the whole sign-off ended SIGNOFF PASS for `mdm_slice`, `mdm_slice_rev2`,
-`mdm_slice_rev3`, `mdm_slice_fast` and `mdm_slice_deep`, with every project
-script passing. The compact outline `mdm_slice_compact` is the derivative in a
-die of its own, 214.272 x 133.92 um (28,695.3 um2, 6.2% less than rev 1's),
-sized by the requirements' 47% starting utilization; its record sign-off on
-the build of e064842 ended SIGNOFF PASS (30 passed), but it is not yet in a
-release (see *Open items*).
+chip of 32 slices holds 320 banks in place of 640. The compact outline
+`mdm_slice_compact` is the derivative in a die of its own, 214.272 x 133.92
+um (28,695.3 um2, 6.2% less than rev 1's), sized by the requirements' 47%
+starting utilization. All six are signed off in release 1.5: its one release
+run ended SIGNOFF PASS with the release bars for `mdm_slice`,
+`mdm_slice_rev2`, `mdm_slice_rev3`, `mdm_slice_fast`, `mdm_slice_deep` and
+`mdm_slice_compact`, with every project script passing.
 
 | grade, revision | clk | what it changes | built from | picture |
 |---|---|---|---|---|
@@ -85,6 +84,26 @@ channels lie within 25 um of one.
 | 1.2 | 451e5e2 | 22.2 / 22.2 / 22.3 mW | 82.5 / 82.6 / 82.6 mW | +46.6 / +39.0 / +9.0 ps (rev 1 / 2 / 3) | +25.8 / +16.7 / +9.3 ps | 44,361 with 854 spare cells and ties | 30,576 um2 |
 | 1.3 | a0cd8d2 | 22.2 / 22.2 / 22.3 / 26.7 mW | 82.5 / 82.6 / 82.6 / 94.6 mW | +46.6 / +39.0 / +9.0 / +21.6 ps (rev 1 / 2 / 3 / fast) | +25.8 / +16.7 / +9.3 ps; fast +22.1 / +12.4 / +4.6 ps | 44,361; fast 43,790 | 30,576 um2 |
 | 1.4 | 6493a36 | 22.2 / 22.2 / 22.3 / 26.7 / 21.3 mW | 82.5 / 82.6 / 82.6 / 94.6 / 81.3 mW | +46.6 / +39.0 / +9.0 / +21.6 / +33.2 ps (rev 1 / 2 / 3 / fast / deep) | +25.8 / +16.7 / +9.3 ps; fast +22.1 / +12.4 / +4.6 ps; deep +22.7 / +12.8 / +7.9 ps | 44,361; fast 43,790; deep 43,522 | 30,576 um2 |
+| 1.5 | 2b01769 | 22.2 / 22.2 / 22.3 / 26.7 / 21.3 / 21.4 mW | 82.5 / 82.6 / 82.6 / 94.6 / 81.3 / 81.4 mW | +46.6 / +39.0 / +9.0 / +21.6 / +33.2 / +36.3 ps (rev 1 / 2 / 3 / fast / deep / compact) | +25.8 / +16.7 / +9.3 ps; fast +22.1 / +12.4 / +4.6 ps; deep +22.7 / +12.8 / +7.9 ps; compact +22.7 / +12.4 / +7.4 ps | 44,361; fast 43,790; deep 43,522; compact 43,835 | 30,576 um2; compact 28,695 um2 |
+
+**Release 1.5 is declared at commit 2b01769.** One `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit, beside the lock
+folder, rebuilt rev 1, rev 2, rev 3, the faster grade and the derivative as
+in release 1.4 and the compact outline from the derivative's RTL, wrote the
+hand-off views of all six, and gave SIGNOFF PASS with the release bars for
+`mdm_slice`, `mdm_slice_rev2`, `mdm_slice_rev3`, `mdm_slice_fast`,
+`mdm_slice_deep` and `mdm_slice_compact`, lock included, with all 53 own
+checks and every other project script passing, in 137 min 52 s beside other
+runs (`runs/release_signoff.rst`). The first five levels' routed DEFs and GDS
+are byte for byte those of `runs/release14.sha256`, and the compact's those
+of a fresh rebuild of e064842, the commit of its recorded sign-off. In the
+same session fresh clones rebuilt releases 1.4 (6493a36), 1.3 and 1.2 byte
+for byte as `runs/release14.sha256` lists their levels, and releases 1.1 and
+1.0 to routed DEF and GDS, whose hashes are now kept in
+`runs/release10_11.sha256`. Later commits add a clock tree report (its
+script and make target), documents and records; no file that a flow stage, a
+test or a CI step reads was changed.
+Open items are listed below.
 
 **Release 1.4 is declared at commit 6493a36.** One `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of that commit, beside the lock
@@ -160,7 +179,7 @@ that involve the SRAMs rest on their typical-only model and are estimates.
 | lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | 10 lanes, 43,790 placed cells | 10 lanes, 43,522 placed cells | 10 lanes, 43,835 placed cells | sign-off |
 | router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
 | coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | 100%, 100% (its RTL) | 100%, 100% (its RTL) | 100%, 100% (the derivative's RTL) | sign-off |
-| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20) | 100% / 100% (30 of 30, 20 of 20) | 96.7% / 100% (29 of 30, 20 of 20) | sign-off |
+| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20); 96.7% / 100% in the release 1.5 run | 100% / 100% (30 of 30, 20 of 20); 96.7% / 100% in the release 1.5 run | 96.7% / 100% (29 of 30, 20 of 20) | sign-off |
 | scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
 | power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM, estimate | 82.6 mW, estimate | 82.6 mW, estimate | 94.6 mW, 67.9 mW of it SRAM, estimate | 81.3 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | 81.4 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | sign-off |
 | ports, pin sites, pin order and outline of rev 1 | unchanged (fast) | | | | 0 changes of each | 0 changes of each | ports and pin order of the derivative, 0 changes of each; sites and outline its own | sign-off frozen check against the rev 1 routed DEF |
@@ -265,13 +284,11 @@ corner.
   derivative and the compact (`runs/port_reference.rst`). The derivative's
   register setup differs by 12.7 ps, near the 15 ps allowed, with different
   worst paths on the two sides.
-- Release 1.5 is not declared. The compact's record sign-off passed on its
-  build, but the one `make signoff SIGNOFF_FLAGS=--release` of all six levels
-  in a fresh clone was not run, nor were releases 1.0 to 1.3 rebuilt from
-  their commits this time. Release 1.4's commit was rebuilt from a fresh
-  clone (`make gds rev2 rev3 fast-gds deep-gds`, 11 min 2 s); the release
-  run's own files were lost with an earlier machine, so the rebuild's hashes
-  are now kept in `runs/release14.sha256` for later comparisons.
+- Releases 1.0 and 1.1 were rebuilt to routed DEF and GDS, but no earlier
+  hash of theirs was kept, so they are compared from now on only
+  (`runs/release10_11.sha256`). The files of release 1.4's own release run
+  and of the compact's record build were lost with earlier machines; their
+  commits' rebuilds stand for them.
 - CI with the compact took 22 min 53 s alone on a fresh clone of 091b869
   (30 steps, three side by side) and 27 min 12 s on a fresh clone of d5e0085
   beside the compact's record sign-off: both past the 20 minutes aimed at.
