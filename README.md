@@ -289,10 +289,6 @@ corner.
   (`runs/release10_11.sha256`). The files of release 1.4's own release run
   and of the compact's record build were lost with earlier machines; their
   commits' rebuilds stand for them.
-- CI with the compact took 22 min 53 s alone on a fresh clone of 091b869
-  (30 steps, three side by side) and 27 min 12 s on a fresh clone of d5e0085
-  beside the compact's record sign-off: both past the 20 minutes aimed at.
-  Only one run alone was made.
 - One CI run of an earlier session failed the base's bench build side by
   side with other steps, after 14 s with no compiler output. No two steps
   write one folder; 20 repeats of that build four at a time under load and
@@ -367,15 +363,20 @@ equivalence, the early check and the floorplan check's bad cases (a resized
 die, a bank in a third row, a pin on the wrong edge, a slot away from its
 row). Its RTL is the derivative's file list, so its bench, coverage, mutants
 and RTL tests are the derivative's steps. The reset synchronizer's test and
-its fault run for every level. On a fresh clone of 6493a36 with an empty HOME, `make ci`
-passed its 27 steps in 21 min 46 s beside the release run on the same
-machine, past the 20 minutes aimed at, and in 19 min 7 s alone on a fresh
-clone of d1a5c81. Since 091b869, `.ci/run` calls `make -j 3 --output-sync=target ci`: three
-steps side by side, the longest (the four bench, coverage and mutant runs)
-first, each sign-off step on four cores (`CI_CORES`) and each flow and
-simulation on four threads, 12 of the machine's 15 cores. With the compact's
-steps the 30 steps took 22 min 53 s alone on a fresh clone of 091b869 with an
-empty HOME, and 27 min 12 s on a fresh clone of d5e0085 beside a sign-off. Layouts to GDS, the whole sign-offs and the hand-off views run only in
+its fault run for every level, and the proof of the demapper's surviving
+mutant on the base's and the rev 3 RTL with its bad case.
+
+`.ci/run` calls `make -j 5 --output-sync=target ci JOB_THREADS=3`. It makes
+the rev 3 sources, runs the base's bench, coverage and mutant step alone on
+all 15 cores (`CI_ALONE_THREADS`), and then the other 37 steps five at a
+time, every tool run and simulator build in each on three threads: 15
+threads on the machine's 15 cores. Each level's flow is one step, and the
+steps start longest first, by their measured lengths (`tests/README.rst`,
+*CI steps side by side*): the faster grade's, the derivative's and the
+compact's flows and the three other bench steps first, the bad-case checks
+last. On fresh clones with an empty HOME, each run alone on the machine,
+`make ci` passed in 15 min 22 s (9fd4465) and 16 min 10 s (40e38ae), the base's
+bench step taking 2 min 16 s of the first. Layouts to GDS, the whole sign-offs and the hand-off views run only in
 `make signoff`.
 
 `make signoff` rebuilds every result from a clean checkout to GDS: rev 1,
