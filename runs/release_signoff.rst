@@ -106,7 +106,7 @@ register arrival (362.8 ps mean at SS) and the release run's sign-off figures
 above equal the record's.
 
 Releases 1.0 to 1.4 were rebuilt from fresh clones of their commits in the
-same session, one after another beside the release run:
+same day, one after another beside the release run:
 
 .. list-table::
    :header-rows: 1

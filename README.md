@@ -96,8 +96,8 @@ hand-off views of all six, and gave SIGNOFF PASS with the release bars for
 checks and every other project script passing, in 137 min 52 s beside other
 runs (`runs/release_signoff.rst`). The first five levels' routed DEFs and GDS
 are byte for byte those of `runs/release14.sha256`, and the compact's those
-of a fresh rebuild of e064842, the commit of its recorded sign-off. In the
-same session fresh clones rebuilt releases 1.4 (6493a36), 1.3 and 1.2 byte
+of a fresh rebuild of e064842, the commit of its recorded sign-off. On
+2026-12-22 fresh clones also rebuilt releases 1.4 (6493a36), 1.3 and 1.2 byte
 for byte as `runs/release14.sha256` lists their levels, and releases 1.1 and
 1.0 to routed DEF and GDS, whose hashes are now kept in
 `runs/release10_11.sha256`. Later commits add a clock tree report (its
@@ -289,7 +289,7 @@ corner.
   (`runs/release10_11.sha256`). The files of release 1.4's own release run
   and of the compact's record build were lost with earlier machines; their
   commits' rebuilds stand for them.
-- One CI run of an earlier session failed the base's bench build side by
+- One earlier CI run (on another machine) failed the base's bench build side by
   side with other steps, after 14 s with no compiler output. No two steps
   write one folder; 20 repeats of that build four at a time under load and
   four CI runs side by side passed, and the cause was not found. The step
@@ -307,7 +307,7 @@ corner.
   `level > 7`). `make demap-mutant-proof` covers the base's and the rev 3
   lane only, since the faster lane's code differs.
 - The derivative's record sign-off caught 30 of 30 mutants; its CI runs of
-  this session catch 29 of 30, the survivor being the demapper's mutant above
+  of 2026-12-22 catch 29 of 30, the survivor being the demapper's mutant above
   (`tests/README.rst`).
 - The compact's trial with the transmit pair at the east end of the south row
   went to global route only (`runs/compact_layout.rst`); other orders had no
