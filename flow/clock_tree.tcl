@@ -21,9 +21,13 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 create_ndr -name clock_double -spacing {M5 *2 M6 *2}
 
+set leaf_options {}
+if {[llength $clock_leaf_buffers]} {
+  set leaf_options [list -sink_clustering_buffer $clock_leaf_buffers]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -apply_ndr full {*}[tool_options clock_tree_synthesis]
+  {*}$leaf_options -apply_ndr full {*}[tool_options clock_tree_synthesis]
 
 # tree walking
 proc net_driver {net} {

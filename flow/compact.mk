@@ -77,13 +77,39 @@ compact-tx-east-%: $(REV3_SRC)/applied
 	$(compact_make) BUILD=$(BUILD)/compact_tx_east FLOW_GRADE=compact_tx_east \
 	  GRADE_SETTINGS="$(COMPACT_SETTINGS) flow/settings_compact_tx_east.tcl flow/bank_plan_compact_tx_east.tcl" $*
 
-# clock arrival at every register and bank clock pin, at SS and FF
+# a trial of the compact's clock tree to global route, in a build folder of
+# its own: make compact-trial-released-groute (flow/settings_compact_trial.tcl)
+COMPACT_TRIALS := released leaves leaf_bufx8 room leaves_cluster32 cluster32 cluster28
+define compact_trial
+compact-trial-$(1)-%: $$(REV3_SRC)/applied
+	COMPACT_TRIAL=$(1) $$(compact_make) BUILD=$$(BUILD)/compact_trial_$(1) FLOW_GRADE=compact_trial \
+	  GRADE_SETTINGS="$$(COMPACT_SETTINGS) flow/settings_compact_trial.tcl" $$*
+endef
+$(foreach trial,$(COMPACT_TRIALS),$(eval $(call compact_trial,$(trial))))
+
+# clock arrival at every register and bank clock pin, at SS, TT and FF
 .PHONY: compact-clock-arrival
 compact-clock-arrival: $(REV3_SRC)/applied
-	$(compact_make) $(COMPACT)/report/clock_arrival_SS.tsv $(COMPACT)/report/clock_arrival_FF.tsv
+	$(compact_make) $(COMPACT)/report/clock_arrival_SS.tsv $(COMPACT)/report/clock_arrival_TT.tsv \
+	  $(COMPACT)/report/clock_arrival_FF.tsv
+	python3 scripts/clock_arrival_summary.py $(COMPACT)/report/clock_arrival_SS.tsv $(COMPACT)/report/clock_arrival_TT.tsv \
+	  $(COMPACT)/report/clock_arrival_FF.tsv | tee $(COMPACT)/report/clock_arrival_summary.txt
 
-# the clk tree level by level, of the derivative and of the compact, at SS
-.PHONY: compact-clock-tree
+# the clk tree level by level, of the derivative and of the compact, at SS on
+# the routed layouts, and before routing on the clock stage's databases
+.PHONY: compact-clock-tree compact-clock-tree-clocked
 compact-clock-tree: $(REV3_SRC)/applied
 	$(deep_make) $(DEEP)/report/clock_tree_SS.txt
 	$(compact_make) $(COMPACT)/report/clock_tree_SS.txt
+compact-clock-tree-clocked: $(REV3_SRC)/applied
+	$(deep_make) $(DEEP)/report/clock_tree_clocked_SS.txt
+	$(compact_make) $(COMPACT)/report/clock_tree_clocked_SS.txt
+
+# the clock network's share of the logic power, from the whole sign-offs'
+# power runs of the derivative and the compact
+.PHONY: compact-clock-power
+compact-clock-power:
+	python3 scripts/clock_power.py --instances $(BUILD)/signoff-deep/power/instances.tsv --macro fakeram_256x64 \
+	  --report $(DEEP)/report/clock_power.txt
+	python3 scripts/clock_power.py --instances $(BUILD)/signoff-compact/power/instances.tsv --macro fakeram_256x64 \
+	  --report $(COMPACT)/report/clock_power.txt

@@ -17,6 +17,9 @@ if {$keep_port_buffers} {
     $net setDoNotTouch 1
   }
 }
+if {[llength $place_padding]} {
+  set_placement_padding -masters [lindex $place_padding 0] -right [lindex $place_padding 1]
+}
 detailed_placement
 
 # setup repair on ideal clocks; hold waits for the clock tree

@@ -75,6 +75,9 @@ set max_clock_layer M6
 
 # placement
 set place_density 0.62
+# a padding kept beside some cells while they are placed: {MASTERS SITES}, the
+# sites on each cell's right; empty keeps none
+set place_padding {}
 
 # nets from the ports to their buffers held against later repair
 set keep_port_buffers 0
@@ -83,6 +86,9 @@ set keep_port_buffers 0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
+# cells of the leaf buffers that drive the register clusters; empty leaves the
+# choice to the tree builder
+set clock_leaf_buffers {}
 set clock_cluster_diameter 30
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_levels 3

@@ -28,3 +28,12 @@ set pins_beside_rows 1
 # from the core's foot and head in a core of 129.6 um, which also puts a
 # column 2 um west of the north row's west halo
 set spare_offset 10.8
+
+# The clock tree without BUFx4: in the first release of this outline the tree
+# builder gave the compact's denser rows 525 leaf buffers, mostly BUFx4, where
+# the derivative's 430 were mostly BUFx8, and put two more branch levels above
+# them, 52 ps of insertion delay at SS (runs/compact_layout.rst, The two clock
+# trees). Leaves and branches of BUFx8 and BUFx12 give the derivative's sinks
+# per leaf and its eight levels.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_leaf_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
