@@ -188,7 +188,7 @@ $(1)/report/clock_arrival_$(2).tsv: $(1)/handoff/$(DESIGN).spef scripts/clock_ar
 	CLOCK_ARRIVAL_DB=$(1)/routed.odb CLOCK_ARRIVAL_CORNER=$(2) CLOCK_ARRIVAL_SPEF=$$< CLOCK_ARRIVAL_OUT=$$@ \
 	  scripts/run_stage.sh $(LOGS) $(3)clock_arrival_$(2) $(PLACE_ROUTE) scripts/clock_arrival.tcl
 endef
-$(foreach corner,SS FF,$(eval $(call clock_arrival_dump,$(BUILD),$(corner),)))
+$(foreach corner,SS TT FF,$(eval $(call clock_arrival_dump,$(BUILD),$(corner),)))
 
 # the clk tree level by level from the port to the sinks, and the latest
 # sink's branch, on a routed level's own extraction
@@ -196,6 +196,11 @@ $(BUILD)/report/clock_tree_%.txt: $(BUILD)/handoff/$(DESIGN).spef scripts/clock_
 	mkdir -p $(@D)
 	CLOCK_TREE_DB=$(BUILD)/routed.odb CLOCK_TREE_CORNER=$* CLOCK_TREE_SPEF=$< CLOCK_TREE_OUT=$@ \
 	  scripts/run_stage.sh $(LOGS) clock_tree_$* $(PLACE_ROUTE) scripts/clock_tree_levels.tcl
+# the same before routing, on the clock stage's database and placement estimates
+$(BUILD)/report/clock_tree_clocked_%.txt: $(BUILD)/clocked.odb scripts/clock_tree_levels.tcl
+	mkdir -p $(@D)
+	CLOCK_TREE_DB=$< CLOCK_TREE_CORNER=$* CLOCK_TREE_SPEF=placement CLOCK_TREE_OUT=$@ \
+	  scripts/run_stage.sh $(LOGS) clock_tree_clocked_$* $(PLACE_ROUTE) scripts/clock_tree_levels.tcl
 $(foreach corner,SS FF,$(eval $(call clock_arrival_dump,$(REV2),$(corner),rev2_)))
 
 # rev 2 against rev 1: instances added and moved, clock arrivals within 5 ps,
@@ -242,7 +247,8 @@ CI_STEPS := fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-functio
 	compact-ci-flow base-ci-flow deep-busy-half latency latency-fault fast-latency deep-latency-fault \
 	deep-latency model-check deep-model-check fast-model-check sequencer sequencer-fault deep-sequencer-fault \
 	fast-sequencer compact-design fast-sequencer-fault deep-sequencer reset-sync reset-sync-fault signoff-rev2-lock \
-	demap-mutant-proof demap-mutant-proof-bad deep-demap-mutant-proof compact-floorplan-bad spare-reach-bad \
+	demap-mutant-proof demap-mutant-proof-bad deep-demap-mutant-proof fast-demap-mutant-proof fast-demap-mutant-proof-bad \
+	compact-floorplan-bad spare-reach-bad \
 	deep-floorplan-bad check-floorplan-bad xprop deep-xprop fast-xprop timing-compare-bad
 
 # make stops starting steps at the first failure and fails, so reaching the

@@ -2,7 +2,8 @@
 # and SRAM clock pin: the cells of each level with their masters and mean
 # output arrival, the routed wire from the port to the first buffer, and the
 # latest sink's branch cell by cell with its places, at one corner on the
-# level's own extraction.
+# level's own extraction, or before routing on the clock stage's placement
+# estimates (CLOCK_TREE_SPEF=placement).
 # Environment: CLOCK_TREE_DB, CLOCK_TREE_CORNER, CLOCK_TREE_SPEF, CLOCK_TREE_OUT.
 source flow/load.tcl
 
@@ -15,7 +16,9 @@ set corner [setting CLOCK_TREE_CORNER]
 set spef_file [setting CLOCK_TREE_SPEF]
 set out_file [setting CLOCK_TREE_OUT]
 if {$corner ni {SS TT FF}} { fail "unknown corner '$corner'" }
-foreach file [list $db_file $spef_file] {
+set files [list $db_file]
+if {$spef_file ne "placement"} { lappend files $spef_file }
+foreach file $files {
   if {![file readable $file]} { fail "cannot read $file" }
 }
 
@@ -28,7 +31,13 @@ if {[read_constraints $func_sdc]} {
   fail "the constraints name objects that the design lacks"
 }
 source $rc_script
-read_spef $spef_file
+if {$spef_file eq "placement"} {
+  # as the clock stage estimates the tree: clock wires on M5
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $spef_file
+}
 set_cmd_units -time ps
 
 set block [ord::get_db_block]
@@ -66,6 +75,8 @@ set level_cells [dict create]
 set sinks {}
 set parent [dict create]
 set frontier [list [list $root_net 0 "" clk 0]]
+set leaf_seen [dict create]
+set tree_wire 0.0
 # for each tree that the builder grows (from the port, and from each clock
 # gate's output): its buffers, its deepest buffer level, its register sinks and
 # the clock gates that it feeds
@@ -83,6 +94,7 @@ while {[llength $frontier]} {
   set next {}
   foreach item $frontier {
     lassign $item net level driver tree depth
+    set tree_wire [expr {$tree_wire + [wire_um $net]}]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
@@ -108,6 +120,10 @@ while {[llength $frontier]} {
       } else {
         lappend sinks [list $inst [$iterm getMTerm] $level $driver]
         tree_add $tree sinks
+        if {$driver ne "" && ![dict exists $leaf_seen $driver] && ![string match ICG* [[[$block findInst $driver] getMaster] getName]]} {
+          dict set leaf_seen $driver 1
+          tree_add $tree leaves
+        }
         tree_max $tree depth $depth
       }
     }
@@ -116,8 +132,12 @@ while {[llength $frontier]} {
 }
 
 set report [open $out_file w]
-puts $report "clk tree at $corner from $db_file"
-puts $report [format "clock port at %s um; wire from the port to the first cells %.1f um" $port_place [wire_um $root_net]]
+puts $report "clk tree at $corner from $db_file, parasitics: $spef_file"
+if {$spef_file eq "placement"} {
+  puts $report "clock port at $port_place um; not routed"
+} else {
+  puts $report [format "clock port at %s um; wire from the port to the first cells %.1f um" $port_place [wire_um $root_net]]
+}
 set first [dict get $level_cells 1]
 foreach inst $first {
   puts $report [format "  level 1 cell %s %s at %s um" [$inst getName] [[$inst getMaster] getName] [place_of $inst]]
@@ -143,32 +163,40 @@ foreach level [lsort -integer [dict keys $level_cells]] {
   foreach m [lsort [dict keys $masters]] { lappend text "[dict get $masters $m] $m" }
   set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
   set peak [expr {[llength $arrivals] ? [tcl::mathfunc::max {*}$arrivals] : 0.0}]
-  puts $report [format "%d\t%d\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $level [llength [dict get $level_cells $level]] \
-    [join $text ", "] $mean $peak [expr {[tcl::mathop::+ {*}$wires] / [llength $wires]}] [tcl::mathfunc::max {*}$wires]]
+  if {$::spef_file eq "placement"} {
+    # no routes yet: no wire figures
+    set wire_text "-\t-"
+  } else {
+    set wire_text [format "%.1f\t%.1f" [expr {[tcl::mathop::+ {*}$wires] / [llength $wires]}] [tcl::mathfunc::max {*}$wires]]
+  }
+  puts $report [format "%d\t%d\t%s\t%.1f\t%.1f\t%s" $level [llength [dict get $level_cells $level]] \
+    [join $text ", "] $mean $peak $wire_text]
 }
 
 # the port's tree and the gates' trees
 proc tree_text {tree} {
   global trees
   set get {{key} {upvar 1 tree tree; global trees; expr {[dict exists $trees $tree $key] ? [dict get $trees $tree $key] : 0}}}
-  return [format "%d buffers, %d buffer levels, %d register and SRAM sinks, %d clock gates" \
-    [apply $get buffers] [apply $get depth] [apply $get sinks] [apply $get gates]]
+  return [format "%d buffers (%d leaves), %d buffer levels, %d register and SRAM sinks, %d clock gates" \
+    [apply $get buffers] [apply $get leaves] [apply $get depth] [apply $get sinks] [apply $get gates]]
 }
 puts $report "tree of the clk port: [tree_text clk]"
 set gate_depths [dict create]
 set gate_sinks 0
 set gate_buffers 0
+set gate_leaves 0
 foreach tree [dict keys $trees] {
   if {$tree eq "clk"} continue
   set depth [expr {[dict exists $trees $tree depth] ? [dict get $trees $tree depth] : 0}]
   dict incr gate_depths $depth
   incr gate_sinks [expr {[dict exists $trees $tree sinks] ? [dict get $trees $tree sinks] : 0}]
   incr gate_buffers [expr {[dict exists $trees $tree buffers] ? [dict get $trees $tree buffers] : 0}]
+  incr gate_leaves [expr {[dict exists $trees $tree leaves] ? [dict get $trees $tree leaves] : 0}]
 }
 set text {}
 foreach d [lsort -integer [dict keys $gate_depths]] { lappend text "[dict get $gate_depths $d] with $d" }
-puts $report [format "trees of %d clock gates: %d buffers, %d register sinks; buffer levels: %s" \
-  [expr {[dict size $trees] - 1}] $gate_buffers $gate_sinks [join $text ", "]]
+puts $report [format "trees of %d clock gates: %d buffers (%d leaves), %d register sinks; buffer levels: %s" \
+  [expr {[dict size $trees] - 1}] $gate_buffers $gate_leaves $gate_sinks [join $text ", "]]
 
 # sinks: levels of cells above each, by kind, and the latest sink's branch
 set kinds [dict create]
@@ -199,6 +227,31 @@ foreach kind [lsort [dict keys $kinds]] {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# leaf buffers: the buffers that drive register clock pins, by master
+set leaves [dict create]
+foreach sink $sinks {
+  lassign $sink inst mterm level driver
+  if {[[$inst getMaster] isBlock] || $driver eq ""} continue
+  set cell [$block findInst $driver]
+  if {![string match BUF* [[$cell getMaster] getName]]} continue
+  dict set leaves $driver [[$cell getMaster] getName]
+}
+set counts [dict create]
+dict for {name master} $leaves { dict incr counts $master }
+set text {}
+foreach m [lsort [dict keys $counts]] { lappend text "[dict get $counts $m] $m" }
+set buffer_count 0
+dict for {level cells} $level_cells {
+  foreach inst $cells {
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { incr buffer_count }
+  }
+}
+if {$spef_file ne "placement"} {
+  puts $report [format "routed wire of the clk tree's nets: %.0f um" $tree_wire]
+}
+puts $report [format "clock buffers and inverters: %d; leaf buffers: %d (%s), %.1f register sinks a leaf" $buffer_count \
+  [dict size $leaves] [join $text ", "] [expr {[dict size $leaves] ? [llength [dict get $kinds register]] / double([dict size $leaves]) : 0.0}]]
+
 lassign $latest inst mterm level driver
 puts $report [format "latest sink %s/%s at %s um, arrival %.1f ps, %d cells above it:" [$inst getName] [$mterm getName] \
   [place_of $inst] $latest_time $level]
@@ -213,8 +266,9 @@ foreach name $branch {
   foreach out [$cell getITerms] {
     if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
     set arrival [rise_arrival $name/[[$out getMTerm] getName]]
-    puts $report [format "  %s %s at %s um, output arrival %.1f ps, output wire %.1f um, fanout %d" $name \
-      [[$cell getMaster] getName] [place_of $cell] $arrival [wire_um [$out getNet]] \
+    puts $report [format "  %s %s at %s um, output arrival %.1f ps, output wire %s um, fanout %d" $name \
+      [[$cell getMaster] getName] [place_of $cell] $arrival \
+      [expr {$spef_file eq "placement" ? "-" : [format %.1f [wire_um [$out getNet]]]}] \
       [expr {[llength [[$out getNet] getITerms]] - 1}]]
   }
 }
