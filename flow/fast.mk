@@ -25,7 +25,8 @@ fast-diff: $(REV3_SRC)/applied
 # the project's own checks on the faster grade's RTL, each a target of its own
 # in a folder of its own, so that they can run side by side
 FAST_CHECKS := $(BUILD)/fast-checks
-FAST_OWN_CHECKS := fast-latency fast-sequencer fast-sequencer-fault fast-xprop fast-model-check
+FAST_OWN_CHECKS := fast-latency fast-sequencer fast-sequencer-fault fast-xprop fast-model-check \
+	fast-demap-mutant-proof fast-demap-mutant-proof-bad
 .PHONY: $(FAST_OWN_CHECKS)
 fast-own-checks: $(FAST_OWN_CHECKS)
 fast-latency: $(REV3_SRC)/applied
@@ -38,6 +39,14 @@ fast-xprop: $(REV3_SRC)/applied
 	scripts/own_check.sh $@ tests/run_xprop.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/xprop
 fast-model-check: $(REV3_SRC)/applied
 	scripts/own_check.sh $@ tests/run_model_check.sh --design $(FAST_DESIGN) $(FAST_CHECKS)/model_check
+# sign-off's surviving demapper mutant of the faster grade proved equal to its
+# lane, and the bit 3 mutant of the same comparison shown to differ
+fast-demap-mutant-proof: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ tests/run_demap_mutant_proof.sh --grade fast --clock-gate $(REV3_SRC)/rtl/clock_gate.sv \
+	  fast/rtl $(FAST_CHECKS)/demap_mutant_proof_bit0
+fast-demap-mutant-proof-bad: $(REV3_SRC)/applied
+	scripts/own_check.sh $@ bash -c 'tests/run_demap_mutant_proof.sh --bit 3 --grade fast \
+	  --clock-gate $(REV3_SRC)/rtl/clock_gate.sv fast/rtl $(FAST_CHECKS)/demap_mutant_proof_bit3; test $$? -eq 1'
 
 # hand-off views of the faster grade, as those of rev 1
 fast-handoff: $(REV3_SRC)/applied
