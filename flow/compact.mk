@@ -78,12 +78,19 @@ compact-tx-east-%: $(REV3_SRC)/applied
 	  GRADE_SETTINGS="$(COMPACT_SETTINGS) flow/settings_compact_tx_east.tcl flow/bank_plan_compact_tx_east.tcl" $*
 
 # a trial of the compact's clock tree to global route, in a build folder of
-# its own: make compact-trial-released-groute (flow/settings_compact_trial.tcl)
-COMPACT_TRIALS := released leaves leaf_bufx8 room leaves_cluster32 cluster32 cluster28
+# its own: make compact-trial-released-groute (flow/settings_compact_trial.tcl),
+# and its tree read before routing: make compact-trial-released-tree
+COMPACT_TRIALS := released leaves leaf_bufx8 room strong leaves_cluster32 strong_cluster32 strong_cluster28 \
+	released_cluster32
 define compact_trial
 compact-trial-$(1)-%: $$(REV3_SRC)/applied
 	COMPACT_TRIAL=$(1) $$(compact_make) BUILD=$$(BUILD)/compact_trial_$(1) FLOW_GRADE=compact_trial \
 	  GRADE_SETTINGS="$$(COMPACT_SETTINGS) flow/settings_compact_trial.tcl" $$*
+# its tree before routing: make compact-trial-released-tree
+compact-trial-$(1)-tree: $$(REV3_SRC)/applied
+	COMPACT_TRIAL=$(1) $$(compact_make) BUILD=$$(BUILD)/compact_trial_$(1) FLOW_GRADE=compact_trial \
+	  GRADE_SETTINGS="$$(COMPACT_SETTINGS) flow/settings_compact_trial.tcl" \
+	  $$(BUILD)/compact_trial_$(1)/report/clock_tree_clocked_SS.txt
 endef
 $(foreach trial,$(COMPACT_TRIALS),$(eval $(call compact_trial,$(trial))))
 

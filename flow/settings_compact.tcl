@@ -29,11 +29,18 @@ set pins_beside_rows 1
 # column 2 um west of the north row's west halo
 set spare_offset 10.8
 
-# The clock tree without BUFx4: in the first release of this outline the tree
-# builder gave the compact's denser rows 525 leaf buffers, mostly BUFx4, where
-# the derivative's 430 were mostly BUFx8, and put two more branch levels above
-# them, 52 ps of insertion delay at SS (runs/compact_layout.rst, The two clock
-# trees). Leaves and branches of BUFx8 and BUFx12 give the derivative's sinks
-# per leaf and its eight levels.
+# The clock tree: branches of BUFx8 and BUFx12, leaves sized by their load
+# from BUFx4 up, and up to 32 sinks a leaf. In the first release of this
+# outline the tree builder gave the compact's denser rows 525 leaf buffers,
+# mostly BUFx4, on 12.5 sinks a leaf, and two more branch levels above them
+# than the derivative's, 52 ps of insertion delay at SS (runs/compact_layout.rst,
+# The two clock trees). Without BUFx4 in the branches the tree keeps the
+# derivative's depth; BUFx8 on every leaf cost 0.3 mW of clock power in
+# internal power on light leaves, so the leaves are sized by load as the
+# derivative's are; and up to 32 sinks let each tight register group take one
+# leaf, as the derivative's port tree does at 24 (the trials of
+# flow/settings_compact_trial.tcl, runs/compact_layout.rst, The clock tree of
+# release 1.6).
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_leaf_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 32
