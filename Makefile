@@ -201,6 +201,11 @@ $(BUILD)/report/clock_tree_clocked_%.txt: $(BUILD)/clocked.odb scripts/clock_tre
 	mkdir -p $(@D)
 	CLOCK_TREE_DB=$< CLOCK_TREE_CORNER=$* CLOCK_TREE_SPEF=placement CLOCK_TREE_OUT=$@ \
 	  scripts/run_stage.sh $(LOGS) clock_tree_clocked_$* $(PLACE_ROUTE) scripts/clock_tree_levels.tcl
+# the clock buffers' power at TT after global route, on placement estimates
+$(BUILD)/report/clock_buffer_power_TT.txt: $(BUILD)/routed_global.odb scripts/clock_buffer_power.tcl
+	mkdir -p $(@D)
+	CLOCK_POWER_DB=$< CLOCK_POWER_OUT=$@ \
+	  scripts/run_stage.sh $(LOGS) clock_buffer_power $(PLACE_ROUTE) scripts/clock_buffer_power.tcl
 $(foreach corner,SS FF,$(eval $(call clock_arrival_dump,$(REV2),$(corner),rev2_)))
 
 # rev 2 against rev 1: instances added and moved, clock arrivals within 5 ps,

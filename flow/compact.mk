@@ -79,7 +79,8 @@ compact-tx-east-%: $(REV3_SRC)/applied
 
 # a trial of the compact's clock tree to global route, in a build folder of
 # its own: make compact-trial-released-groute (flow/settings_compact_trial.tcl),
-# and its tree read before routing: make compact-trial-released-tree
+# and its tree and clock buffers' power read before routing: make
+# compact-trial-released-tree
 COMPACT_TRIALS := released leaves leaf_bufx8 room strong leaves_cluster32 strong_cluster32 strong_cluster28 \
 	released_cluster32
 define compact_trial
@@ -90,7 +91,8 @@ compact-trial-$(1)-%: $$(REV3_SRC)/applied
 compact-trial-$(1)-tree: $$(REV3_SRC)/applied
 	COMPACT_TRIAL=$(1) $$(compact_make) BUILD=$$(BUILD)/compact_trial_$(1) FLOW_GRADE=compact_trial \
 	  GRADE_SETTINGS="$$(COMPACT_SETTINGS) flow/settings_compact_trial.tcl" \
-	  $$(BUILD)/compact_trial_$(1)/report/clock_tree_clocked_SS.txt
+	  $$(BUILD)/compact_trial_$(1)/report/clock_tree_clocked_SS.txt \
+	  $$(BUILD)/compact_trial_$(1)/report/clock_buffer_power_TT.txt
 endef
 $(foreach trial,$(COMPACT_TRIALS),$(eval $(call compact_trial,$(trial))))
 
@@ -110,7 +112,7 @@ compact-clock-tree: $(REV3_SRC)/applied
 	$(compact_make) $(COMPACT)/report/clock_tree_SS.txt
 compact-clock-tree-clocked: $(REV3_SRC)/applied
 	$(deep_make) $(DEEP)/report/clock_tree_clocked_SS.txt
-	$(compact_make) $(COMPACT)/report/clock_tree_clocked_SS.txt
+	$(compact_make) $(COMPACT)/report/clock_tree_clocked_SS.txt $(COMPACT)/report/clock_buffer_power_TT.txt
 
 # the clock network's share of the logic power, from the whole sign-offs'
 # power runs of the derivative and the compact
