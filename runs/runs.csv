@@ -49,3 +49,15 @@ deep-final,10,deep record sign-off of the build of 0004429 (sign-off slack; hold
 compact-groute-1,10,compact kept pair order to global route (flow slack after repair; overflow of the first routes),21.0,0.0,8.1,489,not routed,not recorded,not recorded,47.3,not recorded,compact_layout.rst
 compact-tx-east,10,compact trial with the transmit pair at the east end to global route (flow slack; overflow of the first routes; dropped),26.1,0.0,8.8,1047,not routed,not recorded,not recorded,47.3,not recorded,compact_layout.rst
 compact-final,10,compact record sign-off of the build of e064842 (sign-off slack; hold at FF),36.3,0.0,7.4,489,0,6302.9,43835,49.4,7.7,compact_layout.rst
+compact-trial-released,10,compact clock tree trial released (release 1.5's tree) to global route (flow slack after repair; overflow of the first routes),21.0,0.0,8.1,489,not routed,6302.9,43835,49.5,not recorded,compact_layout.rst
+compact-trial-leaves,10,compact clock tree trial leaves (BUFx8 and BUFx12 leaves) to global route (flow slack; overflow of the first routes),20.6,0.0,8.0,510,not routed,6316.9,43694,49.6,not recorded,compact_layout.rst
+compact-trial-leaf_bufx8,10,compact clock tree trial leaf_bufx8 (BUFx8 leaves) to global route (flow slack; overflow of the first routes),21.5,0.0,8.2,537,not routed,6348.1,43866,49.7,not recorded,compact_layout.rst
+compact-trial-room,10,compact clock tree trial room (leaves trial with two free sites beside each scan flop) to global route (flow slack; overflow of the first routes),25.9,0.0,8.2,709,not routed,6271.3,43017,49.4,not recorded,compact_layout.rst
+compact-trial-strong,10,compact clock tree trial strong (no BUFx4 in the tree) to global route (flow slack; overflow of the first routes),20.1,0.0,8.0,491,not routed,6293.9,43476,49.5,not recorded,compact_layout.rst
+compact-strong-signoff,10,compact with the strong tree: whole sign-off of its routed layout (sign-off slack; hold at FF; logic power 21.771 mW over release 1.5's 21.355; not kept),31.0,0.0,7.4,491,0,6293.9,43476,not recorded,8.9,compact_layout.rst
+compact-trial-strong_cluster28,10,compact clock tree trial strong_cluster28 to global route (flow slack; overflow of the first routes),20.7,0.0,8.1,422,not routed,6278.9,43102,49.5,not recorded,compact_layout.rst
+compact-trial-strong_cluster32,10,compact clock tree trial strong_cluster32 to global route (flow slack; overflow of the first routes),20.3,0.0,8.1,554,not routed,6264.9,43221,49.4,not recorded,compact_layout.rst
+compact-trial-leaves_cluster32,10,compact clock tree trial leaves_cluster32 to global route (flow slack; overflow of the first routes),23.0,0.0,8.1,475,not routed,6293.3,43487,49.5,not recorded,compact_layout.rst
+compact-trial-released_cluster32,10,compact clock tree trial released_cluster32 to global route (flow slack; overflow of the first routes),20.8,0.0,8.1,402,not routed,6305.3,43739,49.6,not recorded,compact_layout.rst
+compact-tree-groute,10,compact kept tree of release 1.6 to global route (flow slack; overflow of the first routes),20.2,0.0,8.1,640,not routed,6241.8,43039,49.3,not recorded,compact_layout.rst
+compact-tree-signoff,10,compact kept tree of release 1.6: whole sign-off of its routed layout (sign-off slack; hold at FF),34.7,0.0,7.7,640,0,6241.8,43039,not recorded,8.3,compact_layout.rst

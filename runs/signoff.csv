@@ -27,22 +27,22 @@ mdm_slice_compact,bench_rx_symbols_per_cycle,10
 mdm_slice_compact,bench_steady_from_ns,1583.6
 mdm_slice_compact,bench_steady_to_ns,3849.2
 mdm_slice_compact,bench_tx_symbols_per_cycle,10
-mdm_slice_compact,cell_area_um2,6302.89
+mdm_slice_compact,cell_area_um2,6241.81
 mdm_slice_compact,core_area_um2,27209.8
 mdm_slice_compact,die_area_um2,28695.3
 mdm_slice_compact,excepted_endpoints,1212
 mdm_slice_compact,exceptions,14
-mdm_slice_compact,hold_slack_ns,0.007408
-mdm_slice_compact,logic_power_mw,21.3547
+mdm_slice_compact,hold_slack_ns,0.007663
+mdm_slice_compact,logic_power_mw,21.0627
 mdm_slice_compact,max_delays_ns,1.943
 mdm_slice_compact,period_ns,0.943
-mdm_slice_compact,power_mw,81.4443
+mdm_slice_compact,power_mw,81.1521
 mdm_slice_compact,rx_symbols_per_lane,1
-mdm_slice_compact,setup_slack_ns,0.036276
+mdm_slice_compact,setup_slack_ns,0.034719
 mdm_slice_compact,synth_cells,35433
 mdm_slice_compact,timed_endpoints,28620
 mdm_slice_compact,tx_symbols_per_lane,1
-mdm_slice_compact,wire_length_um,286782
+mdm_slice_compact,wire_length_um,284324
 mdm_slice_deep,bench_cycles,4324
 mdm_slice_deep,bench_lanes,10
 mdm_slice_deep,bench_rx_symbols_per_cycle,10
