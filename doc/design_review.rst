@@ -451,3 +451,70 @@ was found (DR-29 to DR-34).
      - low
      - The specification states 576 and 16.
      - floorplan step on the derivative (6,520 flops at synthesis)
+
+The plan of the compact outline (*mdm_slice specification*, *Compact outline
+of the derivative*) was read against the requirements, the rest of the plan
+and the kit's views of the 256-word bank before its layout was built, with
+its outline, bank rows, pin sites, port budgets, spare plan and checks worked
+through (CO-1 to CO-3). CO-4 comes from the run record of the compact's first
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CO-1
+     - The first outline, 203.904 x 127.44 um, breaks the requirements'
+       starting utilization of 47%: the derivative's 12,900 um2 of cells,
+       taps, spares and banks in its 24,573 um2 core start at 52.5%, though
+       the crossbar is wire-bound, which is why the requirements fix 47%.
+     - high
+     - The outline is sized by the 47% rule: 62 steps of the 2.16 um grid
+       high, 214.272 x 133.92 um, a core of 209.952 x 129.6 um, 47.3% at the
+       floorplan, 6.2% less area than rev 1's. The sign-off goal holds the die
+       area at 28,695.3 um2.
+     - the floorplan step and the floorplan check on the compact's placed
+       layout (``make compact-ci-flow``); the die area goal in its sign-off
+   * - CO-2
+     - The spare plan named only the clusters in bank channels and edge
+       strips. Those alone leave lane registers about 42 um from the core's
+       west and north edges more than 25 um from any cluster, over about
+       2,400 um2 west of the north row.
+     - low
+     - No fault in the design: the derivative's plan also has the cluster
+       grid over the standard-cell rows, 18 um apart, and the specification
+       names it. The grid is centred in the compact's core height (offset
+       10.8 um), which puts a column beside the north row's west halo.
+     - the spare reach check on the compact's stitched and routed layouts,
+       in CI (``make compact-ci-flow``) and in ``make compact-layout-checks``
+   * - CO-3
+     - The plan gave a row step of 47.52 um and a band of 34.8 um between the
+       rows, which do not add up in the core (2 x 47.52 + 34.8 = 129.84 um,
+       against 123.12 um in the first outline). The step is the least distance
+       of two stacked rows, and the band was measured another way.
+     - low
+     - The specification states the row rule (the south row 1.08 um above the
+       grid at the core's foot, the north row on the grid as high as its halo
+       allows) and derives the band for the new core: 41.32 um between the
+       halos, the north banks at y = 88.56 um.
+     - the floorplan check's rows and M4 tracks on the compact's banks
+       (``make compact-floorplan-bad`` also shows it failing a bank in a
+       third row)
+   * - CO-4
+     - In release 1.5 the compact's ``clk`` insertion delay was 362.8 ps at SS,
+       52 ps more than the derivative's in a smaller die: the tree builder
+       gave it 705 buffers against 531, with 380 of its 484 register leaves
+       ``BUFx4`` and two more branch levels above them. A chip of 32 slices
+       pays that delay in its own tree and the buffers in clock power.
+     - medium
+     - The compact's tree is built of ``BUFx8`` and ``BUFx12`` only
+       (``flow/settings_compact.tcl``) and released again as 1.6.
+     - ``make compact-clock-tree`` and ``make compact-clock-tree-clocked``
+       (levels, leaves and arrivals of the tree), the seven trials
+       ``make compact-trial-NAME-groute``, and the compact's whole sign-off
+       in the release run of release 1.6 (``runs/compact_layout.rst``)

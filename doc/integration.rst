@@ -283,6 +283,101 @@ Building
 way (``make deep-place``, for example). ``make deep-handoff`` writes its views
 to ``build/deep/handoff/``, the same set as rev 1's.
 
+Compact outline
+---------------
+
+The compact outline (``mdm_slice_compact``) is the derivative with 256-word
+banks in a die of its own, for a chip that takes the derivative alone and
+wants the area back. Its ports, function, port budgets, clocks, modes, scan
+chains, banks and bank instances are the derivative's, its top cell keeps the
+name ``mdm_slice``, and the bring-up sequence below applies unchanged. The
+outline and the pin sites are its own, so it serves a top-level floorplan of
+its own and drops into no other level's place; it takes no ECO. The figures
+below come from the whole sign-off of release 1.6's compact layout
+(*Compact outline: the derivative in a die of its own*, *The clock tree of
+release 1.6*), whose release run repeats them.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 214.272 x 133.92 um (28,695.3 um2, 6.2% less than rev 1's), with a
+core of 209.952 x 129.6 um inside 2.16 um margins. Every pin keeps the
+derivative's edge, order and width: samples and TX symbols on the west edge,
+the LLR slots and the encoder on the east edge, APB, clocks and resets on the
+north edge, scan on the east half of the south edge. The sites are planned
+from the bank plan (*mdm_slice specification*, *Compact outline of the
+derivative*, *Pin plan*) and listed in the hand-off LEF
+(``build/compact/handoff/mdm_slice.lef``). The banks stand in the
+derivative's two rows of facing pairs, each 6.912 um further west than in
+the derivative; their places are given in the specification.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+On the bench's workload at TT and 1.06 GHz the compact takes 81.15 mW: 21.06
+mW in logic, registers and the clock tree (3.26 mW of it the clock network),
+and 60.09 mW counted for the ten banks, each at 6 mW as in the derivative.
+The static IR drop is 1.00% (6.98 mV, VSS), against 3% a rail. The SRAM
+figures, the total and the drop are estimates.
+
+Clock latency and timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delays below are taken as for rev 1 (``scripts/clock_arrival.tcl``
+on the compact's routed layout and its own extraction, ``make
+compact-clock-arrival``). The sinks include the compact's spare flops. Each
+bank is clocked ahead of every register at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - mean
+     - earliest to latest
+     - spread
+   * - ``clk``, 6,057 registers
+     - SS
+     - 295.2 ps
+     - 284.9 to 307.2 ps
+     - 22.4 ps
+   * - ``clk``, 6,057 registers
+     - TT
+     - 214.2 ps
+     - 205.0 to 221.3 ps
+     - 16.3 ps
+   * - ``clk``, 6,057 registers
+     - FF
+     - 168.9 ps
+     - 158.9 to 178.0 ps
+     - 19.0 ps
+   * - ``clk``, 10 SRAM clock pins
+     - SS / TT / FF
+     - 219.2 / 160.9 / 128.6 ps
+     - 162.2 to 256.3 ps at SS
+     - 94.1 ps at SS
+   * - ``pclk``, 605 registers
+     - SS / TT / FF
+     - 115.5 / 85.4 / 68.5 ps
+     - 113.0 to 118.0 ps at SS
+     - 5.1 ps at SS
+
+Every port register lies within 10.3 ps of the mean arrival at SS and 9.2 ps
+at FF (limit 30 ps), and every port budget of the derivative is met. Setup
+slack is +34.7 ps at SS, the worst output path +184.5 ps (``tx_data[32]``),
+and hold slack +23.1, +12.8 and +7.7 ps at SS, TT and FF. Slacks of paths
+through the banks rest on their typical-only Liberty and are estimates.
+
+Building
+~~~~~~~~
+
+``make compact-droute`` builds the compact's routed database in
+``build/compact/`` from the derivative's RTL, and any other stage runs the
+same way. ``make compact-handoff`` writes its views to
+``build/compact/handoff/``: the GDS, LEF, netlist, routed database, Liberty at
+SS, TT and FF, SPEF and SDC for the functional and shift modes, the same set
+as rev 1's.
+
 Building each revision
 ----------------------
 

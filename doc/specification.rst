@@ -1396,6 +1396,198 @@ That sign-off passed all 30 checks. Its frozen comparison with the revision 1
 routed layout keeps the ports, pins, pin order and outline, for which the
 configuration lists revision 1's bank, so that sign-off can read that layout.
 
+Compact outline of the derivative
+---------------------------------
+
+The compact outline, signed off as ``mdm_slice_compact``, is the derivative
+with 256-word banks in a die of its own. Its RTL, function, constraints, port
+budgets, bank plan, scan chains, spare plan and every limit but the die area
+are the derivative's, and so is every latency in cycles. Its ports and the
+edge and order of every pin are the derivative's, and its sign-off compares
+them with the derivative's routed layout. The outline and the pin sites are
+its own and serve a top-level floorplan of their own. The compact takes no
+layout revision of its own and is not offered for the top level's floorplan
+revision 2. Figures in this section come from the floorplan step of the
+compact's flow and from the run record of release 1.6, which names each
+build.
+
+Sizing
+~~~~~~
+
+The requirements start the layout at 47% utilization, because the crossbar is
+wire-bound. The floorplan step counts the compact's netlist as for the
+derivative, with the spares as placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan step
+     - compact
+   * - standard cells (synthesis)
+     - 5,051.6 um2 (35,433 cells)
+   * - swap to scan flops
+     - 475.3 um2 (6,520 flops)
+   * - tap cells, estimate
+     - 154.8 um2
+   * - spare cells
+     - 171.6 um2 (65 clusters, as placed)
+   * - SRAM banks
+     - 7,022.4 um2 (10)
+   * - total
+     - 12,875.7 um2
+   * - utilization at the floorplan
+     - 47.3%
+
+At 47% these ask for a core of 27,395 um2. The die keeps revision 1's 1.6:1
+ratio, the 2.16 um grid and the 2.16 um margin on each side: a die *h* grid
+steps high is 2.16 *h* um high and 1.6 times that wide, and its core is 4.32
+um less each way. 62 steps give a die of 214.272 x 133.92 um (28,695.3 um2,
+6.2% less than revision 1's 30,576.5 um2) and a core of 209.952 x 129.6 um
+(27,209.8 um2), which starts at 47.3%. 61 steps would start at 48.9% and 63
+at 45.8%. The core holds 480 rows of 0.27 um. A first outline of 203.904 x
+127.44 um, with a core of 24,573 um2, started at 52.5% and was not built
+(*Design review*, CO-1).
+
+Bank rows
+~~~~~~~~~
+
+The derivative's bank plan applies unchanged in the new core, which runs
+from y = 2.16 to 131.76 um. The south row, mirrored about x, stands 1.08 um
+above the grid at the core's foot, at y = 3.24 to 45.24 um. The north row
+stands on the grid as high as its 1 um halo allows, at y = 88.56 to 130.56
+um. The band between the rows' halos is 41.32 um (45.64 um in the
+derivative). Each pair keeps its place from the core's east edge, so every
+bank stands 6.912 um further west than in the derivative, the width by which
+the die is narrower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - row
+     - half 0 (west), x
+     - half 1 (east), x
+     - orientation (half 0, half 1)
+   * - realign group 0
+     - north, y = 88.56 um
+     - 155.628 um
+     - 186.354 um
+     - MY, R0
+   * - realign group 1
+     - north
+     - 106.164 um
+     - 136.890 um
+     - MY, R0
+   * - realign group 3
+     - south, y = 3.24 um
+     - 155.628 um
+     - 186.354 um
+     - R180, MX
+   * - realign group 2
+     - south
+     - 106.164 um
+     - 136.890 um
+     - R180, MX
+   * - transmit
+     - south
+     - 56.700 um
+     - 87.426 um
+     - R180, MX
+
+The order of the south row keeps the transmit pair at its west end, between
+the encoder's writes and the unpack's reads. The other order with a reason,
+the transmit pair at the east end beside the encoder pins, crowded the
+encoder's write bits and groups 3 and 2's read bits into one channel mouth
+and left 0.2% of the die above capacity at global route, against none.
+
+Pin plan
+~~~~~~~~
+
+Every pin keeps the derivative's edge, its order along that edge and its
+width. The pin sites are planned from the bank plan by ``flow/pins_compact.tcl``,
+each block of pins centred on what it feeds or is fed by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - centre
+     - what they face
+   * - ``enc_*``
+     - east
+     - y = 17.05 um
+     - the write data of the south row, which holds the transmit pair
+   * - ``llr_data`` slots 3 and 2
+     - east
+     - y = 29.63 and 42.59 um
+     - the read data of the south row, groups 3 and 2
+   * - ``llr_data`` slots 1 and 0
+     - east
+     - y = 91.21 and 104.17 um
+     - the read data of the north row, groups 1 and 0
+   * - ``tx_*``
+     - west
+     - y = 36.11 um
+     - the transmit pair's read data, where the unpack reads
+   * - ``rx_*``
+     - west, upper half
+     - y = 70.87 um
+     - the band between the rows, where the lanes lie
+   * - APB, clocks and resets
+     - north
+     - the derivative's sites, 6.912 um further west
+     - the north row's west end, so that the clock pin stays above its west
+       bank
+   * - scan
+     - south
+     - the derivative's distance from the east edge
+     - the east half of the south edge
+
+Two slots of a row stand 12.96 um apart, six steps of the grid, so that their
+gather fences do not meet. The floorplan check holds each slot within its
+pair's row and the encoder pins within the transmit pair's row. The sites
+themselves are listed in the hand-off LEF.
+
+Spares
+~~~~~~
+
+The spares follow the derivative's plan: clusters on an 18 um grid over the
+standard-cell rows, a cluster for each 36 um of a bank channel, and the edge
+strips that the grid misses. The grid's offset of 10.8 um centres it in the
+129.6 um core height, the derivative's own rule; the derivative's offset of
+12.96 um would have put a grid column into the north row's west halo and
+left five configuration registers 26.7 um from a cluster. The layout holds 65
+clusters, 14 of them in channels, and every unit's registers and every bank
+channel's midpoint lie within 25 um of one (``scripts/spare_reach.py``).
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the derivative's, with M5 straps across each bank's M4
+supply bars, and static IR drop is judged at 3% per rail with each bank at
+6 mW.
+
+Since release 1.6 the compact's ``clk`` tree is built with branches of
+``BUFx8`` and ``BUFx12``, leaves sized by their load from ``BUFx4`` up, and up
+to 32 sinks a leaf (``flow/settings_compact.tcl``). With ``BUFx4`` in every
+part of the tree and 24 sinks a leaf, as in release 1.5, the tree builder gave
+the compact's denser rows 705 buffers, 380 of its 484 register leaves
+``BUFx4`` on 12.5 sinks each, and two more levels than the derivative's, for
+362.8 ps of insertion delay at SS against the derivative's 310.5 ps. The tree
+of release 1.6 has 487 buffers of the builder and the ten bank buffers, 358
+register leaves (200 ``BUFx4``, 149 ``BUFx8``, 9 ``BUFx12``) on 16.9 sinks
+each, and six or seven cells from the pin to each register. Its registers
+take ``clk`` at 295.2 ps at SS, mean over 6,057 registers (284.9 to 307.2 ps),
+and 168.9 ps at FF; its clock network takes 3.26 mW of the 21.06 mW of logic
+on the workload. These figures come from the build whose whole sign-off is
+recorded in the run record (*Compact outline: the derivative in a die of its
+own*, *The clock tree of release 1.6*). Each bank's clock pin has its own
+buffer three stages above the registers nearest to it, as in the derivative,
+so every bank is clocked ahead of every register (at SS the latest bank at
+256.3 ps), and the registers on port paths lie within 10.3 ps of their mean
+arrival at SS, against the 30 ps allowed.
+
 SRAM model
 ----------
 
