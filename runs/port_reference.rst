@@ -384,3 +384,13 @@ difference is the largest of any level, near the 15 ps allowed. In the
 compact the output setup path is the same on both sides and the other groups
 pick neighbouring paths of the same kind (another lane, the next bit of the
 same shift register or bus).
+
+Those are the compact of release 1.5. Release 1.6's compact, with its new
+clock tree (the build of db30937's settings against its whole sign-off,
+``runs/compact_layout.rst``, *The clock tree of release 1.6*): register setup
++21.04 against +34.72 ps (-13.68 ps), register hold +8.10 against +7.66 ps,
+output setup +183.12 against +184.48 ps, output hold +48.76 against +48.60
+ps. All four pass within 15 ps; the register setup difference is now the
+largest of any level, with the flow's worst path a lane's ``magnitude_q64``
+into ``llr`` and sign-off's a lane's ``low_q64`` to ``triple_q64``, as in the
+derivative.
