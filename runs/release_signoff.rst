@@ -1,6 +1,155 @@
 Release sign-off of every revision
 ==================================
 
+Release 1.6
+-----------
+
+Commit db30937 was cloned afresh beside the project's lock folder, with
+``build/`` an empty folder, and built with ``make signoff
+SIGNOFF_FLAGS=--release`` (four threads a tool run). The one run rebuilt rev
+1, the rev 2 ECO, the rev 3 ECO, the faster grade and the derivative as in
+release 1.5, then the compact outline with its new clock tree from the
+derivative's RTL to GDS with its views and own checks, and ran the whole
+sign-off of each configuration with the release bars, one after another. It
+took 153 min 30 s on 2026-12-23, beside a whole ``--record`` sign-off of the
+compact's same layout and rebuilds of the clock tree trials, with a load
+average of up to 27 on 15 cores. The lock folder lay beside the clone, so
+every configuration's lock check compared it.
+
+::
+
+  SIGNOFF PASS mdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS mdm_slice_rev2: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS mdm_slice_rev3: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS mdm_slice_fast: 31 passed; not applicable: antenna, rebuilt, levels
+  timing compare: 4 checks within 15 ps of sign-off
+  SIGNOFF PASS mdm_slice_deep: 31 passed; not applicable: antenna, rebuilt, levels
+  timing compare: 4 checks within 15 ps of sign-off
+  signoff 1.6d: mdm_slice_compact (block, asap7)
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       2 of 2 items passed, 260 s
+  PASS  slack        42 of 42 items passed, 261 s
+  PASS  mutants      2 of 2 items passed, 365 s
+  PASS  clocks       16 of 16 items passed, 770 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS mdm_slice_compact: 31 passed; not applicable: antenna, rebuilt, levels
+  timing compare: 4 checks within 15 ps of sign-off
+
+The six reports give ``"release": true``. From them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic / total power (estimate), mW
+     - setup at SS, ps
+     - hold at SS / TT / FF, ps
+     - placed cells
+     - die area, um2
+     - mutants, all / control
+   * - ``mdm_slice``
+     - 22.203 / 82.511
+     - +46.6
+     - +25.8 / +16.7 / +9.3
+     - 44,361
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_rev2``
+     - 22.243 / 82.550
+     - +39.0
+     - +25.8 / +16.7 / +9.3
+     - 44,361
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_rev3``
+     - 22.331 / 82.639
+     - +9.0
+     - +25.8 / +16.7 / +9.3
+     - 44,361
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_fast``
+     - 26.661 / 94.571
+     - +21.6
+     - +22.1 / +12.4 / +4.6
+     - 43,790
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_deep``
+     - 21.259 / 81.342
+     - +33.2
+     - +22.7 / +12.8 / +7.9
+     - 43,522
+     - 30,576.5
+     - 96.7% / 100%
+   * - ``mdm_slice_compact``
+     - 21.063 / 81.152
+     - +34.7
+     - +23.1 / +12.8 / +7.7
+     - 43,039
+     - 28,695.3
+     - 96.7% / 100%
+
+``make`` ended without an error, so every project script of the run passed:
+55 own checks by ``scripts/own_check.sh`` (among them the demapper mutant's
+proof on the base's, the rev 3 and the faster grade's RTL and their bad
+cases) and the scripts that make calls directly (floorplan, SLVT, port skew
+and their bad cases, the ECO checks, spare reach, the timing comparisons).
+The hand-off views of all six were built, the compact's in
+``build/compact/handoff``.
+
+The routed DEFs and GDS of rev 1, rev 2, rev 3, the faster grade and the
+derivative match ``runs/release14.sha256`` (``sha256sum -c`` from the build
+folder: 10 of 10 OK). All twelve files are kept in ``runs/release16.sha256``;
+the compact's routed DEF and GDS (93be27bc... and 9c65012d...) are byte for
+byte those of the build whose clock tree figures and whole sign-off
+``runs/compact_layout.rst`` gives (*The clock tree of release 1.6*), so the
+figures there are the release's.
+
+Releases 1.0 to 1.5 were rebuilt from fresh clones of their commits on
+2026-12-23, one after another, four threads, beside the compact's trials and
+its sign-offs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - make targets
+     - time
+     - routed DEFs and GDS
+   * - 1.5
+     - 2b01769
+     - ``gds rev2 rev3 fast-gds deep-gds compact-gds``
+     - 991 s
+     - 12 of 12 as ``runs/release15.sha256``
+   * - 1.4
+     - 6493a36
+     - ``gds rev2 rev3 fast-gds deep-gds``
+     - 830 s
+     - 10 of 10 as ``runs/release14.sha256``
+   * - 1.3
+     - a0cd8d2
+     - ``gds rev2 rev3 fast-gds``
+     - 728 s
+     - 8 of 8 as ``runs/release14.sha256``
+   * - 1.2
+     - 451e5e2
+     - ``gds rev2 rev3``
+     - 350 s
+     - 6 of 6 as ``runs/release14.sha256``
+   * - 1.1
+     - 3cb8fce
+     - ``gds rev2``
+     - 230 s
+     - 4 of 4 as ``runs/release10_11.sha256``
+   * - 1.0
+     - 6d79ef7
+     - ``gds rev2``
+     - 245 s
+     - 4 of 4 as ``runs/release10_11.sha256``
+
 Release 1.5
 -----------
 
