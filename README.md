@@ -210,7 +210,7 @@ that involve the SRAMs rest on their typical-only model and are estimates.
 | lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | 10 lanes, 43,790 placed cells | 10 lanes, 43,522 placed cells | 10 lanes, 43,039 placed cells | sign-off |
 | router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
 | coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | 100%, 100% (its RTL) | 100%, 100% (its RTL) | 100%, 100% (the derivative's RTL) | sign-off |
-| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20); 96.7% / 100% in the release 1.5 run | 100% / 100% (30 of 30, 20 of 20); 96.7% / 100% in the release 1.5 run | 96.7% / 100% (29 of 30, 20 of 20) | sign-off |
+| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20); 96.7% / 100% in the release 1.5 and 1.6 runs | 100% / 100% (30 of 30, 20 of 20); 96.7% / 100% in the release 1.5 and 1.6 runs | 96.7% / 100% (29 of 30, 20 of 20) | sign-off |
 | scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
 | power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM, estimate | 82.6 mW, estimate | 82.6 mW, estimate | 94.6 mW, 67.9 mW of it SRAM, estimate | 81.3 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | 81.2 mW, 60.1 mW of it SRAM at 6 mW a bank, estimate | sign-off |
 | ports, pin sites, pin order and outline of rev 1 | unchanged (fast) | | | | 0 changes of each | 0 changes of each | ports and pin order of the derivative, 0 changes of each; sites and outline its own | sign-off frozen check against the rev 1 routed DEF |
