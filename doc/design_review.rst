@@ -518,3 +518,94 @@ release.
        (levels, leaves and arrivals of the tree), the seven trials
        ``make compact-trial-NAME-groute``, and the compact's whole sign-off
        in the release run of release 1.6 (``runs/compact_layout.rst``)
+   * - CR2-1
+     - The plan of per-polarization weights joined each new ``clk`` flop to
+       the nearest leaf of its gate's tree with fewer than 32 sinks. The 88
+       Y constants of the receive control then fill two ``BUFx4`` leaves
+       that hold 8 and 7 sinks, which moves their base registers by +16.9 to
+       +18.7 ps at SS, and 148 base registers in all move by more than 5 ps
+       at SS. The fallback hung a new leaf on the receive weight gate's
+       ``ICGx1`` output, which moves the 16 base weight registers by +40.8 ps.
+     - high
+     - The Y registers are placed beside their X siblings. Each group of new
+       flops gets a leaf buffer of its own with the master of the nearest
+       leaf, driven from the branch net under its gate and never from a gate
+       output. The receive control's weight and constant gates get twins on
+       the same enable and test enable, so no base leaf or gate output takes
+       a new load (*Per-polarization weights (compact layout revision 2)*,
+       *Floorplan and clocks*).
+     - ``make compact-rev2-clock-arrival`` (every base register and bank
+       within 5 ps of release 1.6 at SS and FF) and the revision's
+       ``[frozen]`` clock tree check in ``signoff/mdm_slice_compact_rev2.toml``
+   * - CR2-2
+     - The constant paths that start at the receive control's constant
+       registers (``beat_k64_6[5]`` to ``g_lane[3].llr[12]``, +39.4 ps in
+       release 1.6) lose 24.9 ps to the loaded leaves of CR2-1, so setup at
+       SS falls below the revision's +25 ps target.
+     - high
+     - The clock arrangement of CR2-1. The twins of the receive control's
+       gates take ``clk`` one buffer above the base gates, which gives the Y
+       registers back the time that their leaf's wire costs, and the odd
+       lanes' sources are copies of the X sources' multiplexers and buffers
+       with the base's sizes.
+     - the revision's whole sign-off (setup at SS) and its ECO rounds in
+       ``runs/compact_rev2_eco.rst``
+   * - CR2-3
+     - Software of release 1.6 that writes all ones to ``CONTROL`` and
+       ``WEIGHTS`` reads back 0x1f and 0xffffffff on the revision against 0xf
+       and 0xffff, and a 1 left in ``CONTROL`` bit 4 turns the split on at its
+       next ``APPLY``.
+     - medium
+     - The interface states that software of release 1.6 must write 0 to
+       ``CONTROL`` bit 4 and that bits 31:16 of ``WEIGHTS`` and bit 4 of
+       ``CONTROL`` read back as written. The revision's register test expects
+       the new readback.
+     - bench runs ``test=registers`` and ``test=split_registers`` on the
+       revision's RTL
+   * - CR2-4
+     - The reference model held one weight pair and every bench run kept
+       ``split_weights`` at 0, so a patch that left an odd lane on the X
+       weights or swapped the two sets passed every test.
+     - medium
+     - The model gives odd lanes the Y set when ``split_weights`` is 1, and
+       the bench adds runs of both formats and a mixed pattern at 1, changes
+       between markers, applies during the reload and while pending, and the
+       readback.
+     - bench runs ``test=split_ignored``, ``test=split_weights``,
+       ``test=split_marker``, ``test=split_apply`` and
+       ``test=split_registers``, and the mutants on the changed RTL
+   * - CR2-5
+     - The arrival limit named only ``clk``. The 34 new ``pclk`` flops move
+       base ``pclk`` registers by up to 3.3 ps at SS, within 5 ps but
+       unchecked.
+     - low
+     - The new ``pclk`` flops get leaf buffers of their own as the ``clk``
+       ones, and the arrival check covers every register and bank clock pin
+       of both clocks.
+     - ``make compact-rev2-clock-arrival``
+   * - CR2-6
+     - The interface's register table, the gate table and the crossing list
+       of the revision's configuration lacked the new fields.
+     - low
+     - The interface and the specification list the new fields and
+       registers, and the revision's configuration lists the applied
+       ``split_weights``, ``w16_y`` and ``w64_y`` as qualified crossings.
+     - sign-off's crossing check of the revision
+   * - CR2-7
+     - The new flops lengthen the chains (chain 15 from 603 to 637 flops) but
+       the scan shift test compares with the base stitch's record of chain
+       lengths, and the ECO wrote none.
+     - low
+     - The ECO's scan stage writes its own record of every chain, and the
+       shift test of the routed netlist reads it.
+     - ``make compact-rev2-checks`` (scan shift through the 16 chains of the
+       routed netlist)
+   * - CR2-8
+     - The plan quoted release 1.5's measured 21.355 mW as the logic power
+       limit, while the locked limit is 25.7 mW, and its own power target had
+       no pass mark.
+     - low
+     - The specification quotes the 25.7 mW limit and sets the revision's own
+       target at 21.6 mW of logic power with ``split_weights`` at 0 and at 1.
+     - the revision's whole sign-off (power goal) and the power run with
+       ``split_weights`` 1 in ``runs/compact_rev2_eco.rst``

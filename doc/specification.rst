@@ -1405,9 +1405,10 @@ budgets, bank plan, scan chains, spare plan and every limit but the die area
 are the derivative's, and so is every latency in cycles. Its ports and the
 edge and order of every pin are the derivative's, and its sign-off compares
 them with the derivative's routed layout. The outline and the pin sites are
-its own and serve a top-level floorplan of their own. The compact takes no
-layout revision of its own and is not offered for the top level's floorplan
-revision 2. Figures in this section come from the floorplan step of the
+its own and serve a top-level floorplan of their own. The compact takes one
+layout revision of its own, per-polarization weights (*Per-polarization
+weights (compact layout revision 2)*), and is not offered for the top level's
+floorplan revision 2. Figures in this section come from the floorplan step of the
 compact's flow and from the run record of release 1.6, which names each
 build.
 
@@ -1587,6 +1588,170 @@ buffer three stages above the registers nearest to it, as in the derivative,
 so every bank is clocked ahead of every register (at SS the latest bank at
 256.3 ps), and the registers on port paths lie within 10.3 ps of their mean
 arrival at SS, against the 30 ps allowed.
+
+Per-polarization weights (compact layout revision 2)
+----------------------------------------------------
+
+Layout revision 2 of the compact outline, signed off as
+``mdm_slice_compact_rev2``, gives each polarization its own noise weights. The
+line side can lose more on one polarization than on the other, so the two
+polarizations of a channel reach the slice at different SNR, and one weight a
+format for both gives the FEC decoder mis-scaled LLRs on one of them. The
+revision is an all-layer functional ECO on the compact's routed database of
+release 1.6. Its ports, pins, outline, bank plan, clock tree, spares and every
+latency in cycles are the compact's, and every base cell keeps its place. Its
+RTL is the derivative's with the patch in ``eco/compact_rev2/``, as the RTL of
+layout revision 3 is the base's with its own patch.
+
+Function
+~~~~~~~~
+
+``WEIGHTS`` bits 23:16 (``w16_y``) and 31:24 (``w64_y``) hold the Y
+polarization's weights, while bits 7:0 and 15:8 stay the X polarization's
+(``w16`` and ``w64``). ``CONTROL`` bit 4 (``split_weights``) selects them. At 0
+every lane uses bits 15:0, as in release 1.6, whatever bits 31:16 hold. At 1
+the even lanes (X) use bits 15:0 and the odd lanes (Y) bits 31:16, and the tree
+constants of each polarization are derived from its own weights. The new
+fields are staged like the others, copied into the applied copy by ``APPLY``,
+loaded into the shadow configuration and adopted by the receive path at the
+marker beat together with the pattern, the X weights and every constant, so
+no beat is demapped with parts of two sets. They reset to zero and read back
+as written, so software of release 1.6 must write 0 to ``CONTROL`` bit 4.
+
+Registers
+~~~~~~~~~
+
+The selection is made once, at the shadow load. The shadow's Y weights load
+``w16_y`` and ``w64_y`` when the applied ``split_weights`` is 1 and ``w16`` and
+``w64`` when it is 0, so from the shadow on the Y set is a copy of the X set's
+structure, and at 0 it holds the X values. No register downstream needs the
+bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - registers added
+     - flops
+     - clock
+   * - ``pclk``
+     - staged ``w16_y``, ``w64_y`` and ``split_weights``, and their applied copy
+     - 34
+     - ``pclk``, on two leaf buffers of their own
+   * - ``clk``, shadow
+     - Y weights, 16 bits
+     - 16
+     - the shadow gate, on a leaf buffer of its own under the gate's branch
+   * - ``clk``, shadow
+     - Y constants *K*, *K2*, *K4*, *K6*, *K10* and *K12*, as wide as the X set's
+     - 88
+     - the shadow's constant gate, one cycle after the weights, on three leaf
+       buffers of their own under the gate's branch
+   * - ``clk``, receive control
+     - Y weights adopted at the marker
+     - 16
+     - a twin of the weight gate on the same enable, with a leaf buffer
+   * - ``clk``, receive control
+     - Y constants adopted one cycle after the marker
+     - 88
+     - a twin of the constant gate on the same enable, with three leaf buffers
+
+The 242 flops are all scan flops with the size and threshold of their X
+siblings. The Y constants cost copies of the four X adders (*K*, *K6*, *K10*
+and *K12* are each a sum of two shifts of a weight, while *K2* and *K4* are
+shifts alone), the shadow's selection 16 two-input multiplexers, and the
+readback 17 bits of multiplexer. Each odd lane keeps its cells and has its
+weight and constant inputs moved from the X nets to the Y nets. The X
+sources reach the lanes through multiplexers, buffers and inverters that the
+base flow sized for all ten lanes, and each of those cells that serves lanes
+of both polarizations is copied for the odd lanes with its size, while a cell
+that serves odd lanes alone moves onto the Y sources as it is. The X nets
+then keep the even lanes alone. The whole patch, with the timing ECO's
+cells, must stay within 2,500 cells added, resized and removed together. The
+run record lists the cells by kind.
+
+Floorplan and clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The new cells are placed in free sites with every base cell locked. Each new
+register starts on its X sibling and each copied cell on its original, since
+the base flow chose those places for the same loads, and the other new cells
+start at the mean of the base pins they connect. In the compact's routed
+layout of release 1.6, fill takes 12,527 um2 of the 18,896 um2 of
+standard-cell rows (66%), so detailed placement finds sites within a few
+micrometres. Fill is taken out before the placement and put back after the
+routing.
+
+Each new flop takes the gate of its X sibling, and no base leaf buffer or gate
+output takes a new load, so that every base register and bank keeps its
+``clk`` or ``pclk`` arrival within 5 ps of release 1.6's at SS and FF. The new
+flops of a gate form groups of at most 32, the tree's cluster size, ordered
+along the rows. Each group gets a leaf buffer of the master of the nearest
+leaf of that gate, driven from the branch net that feeds that leaf. The
+receive control's weight gate drives its one leaf straight from its output,
+so the Y weights there get a twin gate on the same enable and test enable.
+The receive control's Y registers launch the paths into the odd lanes, so
+both of its gates are twinned, and each twin takes ``clk`` one buffer above
+its base gate to give the Y registers back the time that the wire to their
+new leaves costs. The run record lists every new leaf buffer and gate.
+
+Scan
+~~~~
+
+The new flops of one leaf form a run of their own, ordered along the rows,
+which enters the chains after the nearest base flop of the same clock that
+has a scan successor, right at that successor's scan input, so that few
+scan paths cross leaves. The ``pclk`` runs join chain 15 and the ``clk`` runs
+the chains whose flops lie nearest, so the layout keeps 16 chains, and a
+chain grows by the runs inserted into it. The ECO's scan stage writes the
+chain lengths, and the shift test of the routed netlist reads them.
+
+ECO flow
+~~~~~~~~
+
+The ECO is a sequence of stages on the compact's routed database of release
+1.6, each saving a database or a table, driven by make
+(``make compact-rev2-eco-droute``):
+
+1. Synthesis of the changed RTL with the derivative's script and settings.
+2. Extraction (``scripts/eco_cones.py``): the changed netlist is compared
+   with the compact's routed netlist by simulation, and the logic that feeds
+   every new register and every changed output is taken back to nets that
+   the base already has. A new register whose X sibling is fed from the X
+   sources alone takes a copy of the sibling's logic. The odd lanes' pins
+   move to the Y sources, and base cells that are left without loads are
+   removed.
+3. Placement (``eco/compact_rev2/patch.tcl``): fill is removed, the new cells
+   are placed, the new flops get their leaves and scan runs, the new nets are
+   repaired for slew, capacitance and fanout and for setup on placement
+   estimates with the base cells kept, and detailed placement legalizes the
+   new cells with every base cell locked. Incremental global routing follows.
+4. A timing round at global route on the new cells and nets, with the base's
+   cells kept: setup at SS with a margin of 20 ps and hold at SS, TT and FF
+   with a margin of 5 ps, then placement of the round's cells and global
+   routing again.
+5. Incremental detailed routing of every net that gained or lost a pin
+   (``eco/compact_rev2/route.tcl``), and fill.
+6. The GDS merge and the hand-off views.
+
+What stays frozen is checked by sign-off against the compact's routed
+database of release 1.6: the ports, the pin shapes, the edge and order of
+every pin and the outline, the place of every base cell but those that the
+patch removes, and the clock tree's cells, places and sinks but the new
+flops, leaf buffers and gates. The spare clusters are not used, so the next
+change can still be made in metal only, and the spare reach check must still
+pass.
+
+Budgets
+~~~~~~~
+
+The revision keeps every limit of the compact: setup at SS and hold at SS, TT
+and FF, every port budget, the die area, logic power on the workload of at
+most 25.7 mW, static IR drop, SLVT at most 25%, latency at most 9 cycles, and
+the flow's timing within 15 ps of sign-off's by path group. Its own targets
+are setup at SS of at least +25 ps, which leaves room for a later metal-only
+change, and logic power of at most 21.6 mW with ``split_weights`` at 0 and at
+1, against release 1.6's 21.063 mW.
 
 SRAM model
 ----------
