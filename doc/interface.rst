@@ -164,11 +164,11 @@ The APB3 slave has no wait states. ``paddr[11:2]`` selects a 32-bit register and
    * - 0x000
      - ``CONTROL``
      - RW
-     - bit 0 ``rx_enable``, bit 1 ``tx_enable``, bit 2 ``rx_invert``, bit 3 ``tx_invert`` (staged; bits 2 and 3 in layout revision 3 only)
+     - bit 0 ``rx_enable``, bit 1 ``tx_enable``, bit 2 ``rx_invert``, bit 3 ``tx_invert``, bit 4 ``split_weights`` (staged; bits 2 and 3 in layout revision 3 and its derivatives only, bit 4 in the compact's layout revision 2 only)
    * - 0x004
      - ``WEIGHTS``
      - RW
-     - bits 7:0 ``w16``, bits 15:8 ``w64`` (staged, unsigned)
+     - bits 7:0 ``w16``, bits 15:8 ``w64``, bits 23:16 ``w16_y``, bits 31:24 ``w64_y`` (staged, unsigned; bits 31:16 in the compact's layout revision 2 only)
    * - 0x008
      - ``APPLY``
      - RW
@@ -312,3 +312,44 @@ the twenty 128-word banks are not visible at the ports: the drain order,
 follow the same rules in the same cycles. Software written for revision 1
 must keep ``CONTROL`` bits 2 and 3 at zero: on the derivative they read back
 as written and invert the received and transmitted Q.
+
+Compact layout revision 2
+-------------------------
+
+The compact outline's layout revision 2 (``mdm_slice_compact_rev2``) has the
+ports, pins, outline, port budgets, registers, outcomes and latencies of the
+compact outline (the derivative's), with per-polarization weights. ``WEIGHTS``
+bits 23:16 (``w16_y``) and 31:24 (``w64_y``) hold the weights of polarization
+Y, and ``CONTROL`` bit 4 (``split_weights``) selects them for the odd lanes,
+which carry Y (lane 2\ *t*\ +1 of a beat). With ``split_weights`` at 0 every
+lane is demapped with bits 15:0, exactly as on the compact of release 1.6.
+With it at 1 the even lanes use bits 15:0 and the odd lanes bits 31:16, each
+polarization with the tree constants of its own weights. The new fields are
+staged, applied and adopted with the others, reset to zero on ``presetn`` and
+read back as written.
+
+Software written for the compact of release 1.6 runs unchanged if it writes 0
+to ``CONTROL`` bit 4. Two reads differ from that release: ``WEIGHTS`` bits
+31:16 and ``CONTROL`` bit 4 return what was written, where release 1.6 reads
+zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``split_weights`` 0 with any value in ``WEIGHTS`` bits 31:16
+     - every lane uses ``w16`` and ``w64``, the LLRs of release 1.6
+   * - a write of the Y weights or of ``split_weights`` and an ``APPLY`` between
+       markers
+     - every beat up to the next marker beat uses the old set on both
+       polarizations, and that marker beat and every later one the new set
+   * - ``split_weights`` changed alone, 1 to 0 or 0 to 1
+     - as any change: the odd lanes take the new weights at the next marker
+       beat, the even lanes keep theirs
+   * - a write of ``WEIGHTS`` or ``CONTROL`` while an apply is pending
+     - taken into the staged copy, including bits 31:16 and bit 4; the
+       handshake in flight carries the applied copy
+   * - ``APPLY`` during the reload after ``rst_n`` or while an apply is pending
+     - ``pslverr`` high and refused, as for the other fields; the reload carries
+       the applied Y weights and ``split_weights``
