@@ -48,7 +48,7 @@ clock: $(BUILD)/clocked.odb
 groute: $(BUILD)/routed_global.odb
 droute: $(BUILD)/routed.odb
 gds: $(GDS)
-handoff: rev1-handoff rev2-handoff rev3-handoff fast-handoff deep-handoff compact-handoff
+handoff: rev1-handoff rev2-handoff rev3-handoff fast-handoff deep-handoff compact-handoff compact-rev2-handoff
 
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTHESIS_SCRIPT) flow/settings.tcl $(GRADE_SETTINGS) $(SDC)
 $(STAMPS)/synth: FORCE $(SYNTH_INPUTS)
@@ -75,7 +75,10 @@ $(eval $(call stage,shift,$(BUILD)/stitched.odb flow/shift_check.tcl $(COMMON) $
 $(eval $(call stage,place,$(BUILD)/stitched.odb flow/detail_place.tcl $(COMMON) $(SDC) $(REV2_SDC),$(BUILD)/placed.odb,flow/detail_place.tcl))
 $(eval $(call stage,clock,$(BUILD)/placed.odb flow/clock_tree.tcl $(COMMON) $(REV2_SDC) $(GUARD_SDC),$(BUILD)/clocked.odb,flow/clock_tree.tcl))
 $(eval $(call stage,groute,$(BUILD)/clocked.odb flow/global_route.tcl $(COMMON) $(REV2_SDC) $(GUARD_SDC),$(BUILD)/routed_global.odb,flow/global_route.tcl))
+# a layout revision made by an ECO routes its database by a stage of its own
+ifeq ($(ECO_BASE),)
 $(eval $(call stage,droute,$(BUILD)/routed_global.odb flow/detail_route.tcl $(COMMON) $(SDC),$(BUILD)/routed.odb,flow/detail_route.tcl))
+endif
 $(eval $(call stage,report,$(BUILD)/placed.odb flow/report.tcl $(COMMON) $(SDC),$(BUILD)/report/summary.txt,flow/report.tcl))
 
 # files that a stage writes beside its database, so that steps run side by
@@ -248,7 +251,7 @@ CI_JOBS := 5
 CI_THREADS := 3
 CI_ALONE_THREADS := 15
 CI_CORES = -j $(JOB_THREADS)
-CI_STEPS := fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-function signoff-deep-function \
+CI_STEPS := fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-function signoff-deep-function compact-rev2-function \
 	compact-ci-flow base-ci-flow deep-busy-half latency latency-fault fast-latency deep-latency-fault \
 	deep-latency model-check deep-model-check fast-model-check sequencer sequencer-fault deep-sequencer-fault \
 	fast-sequencer compact-design fast-sequencer-fault deep-sequencer reset-sync reset-sync-fault signoff-rev2-lock \
@@ -329,7 +332,7 @@ check-routed: $(BUILD)/routed.odb
 # the whole sign-off from a clean build, with the project's own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv), rev 3, the faster grade and
 # the derivative included
-signoff: signoff-rev1 signoff-rev2 signoff-rev3 signoff-fast signoff-deep signoff-compact
+signoff: signoff-rev1 signoff-rev2 signoff-rev3 signoff-fast signoff-deep signoff-compact signoff-compact-rev2
 
 signoff-rev1: $(GDS) rev1-handoff routed-picture check-routed port-skew port-skew-bad
 	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/route/$(DESIGN).v
@@ -361,6 +364,9 @@ include tests/deep.mk
 
 # the derivative in an outline of its own
 include flow/compact.mk
+
+# the compact's layout revision 2
+include eco/compact_rev2.mk
 
 # the number of CI steps that .ci/run starts side by side, and their threads
 .PHONY: ci-jobs ci-threads
