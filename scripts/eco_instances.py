@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Instance changes between two DEF files of one block, by kind of cell."""
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -201,6 +202,8 @@ def main():
     parser.add_argument("--limit", type=int, default=2500, help="added and moved instances outside fill")
     parser.add_argument("--report")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--clock-added", nargs="*", default=[],
+                        help="name patterns of clock cells that an ECO may add, every other clock change fails")
     args = parser.parse_args()
 
     classes = read_lef_classes(args.settings)
@@ -279,11 +282,17 @@ def main():
         failures.append(f"{counted} instances outside fill added or moved, over the limit of {args.limit}")
     if listed["macro changes"]:
         failures.append(f"macro changes: {len(listed['macro changes'])}")
-    if listed["clock cell changes"]:
-        failures.append(f"clock cell changes: {len(listed['clock cell changes'])}")
+    allowed = [row for row in listed["clock cell changes"]
+               if row.startswith("added\t") and any(fnmatch.fnmatchcase(row.split("\t")[2], pattern)
+                                                    for pattern in args.clock_added)]
+    clock_changes = len(listed["clock cell changes"]) - len(allowed)
+    if clock_changes:
+        failures.append(f"clock cell changes: {clock_changes}")
     if failures:
         fail(", ".join(failures))
-    print(f"eco instances: {counted} added or moved outside fill, within {args.limit}, no macro or clock cell change")
+    added = f", {len(allowed)} clock cells added as listed" if allowed else ""
+    print(f"eco instances: {counted} added or moved outside fill, within {args.limit}, no macro change, "
+          f"no other clock cell change{added}")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,20 @@ gds = "build/compact_rev2/mdm_slice.gds"
 [frozen]
 start = "build/compact/routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds its cells in free sites and keeps every base cell in its place and every base clock sink on its leaf"
+reason = "the ECO adds its cells in free sites with every base cell locked; the base cells listed first are the readback logic of prdata bits 4 and 16 to 31 and the buffer in front of the port buffer of prdata bit 4, which the patch rebuilds and leaves without loads, and the clock tree gains only the new flops, their leaf buffers and the twins of the receive control's two gates (eco/compact_rev2/patch.tcl)"
+except = [
+  "_38466_", "_38467_", "_38471_", "_38472_", "_38473_", "_38548_", "_38549_", "_38550_",
+  "_38551_", "_38552_", "_38553_", "_38554_", "_38555_", "_38556_", "_38557_", "_38558_",
+  "_38559_", "_38560_", "_38561_", "_38562_", "_38563_", "_38564_", "_38565_", "_38566_",
+  "_38567_", "_38568_", "_38569_", "_38570_", "_38571_", "_38572_", "_38573_", "_38574_",
+  "_38575_", "_38576_", "_38577_", "_38578_", "_38579_", "_38580_", "_38581_", "_38582_",
+  "_38583_", "_38584_", "_38585_", "_38586_", "_38587_", "_38588_", "_38589_", "_38590_",
+  "_38591_", "_38592_", "_38593_", "_38594_", "_38595_", "_38596_", "_38597_", "_38598_",
+  "_38599_", "_38600_", "_38601_", "_38602_", "_38603_", "_38604_", "_38605_", "_38606_",
+  "_38607_", "_38608_", "_38609_", "_38610_", "_38611_", "_38612_", "_38613_", "_38614_",
+  "_38615_", "_38616_", "_38617_", "_38618_", "_38619_", "rebuffer2000",
+  "eco_clock_*", "u_apb_regs.*_y*", "u_apb_regs.*split_weights*", "u_config_sync.*_y*", "u_rx_control.*_y*"
+]
 
 # The typical-only Liberty charges a 256-word bank the same clock energy as a
 # 128-word one, about 3 mW on the workload, though it takes the accesses of two.

@@ -28,6 +28,11 @@ proc mean {values} {
   return [expr {$sum / [llength $values]}]
 }
 
+# new cells take the base's form of flat names, brackets escaped
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -35,6 +40,15 @@ proc center {inst} {
 
 set base_insts [$block getInsts]
 remove_fillers
+
+# every base cell stays where it is through every step of the ECO
+set base_placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend base_placed $inst
+  }
+}
 global_route -start_incremental
 
 # objects of the base by the names that the netlist writes
@@ -80,6 +94,7 @@ set new_cells [dict create]
 set clocks [dict create]
 foreach row [read_table $patch_dir/cells.tsv] {
   lassign $row name master_name clock
+  set name [db_name $name]
   if {[regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} $master_name -> flop flavour]} {
     set master_name [dict get $scan_flops $flop]_ASAP7_75t_$flavour
   }
@@ -99,6 +114,7 @@ foreach row [read_table $patch_dir/cells.tsv] {
 }
 foreach row [read_table $patch_dir/pins.tsv] {
   lassign $row name pin net_name
+  set name [db_name $name]
   set iterm [[dict get $new_cells $name] findITerm $pin]
   if {$iterm eq "NULL"} {
     fail "no pin $pin on $name"
@@ -171,6 +187,7 @@ set places [dict create]
 set anchored [dict create]
 foreach row [read_table $patch_dir/anchors.tsv] {
   lassign $row name beside
+  set name [db_name $name]
   if {![dict exists $instances $beside]} {
     fail "no instance $beside in the base"
   }
@@ -252,9 +269,12 @@ set by_root [dict create]
 dict for {name clock} $clocks {
   dict lappend by_root $clock $name
 }
-set twin_gates {u_rx_control.u_weight_gate.u_cell u_rx_control.u_constant_gate.u_cell}
+set twin_gates {u_rx_control.u_weight_gate.u_cell u_rx_control.u_constant_gate.u_cell
+  u_config_sync.u_shadow_gate.u_cell u_config_sync.u_constant_gate.u_cell}
 set scan_groups {}
 set twins [dict create]
+set feeds [dict create]
+set clock_feed_buffer BUFx2_ASAP7_75t_L
 set leaf_report [open $out_dir/clock_leaves.txt w]
 set leaf_count 0
 dict for {clock flops} $by_root {
@@ -304,12 +324,9 @@ dict for {clock flops} $by_root {
     } else {
       set leaf_inst [$nearest getInst]
       set parent [[$leaf_inst findITerm A] getNet]
-      # the receive control's registers launch the lanes' paths: their gate
-      # gets a twin on the same enable that takes clk one buffer above the
-      # base gate, and the twin drives their leaves, which gives them back the
-      # time that the wire to the leaves costs; a gate that drives its leaf
-      # directly is twinned too, since a second load on its output would
-      # delay the base registers
+      # every gate of new flops gets a twin on the same enable, test enable
+      # and clock pin's net, and the twin drives their leaves, so that no base
+      # branch or gate output takes a new load
       set gate [driver_of $parent]
       set gate_inst ""
       if {$gate ne "" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
@@ -328,10 +345,30 @@ dict for {clock flops} $by_root {
           attach [$twin findITerm $pin] $net
           touch $net
         }
+        # the base gate's clock pin hangs on a buffer of its own, which one
+        # more gate would slow; the twin gets a small buffer beside that one
+        # on the same branch, a small share of the branch's load
         set gate_clock [[$gate_inst findITerm CLK] getNet]
-        set upper [driver_of $gate_clock]
-        if {$upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
-          set gate_clock [[[$upper getInst] findITerm A] getNet]
+        set feed [driver_of $gate_clock]
+        if {$feed ne "" && [string match BUF* [[[$feed getInst] getMaster] getName]]} {
+          set feed_inst [$feed getInst]
+          set branch [[$feed_inst findITerm A] getNet]
+          if {![dict exists $feeds [$feed_inst getName]]} {
+            set feed_name "eco_clock_feed_$leaf_count"
+            set copy [odb::dbInst_create $block [$db findMaster $clock_feed_buffer] $feed_name]
+            dict set new_cells $feed_name $copy
+            attach [$copy findITerm A] $branch
+            touch $branch
+            set feed_net [odb::dbNet_create $block "${feed_name}_net"]
+            $feed_net setSigType CLOCK
+            [$copy findITerm Y] connect $feed_net
+            lassign [center $feed_inst] fx fy
+            $copy setLocation [expr {int($fx)}] [expr {int($fy)}]
+            $copy setPlacementStatus PLACED
+            dict set feeds [$feed_inst getName] $feed_net
+            puts $leaf_report "$clock: $feed_name $clock_feed_buffer beside [$feed_inst getName], fed by [$branch getName]"
+          }
+          set gate_clock [dict get $feeds [$feed_inst getName]]
         }
         attach [$twin findITerm CLK] $gate_clock
         touch $gate_clock
@@ -552,26 +589,29 @@ foreach inst [$block getInsts] {
 report_worst_slack -max
 report_tns
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 foreach inst $base_insts {
   if {![catch {$inst getName}]} {
     $inst setDoNotTouch 0
   }
 }
+# only the round's own cells may move: every net of a cell that moves after
+# global routing must lose its wires, or the router finds stale guides
 set resized {}
-set added 0
+set round_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     dict set new_cells $name $inst
-    incr added
+    dict set round_cells $name $inst
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] && ![dict exists $new_cells $name]} {
     lappend resized $inst
   }
 }
+set added [dict size $round_cells]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $new_cells [$inst getName]] || $inst in $resized} continue
+  if {[dict exists $round_cells [$inst getName]] || $inst in $resized} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -583,8 +623,10 @@ foreach inst $locked {
 }
 check_placement
 set report [open $out_dir/resized.txt w]
-foreach inst $resized {
-  puts $report "[$inst getName]\t[dict get $masters [$inst getName]]\t[[$inst getMaster] getName]"
+foreach inst [concat $resized [dict values $round_cells]] {
+  if {$inst in $resized} {
+    puts $report "[$inst getName]\t[dict get $masters [$inst getName]]\t[[$inst getMaster] getName]"
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -606,6 +648,12 @@ foreach name [lsort [dict keys $new_cells]] {
   puts $report "$name\t[[$inst getMaster] getName]\t[format %.3f [expr {$x / 1000.0}]]\t[format %.3f [expr {$y / 1000.0}]]"
 }
 close $report
+
+foreach inst $base_placed {
+  if {![catch {$inst getName}]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max
