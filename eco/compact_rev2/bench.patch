@@ -55,7 +55,26 @@
          fill++;
 --- a/tb/mdm_slice_tb.sv
 +++ b/tb/mdm_slice_tb.sv
-@@ -199,6 +199,15 @@
+@@ -63,6 +63,9 @@
+   bit probing = 1'b0;
+ 
+   string test_name = "workload";
++  string part = "";
++  int part_index = 0;
++  longint earlier_cycles = 0;
+   real period_ns = 0.943;
+   int seed = 1;
+   int errors = 0;
+@@ -77,7 +80,7 @@
+     errors++;
+     $display("BENCH FAIL cycle %0d: %s", cycle, message);
+     if (errors >= 20) begin
+-      $display("BENCH FAIL (stopped after %0d errors)", errors);
++      $display("BENCH FAIL (stopped after %0d errors%s)", errors, part == "" ? "" : {" in part ", part});
+       $finish;
+     end
+   endfunction
+@@ -199,6 +202,15 @@
    bit tally_quadrature = 1'b0;
    int quadrature_hits[2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
  
@@ -71,7 +90,7 @@
    // stimulus helpers
  
    function automatic bit [16*MAX_LANES-1:0] random_samples();
-@@ -270,6 +279,50 @@
+@@ -270,6 +282,50 @@
      end
    endfunction
  
@@ -122,7 +141,7 @@
    // receive driver
  
    function automatic void drive_receive();
-@@ -282,6 +335,7 @@
+@@ -282,6 +338,7 @@
      if (send && idle_after_residue && last_left_residue && $urandom_range(2) == 0) send = 1'b0;
      if (send) begin
        bit ignored;
@@ -130,7 +149,7 @@
        frame = 1'b0;
        ignored = 1'b0;
  
-@@ -315,7 +369,11 @@
+@@ -315,7 +372,11 @@
        rx_valid = 1'b1;
        rx_frame = frame;
        rx_data = data;
@@ -143,7 +162,7 @@
        beats_sent++;
        last_left_residue = (rx.fill % 16) != 0;
        case (stop_mode)
-@@ -659,14 +717,17 @@
+@@ -659,14 +720,17 @@
  
    // configuration
  
@@ -168,7 +187,52 @@
      for (int n = 0; n < 8; n++) begin
        if (all || next.pattern[32*n +: 32] != staged.pattern[32*n +: 32]) begin
          apb_write(ADDRESS_PATTERN + 12'(4 * n), next.pattern[32*n +: 32]);
-@@ -957,13 +1018,13 @@
+@@ -909,7 +973,9 @@
+ 
+   // runs
+ 
+-  task automatic run_workload();
++  // The split run must make the same random draws as the plain one, so that both carry the same
++  // traffic and their power compares. Its Y weights are about 1 dB below the X weights.
++  task automatic run_workload(bit split = 1'b0);
+     settings_t setup;
+     longint beats_at;
+     longint steps_at;
+@@ -919,12 +985,21 @@
+     setup = random_settings(1'b1, 1'b1);
+     setup.w16 = 8'd24;
+     setup.w64 = 8'd40;
++    if (split) begin
++      setup.split_weights = 1'b1;
++      setup.w16_y = 8'd19;
++      setup.w64_y = 8'd32;
++    end
+     apply_settings(setup);
+     enc_run = 1'b1;
+     rx_run = 1'b1;
+     align();
+     marker_gap_min = 150;
+     marker_gap_max = 400;
++    if (split) begin
++      clear_contrast();
++      contrast_mode = CONTRAST_SPLIT;
++    end
+     run_cycles(600);
+     beats_at = rx.accepted;
+     steps_at = tx_steps;
+@@ -937,6 +1012,11 @@
+     $display("FIGURE rx_symbols_per_cycle %0.3f", real'((rx.accepted - beats_at) * lanes) / real'(window));
+     $display("FIGURE tx_symbols_per_cycle %0.3f", real'((tx_steps - steps_at) * lanes) / real'(window));
+     $display("FIGURE lanes %0d", lanes);
++    if (split) begin
++      contrast_mode = CONTRAST_NONE;
++      $display("beats whose Y lanes differ from the X weights': %0d", contrast_beats[2][1]);
++      if (contrast_beats[2][1] == 0) fail("the Y weights changed no beat");
++    end
+     if (underrun_cycles != 0) fail($sformatf("tx_valid low in %0d cycles with the encoder always valid", underrun_cycles));
+     check_status(1'b1, 1'b1, 1'b1);
+     check_underruns();
+@@ -957,13 +1037,13 @@
  
      // widths and unused bits
      apb_write(ADDRESS_CONTROL, 32'hffff_ffff);
@@ -185,7 +249,7 @@
      apb_write(ADDRESS_CONTROL, 32'h0000_0008);
      apb_expect(ADDRESS_CONTROL, 32'h0000_0008);
      apb_write(ADDRESS_CONTROL, 32'h0000_0000);
-@@ -977,9 +1038,9 @@
+@@ -977,9 +1057,9 @@
      release_apb_reset();
      apb_expect(ADDRESS_CONTROL, 32'h0000_0000);
      apb_write(ADDRESS_WEIGHTS, 32'hffff_ffff);
@@ -197,7 +261,7 @@
      for (int n = 0; n < 8; n++) begin
        apb_write(ADDRESS_PATTERN + 12'(4 * n), 32'hffff_ffff);
        apb_expect(ADDRESS_PATTERN + 12'(4 * n), 32'hffff_ffff);
-@@ -1636,6 +1697,321 @@
+@@ -1636,25 +1716,344 @@
      stop_receive(setup);
    endtask
  
@@ -518,16 +582,216 @@
 +
    // run selection
  
-   initial begin
-@@ -1667,6 +2043,11 @@
+-  initial begin
+-    longint limit_ns;
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    trace = $test$plusargs("trace");
+-    void'($urandom(seed));
+-    limit_ns = 60_000;
++  localparam longint WATCHDOG_NS = 60_000;
++
++  // a watchdog left over from an earlier part stays quiet
++  task automatic start_watchdog();
++    int watched;
++    watched = part_index;
+     fork
+       begin
+-        #(limit_ns * 1.0);
+-        fail($sformatf("watchdog after %0d ns in run %s", limit_ns, test_name));
+-        $display("BENCH FAIL");
+-        $finish;
++        #(WATCHDOG_NS * 1.0);
++        if (part_index == watched) begin
++          fail($sformatf("watchdog after %0d ns in run %s%s", WATCHDOG_NS, test_name, part == "" ? "" : {", part ", part}));
++          $display("BENCH FAIL");
++          $finish;
++        end
+       end
+     join_none
++  endtask
++
++  task automatic run_test(string name);
+     power_up();
+-    case (test_name)
++    case (name)
+       "workload": run_workload();
+       "registers": run_registers();
+       "residue": run_residue();
+@@ -1667,15 +2066,170 @@
        "rx_invert": run_rx_invert();
        "tx_invert": run_tx_invert();
        "invert_apply": run_invert_apply();
+-      default: fail($sformatf("unknown run %s", test_name));
 +      "split_ignored": run_split_ignored();
 +      "split_weights": run_split_weights();
 +      "split_marker": run_split_marker();
 +      "split_apply": run_split_apply();
 +      "split_registers": run_split_registers();
-       default: fail($sformatf("unknown run %s", test_name));
++      "split_workload": run_workload(1'b1);
++      default: fail($sformatf("unknown run %s", name));
      endcase
      run_cycles(20);
+     if (rx.expected.size() != 0) fail($sformatf("%0d LLR beats never appeared", rx.expected.size()));
+-    $display("FIGURE cycles %0d", cycle);
+-    $display("run %s: %0d LLR beats, %0d TX steps, %0d underrun cycles, %0d markers ignored while a half drained",
+-             test_name, llr_beats, tx_steps, underrun_cycles, markers_ignored);
+-    if (errors == 0) $display("BENCH PASS");
+-    else $display("BENCH FAIL (%0d errors)", errors);
++  endtask
++
++  function automatic string run_counts();
++    return $sformatf("%0d LLR beats, %0d TX steps, %0d underrun cycles, %0d markers ignored while a half drained",
++                     llr_beats, tx_steps, underrun_cycles, markers_ignored);
++  endfunction
++
++  // The polls, and with them the random draws, depend on the phase of pclk against clk. A later part
++  // therefore starts at a falling clk edge on a multiple of 10 ns, from where both clocks rise as they
++  // do from time zero. Verilator truncates $realtime to whole ns inside an expression, so it is read
++  // into a variable first.
++  task automatic wait_start_phase();
++    realtime now;
++    int waited;
++    waited = 0;
++    do begin
++      @(negedge clk);
++      now = $realtime;
++      waited++;
++    end while (longint'(now * 1000.0) % 10000 != 0 && waited < 20000);
++    if (longint'(now * 1000.0) % 10000 != 0) fail("clk never fell on a multiple of 10 ns");
++  endtask
++
++  // A later part begins as its own run does at time zero, with the bench variables at their initial
++  // values, cycle 0, $urandom seeded again and both resets asserted by power_up. The start waits past
++  // the falling clk edge, so that the draws made on that edge still belong to the part that ended.
++  task automatic restart_bench();
++    wait_start_phase();
++    #(0.1);
++
++    // lane count, errors and cycle
++    lanes = MAX_LANES;
++    probing = 1'b0;
++    errors = 0;
++    earlier_cycles += cycle;
++    cycle = 0;
++
++    // configuration copies and models
++    staged = '0;
++    applied = '0;
++    shadow = '0;
++    rx = new(MAX_LANES);
++    tx_bits = new();
++    tx_candidates.delete();
++
++    // receive driver
++    rx_run = 1'b0;
++    idle_one_in = 0;
++    idle_after_residue = 1'b0;
++    marker_request = 1'b0;
++    markers_blocked = 0;
++    marker_gap_min = 0;
++    marker_gap_max = 0;
++    marker_gap = 0;
++    beats_since_marker = 0;
++    release_markers = 0;
++    stop_mode = STOP_NONE;
++    stop_group = 0;
++    stop_partial = 1'b0;
++    stop_min_fill = 0;
++    stop_closes = 0;
++    last_left_residue = 1'b0;
++    beats_sent = 0;
++    busy_markers = 1'b0;
++    markers_ignored = 0;
++
++    // encoder driver
++    enc_run = 1'b0;
++    enc_stall_one_in = 0;
++
++    // transmit checks
++    tx_off_check = 1'b1;
++    count_underruns = 1'b0;
++    tx_started = 1'b0;
++    underrun_cycles = 0;
++    underrun_slack = 0;
++    underrun_window = 1'b0;
++    tx_steps = 0;
++    fork_open = 1'b0;
++    fork_pattern = '0;
++    tx_invert_now = 1'b0;
++    tx_invert_open = 1'b0;
++    apply_write_cycle = NEVER;
++    tx_invert_changes = 0;
++    tx_inverted_steps = 0;
++
++    // receive checks and stimulus
++    drain_index = 0;
++    llr_beats = 0;
++    drains_seen = 0;
++    quadrature_nonzero = 1'b0;
++    tally_quadrature = 1'b0;
++    quadrature_hits = '{'{0, 0, 0}, '{0, 0, 0}};
++    contrast_mode = CONTRAST_NONE;
++    contrast = '0;
++    clear_contrast();
++
++    // inputs of the design
++    rx_data = '0;
++    rx_valid = 1'b0;
++    rx_frame = 1'b0;
++    enc_data = '0;
++    enc_valid = 1'b0;
++    paddr = '0;
++    psel = 1'b0;
++    penable = 1'b0;
++    pwrite = 1'b0;
++    pwdata = '0;
++
++    part_index++;
++    void'($urandom(seed));
++    start_watchdog();
++  endtask
++
++  initial begin
++    string parts[$];
++    string failed;
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("seed=%d", seed));
++    trace = $test$plusargs("trace");
++    void'($urandom(seed));
++    start_watchdog();
++    case (test_name)
++      "inversion": parts = {"rx_invert", "tx_invert", "invert_apply"};
++      "split": parts = {"split_ignored", "split_weights", "split_marker", "split_apply", "split_registers"};
++      default: ;
++    endcase
++
++    if (parts.size() == 0) begin
++      run_test(test_name);
++      $display("FIGURE cycles %0d", cycle);
++      $display("run %s: %s", test_name, run_counts());
++      if (errors == 0) $display("BENCH PASS");
++      else $display("BENCH FAIL (%0d errors)", errors);
++    end else begin
++      // nothing is checked between the parts, and the run passes only if every part passes
++      failed = "";
++      foreach (parts[i]) begin
++        if (i > 0) restart_bench();
++        part = parts[i];
++        $display("part %s", part);
++        run_test(part);
++        checking = 1'b0;
++        if (errors == 0) begin
++          $display("part %s: %0d cycles, %s, passed", part, cycle, run_counts());
++        end else begin
++          $display("part %s: %0d cycles, %s, failed (%0d errors)", part, cycle, run_counts(), errors);
++          failed = (failed == "") ? part : {failed, ", ", part};
++        end
++      end
++      $display("FIGURE cycles %0d", earlier_cycles + cycle);
++      if (failed == "") $display("BENCH PASS");
++      else $display("BENCH FAIL (failed parts: %s)", failed);
++    end
+     $finish;
+   end
+ 

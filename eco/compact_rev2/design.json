@@ -61,14 +61,9 @@
       "+test=transmit",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=rx_invert",
-      "+test=tx_invert",
-      "+test=invert_apply",
-      "+test=split_ignored",
-      "+test=split_weights",
-      "+test=split_marker",
-      "+test=split_apply",
-      "+test=split_registers"
+      "+test=inversion",
+      "+test=split",
+      "+test=split_workload"
     ]
   },
   "spec": "doc/specification.rst",
