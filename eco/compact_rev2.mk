@@ -85,11 +85,11 @@ compact-rev2-picture: compact-rev2-handoff
 compact-rev2-clock-arrival: $(COMPACT_REV2_SRC)/applied
 	$(compact_make) $(COMPACT)/report/clock_arrival_SS.tsv $(COMPACT)/report/clock_arrival_FF.tsv
 	$(compact_rev2_make) ECO_BASE=$(COMPACT) $(COMPACT_REV2)/report/clock_arrival_SS.tsv $(COMPACT_REV2)/report/clock_arrival_FF.tsv
-	for corner in SS FF; do \
+	status=0; for corner in SS FF; do \
 	  scripts/own_check.sh compact-rev2-arrival-$$corner python3 scripts/clock_arrival_diff.py \
 	    --before $(COMPACT)/report/clock_arrival_$$corner.tsv --after $(COMPACT_REV2)/report/clock_arrival_$$corner.tsv \
-	    --limit 5 --report $(COMPACT_REV2)/report/clock_arrival_diff_$$corner.txt || exit 1; \
-	done
+	    --limit 5 --report $(COMPACT_REV2)/report/clock_arrival_diff_$$corner.txt || status=1; \
+	done; exit $$status
 
 # the revision against its targets on the routed netlist and DEF: cells
 # changed, floorplan and threshold share, port registers, spare reach, latency

@@ -1,6 +1,11 @@
 include = "signoff/mdm_slice_compact.limits.toml"
 design = "eco/compact_rev2/design.json"
 
+# the power run's workload: -D workload=split_workload measures it with
+# split_weights at 1
+[vars]
+workload = "workload"
+
 [files]
 synth = "build/compact_rev2/synth/mdm_slice.v"
 def = "build/compact_rev2/routed.def"
@@ -33,7 +38,7 @@ except = [
 # the requirements assume for the buffers lands on the ten banks.
 [power]
 macro_mw = { fakeram_256x64 = 3.02 }
-workload = "test=workload"
+workload = "test=$workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 

@@ -275,6 +275,7 @@ set scan_groups {}
 set twins [dict create]
 set feeds [dict create]
 set clock_feed_buffer BUFx2_ASAP7_75t_L
+set strong_leaf_buffer BUFx8_ASAP7_75t_L
 set leaf_report [open $out_dir/clock_leaves.txt w]
 set leaf_count 0
 dict for {clock flops} $by_root {
@@ -382,7 +383,13 @@ dict for {clock flops} $by_root {
         puts $leaf_report "$clock: $twin_name [[$gate_inst getMaster] getName] beside [$gate_inst getName], on [$gate_clock getName]"
       }
       set buffer_name "eco_clock_leaf_$leaf_count"
-      set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $buffer_name]
+      # a leaf of more than 16 flops takes the stronger leaf buffer of the
+      # compact's tree, to keep the clock slew of its flops under 60 ps
+      set leaf_master [$leaf_inst getMaster]
+      if {[llength $members] > 16} {
+        set leaf_master [$db findMaster $strong_leaf_buffer]
+      }
+      set buffer [odb::dbInst_create $block $leaf_master $buffer_name]
       dict set new_cells $buffer_name $buffer
       incr leaf_count
       [$buffer findITerm A] connect $parent
@@ -392,7 +399,7 @@ dict for {clock flops} $by_root {
       $buffer setLocation [expr {int($x)}] [expr {int($y)}]
       $buffer setPlacementStatus PLACED
       touch $parent
-      puts $leaf_report "$clock: $buffer_name [[$leaf_inst getMaster] getName] beside [$leaf_inst getName], fed by [$parent getName], [llength $members] flops"
+      puts $leaf_report "$clock: $buffer_name [$leaf_master getName] beside [$leaf_inst getName], fed by [$parent getName], [llength $members] flops"
     }
     foreach name $members {
       [[dict get $new_cells $name] findITerm CLK] connect $leaf_net
