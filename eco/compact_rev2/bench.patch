@@ -261,7 +261,7 @@
      for (int n = 0; n < 8; n++) begin
        apb_write(ADDRESS_PATTERN + 12'(4 * n), 32'hffff_ffff);
        apb_expect(ADDRESS_PATTERN + 12'(4 * n), 32'hffff_ffff);
-@@ -1636,25 +1716,344 @@
+@@ -1636,46 +1716,668 @@
      stop_receive(setup);
    endtask
  
@@ -580,64 +580,199 @@
 +    applied = '0;
 +  endtask
 +
++  // test processes
++
++  // Every test task is called only from its process below. Verilator inlines a task into its
++  // caller, and a dispatch that called them all became one coroutine that gcc needed over 20
++  // minutes to compile (no_inline_task is refused, because the tasks use module variables). The
++  // processes draw from one $urandom stream, so the dispatch starts one at a time and waits for
++  // its end.
++  typedef enum {
++    TEST_NONE, TEST_WORKLOAD, TEST_SPLIT_WORKLOAD, TEST_REGISTERS, TEST_RESIDUE, TEST_FRAMES,
++    TEST_CLOSE, TEST_APPLY, TEST_TRANSMIT, TEST_CORE_RESET, TEST_APB_RESET, TEST_RX_INVERT,
++    TEST_TX_INVERT, TEST_INVERT_APPLY, TEST_SPLIT_IGNORED, TEST_SPLIT_WEIGHTS, TEST_SPLIT_MARKER,
++    TEST_SPLIT_APPLY, TEST_SPLIT_REGISTERS, TEST_UNKNOWN
++  } test_t;
++  test_t started = TEST_NONE;
++  bit ended = 1'b0;
++
++  task automatic end_test();
++    run_cycles(20);
++    if (rx.expected.size() != 0) fail($sformatf("%0d LLR beats never appeared", rx.expected.size()));
++    ended = 1'b1;
++  endtask
++
++  initial begin
++    wait (started inside {TEST_WORKLOAD, TEST_SPLIT_WORKLOAD});
++    power_up();
++    run_workload(started == TEST_SPLIT_WORKLOAD);
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_REGISTERS);
++    power_up();
++    run_registers();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_RESIDUE);
++    power_up();
++    run_residue();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_FRAMES);
++    power_up();
++    run_frames();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_CLOSE);
++    power_up();
++    run_close();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_APPLY);
++    power_up();
++    run_apply();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_TRANSMIT);
++    power_up();
++    run_transmit();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_CORE_RESET);
++    power_up();
++    run_core_reset();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_APB_RESET);
++    power_up();
++    run_apb_reset();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_RX_INVERT);
++    power_up();
++    run_rx_invert();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_TX_INVERT);
++    power_up();
++    run_tx_invert();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_INVERT_APPLY);
++    power_up();
++    run_invert_apply();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_SPLIT_IGNORED);
++    power_up();
++    run_split_ignored();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_SPLIT_WEIGHTS);
++    power_up();
++    run_split_weights();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_SPLIT_MARKER);
++    power_up();
++    run_split_marker();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_SPLIT_APPLY);
++    power_up();
++    run_split_apply();
++    end_test();
++  end
++
++  initial begin
++    wait (started == TEST_SPLIT_REGISTERS);
++    power_up();
++    run_split_registers();
++    end_test();
++  end
++
++  // an unknown name fails after the power-up
++  initial begin
++    wait (started == TEST_UNKNOWN);
++    power_up();
++    fail($sformatf("unknown run %s", test_name));
++    end_test();
++  end
++
    // run selection
  
--  initial begin
--    longint limit_ns;
--    void'($value$plusargs("test=%s", test_name));
--    void'($value$plusargs("seed=%d", seed));
--    trace = $test$plusargs("trace");
--    void'($urandom(seed));
--    limit_ns = 60_000;
 +  localparam longint WATCHDOG_NS = 60_000;
 +
 +  // a watchdog left over from an earlier part stays quiet
 +  task automatic start_watchdog();
 +    int watched;
 +    watched = part_index;
-     fork
-       begin
--        #(limit_ns * 1.0);
--        fail($sformatf("watchdog after %0d ns in run %s", limit_ns, test_name));
--        $display("BENCH FAIL");
--        $finish;
++    fork
++      begin
 +        #(WATCHDOG_NS * 1.0);
 +        if (part_index == watched) begin
 +          fail($sformatf("watchdog after %0d ns in run %s%s", WATCHDOG_NS, test_name, part == "" ? "" : {", part ", part}));
 +          $display("BENCH FAIL");
 +          $finish;
 +        end
-       end
-     join_none
++      end
++    join_none
 +  endtask
 +
 +  task automatic run_test(string name);
-     power_up();
--    case (test_name)
 +    case (name)
-       "workload": run_workload();
-       "registers": run_registers();
-       "residue": run_residue();
-@@ -1667,15 +2066,170 @@
-       "rx_invert": run_rx_invert();
-       "tx_invert": run_tx_invert();
-       "invert_apply": run_invert_apply();
--      default: fail($sformatf("unknown run %s", test_name));
-+      "split_ignored": run_split_ignored();
-+      "split_weights": run_split_weights();
-+      "split_marker": run_split_marker();
-+      "split_apply": run_split_apply();
-+      "split_registers": run_split_registers();
-+      "split_workload": run_workload(1'b1);
-+      default: fail($sformatf("unknown run %s", name));
-     endcase
-     run_cycles(20);
-     if (rx.expected.size() != 0) fail($sformatf("%0d LLR beats never appeared", rx.expected.size()));
--    $display("FIGURE cycles %0d", cycle);
--    $display("run %s: %0d LLR beats, %0d TX steps, %0d underrun cycles, %0d markers ignored while a half drained",
--             test_name, llr_beats, tx_steps, underrun_cycles, markers_ignored);
--    if (errors == 0) $display("BENCH PASS");
--    else $display("BENCH FAIL (%0d errors)", errors);
++      "workload": started = TEST_WORKLOAD;
++      "split_workload": started = TEST_SPLIT_WORKLOAD;
++      "registers": started = TEST_REGISTERS;
++      "residue": started = TEST_RESIDUE;
++      "frames": started = TEST_FRAMES;
++      "close": started = TEST_CLOSE;
++      "apply": started = TEST_APPLY;
++      "transmit": started = TEST_TRANSMIT;
++      "core_reset": started = TEST_CORE_RESET;
++      "apb_reset": started = TEST_APB_RESET;
++      "rx_invert": started = TEST_RX_INVERT;
++      "tx_invert": started = TEST_TX_INVERT;
++      "invert_apply": started = TEST_INVERT_APPLY;
++      "split_ignored": started = TEST_SPLIT_IGNORED;
++      "split_weights": started = TEST_SPLIT_WEIGHTS;
++      "split_marker": started = TEST_SPLIT_MARKER;
++      "split_apply": started = TEST_SPLIT_APPLY;
++      "split_registers": started = TEST_SPLIT_REGISTERS;
++      default: started = TEST_UNKNOWN;
++    endcase
++    wait (ended);
++    ended = 1'b0;
 +  endtask
 +
 +  function automatic string run_counts();
@@ -752,19 +887,50 @@
 +    start_watchdog();
 +  endtask
 +
-+  initial begin
+   initial begin
+-    longint limit_ns;
 +    string parts[$];
 +    string failed;
-+    void'($value$plusargs("test=%s", test_name));
-+    void'($value$plusargs("seed=%d", seed));
-+    trace = $test$plusargs("trace");
-+    void'($urandom(seed));
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     trace = $test$plusargs("trace");
+     void'($urandom(seed));
+-    limit_ns = 60_000;
+-    fork
+-      begin
+-        #(limit_ns * 1.0);
+-        fail($sformatf("watchdog after %0d ns in run %s", limit_ns, test_name));
+-        $display("BENCH FAIL");
+-        $finish;
+-      end
+-    join_none
+-    power_up();
 +    start_watchdog();
-+    case (test_name)
+     case (test_name)
+-      "workload": run_workload();
+-      "registers": run_registers();
+-      "residue": run_residue();
+-      "frames": run_frames();
+-      "close": run_close();
+-      "apply": run_apply();
+-      "transmit": run_transmit();
+-      "core_reset": run_core_reset();
+-      "apb_reset": run_apb_reset();
+-      "rx_invert": run_rx_invert();
+-      "tx_invert": run_tx_invert();
+-      "invert_apply": run_invert_apply();
+-      default: fail($sformatf("unknown run %s", test_name));
 +      "inversion": parts = {"rx_invert", "tx_invert", "invert_apply"};
 +      "split": parts = {"split_ignored", "split_weights", "split_marker", "split_apply", "split_registers"};
 +      default: ;
-+    endcase
+     endcase
+-    run_cycles(20);
+-    if (rx.expected.size() != 0) fail($sformatf("%0d LLR beats never appeared", rx.expected.size()));
+-    $display("FIGURE cycles %0d", cycle);
+-    $display("run %s: %0d LLR beats, %0d TX steps, %0d underrun cycles, %0d markers ignored while a half drained",
+-             test_name, llr_beats, tx_steps, underrun_cycles, markers_ignored);
+-    if (errors == 0) $display("BENCH PASS");
+-    else $display("BENCH FAIL (%0d errors)", errors);
 +
 +    if (parts.size() == 0) begin
 +      run_test(test_name);
