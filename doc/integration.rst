@@ -378,6 +378,79 @@ same way. ``make compact-handoff`` writes its views to
 SS, TT and FF, SPEF and SDC for the functional and shift modes, the same set
 as rev 1's.
 
+Compact layout revision 2
+-------------------------
+
+The compact's layout revision 2 (``mdm_slice_compact_rev2``) adds
+per-polarization noise weights (*mdm_slice interface*, *Compact layout
+revision 2*) to the compact outline as an all-layer ECO on its routed
+database of release 1.6. Its LEF, pins, pin order, outline, banks, ports,
+port budgets, clocks, modes and latencies are the compact's, so it drops into
+the compact's place in the top-level floorplan: its hand-off LEF
+(``build/compact_rev2/handoff/mdm_slice.lef``) is byte for byte the one of
+the compact's routed layout of release 1.6.
+The top cell keeps the name ``mdm_slice``. Software of release 1.6 must
+write 0 to ``CONTROL`` bit 4. The figures below come from the revision's
+whole sign-off and its own checks (``runs/compact_rev2_eco.rst``).
+
+Power
+~~~~~
+
+POWER_TEXT
+
+Clock latency and timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delays are taken as for the compact (``make
+compact-rev2-clock-summary``). The 242 new registers are in the counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - mean
+     - earliest to latest
+     - spread
+   * - ``clk``, 6,265 registers
+     - SS
+     - 298.7 ps
+     - 286.1 to 322.9 ps
+     - 36.7 ps
+   * - ``clk``, 6,265 registers
+     - TT
+     - 216.5 ps
+     - 206.2 to 228.7 ps
+     - 22.4 ps
+   * - ``clk``, 6,265 registers
+     - FF
+     - 170.7 ps
+     - 160.6 to 180.2 ps
+     - 19.6 ps
+   * - ``clk``, 10 SRAM clock pins
+     - SS / TT / FF
+     - 221.1 / 162.2 / 129.7 ps
+     - 163.4 to 257.6 ps at SS
+     - 94.2 ps at SS
+   * - ``pclk``, 639 registers
+     - SS / TT / FF
+     - 117.7 / 87.0 / 69.8 ps
+     - 114.9 to 120.4 ps at SS
+     - 5.5 ps at SS
+
+Against release 1.6's compact, every base register's ``clk`` arrival moved
+by +1.2 to +7.6 ps at SS (457 of 6,662 registers by more than 5 ps) and by
++0.6 to +4.6 ps at FF, every bank's by at most +3.9 ps. TIMING_TEXT
+
+Building
+~~~~~~~~
+
+``make compact-rev2-eco-droute`` builds the revision's routed database in
+``build/compact_rev2/`` from the compact's routed database, which it builds
+first. ``make compact-rev2-handoff`` writes its views to
+``build/compact_rev2/handoff/``, the same set as the compact's, with the
+ECO's scripts, patches and cell lists in ``handoff/eco/``.
+
 Building each revision
 ----------------------
 

@@ -1641,12 +1641,12 @@ bit.
    * - ``clk``, shadow
      - Y weights, 16 bits
      - 16
-     - the shadow gate, on a leaf buffer of its own under the gate's branch
+     - a twin of the shadow gate on the same enable, with a leaf buffer
    * - ``clk``, shadow
      - Y constants *K*, *K2*, *K4*, *K6*, *K10* and *K12*, as wide as the X set's
      - 88
-     - the shadow's constant gate, one cycle after the weights, on three leaf
-       buffers of their own under the gate's branch
+     - a twin of the shadow's constant gate, one cycle after the weights, with
+       three leaf buffers
    * - ``clk``, receive control
      - Y weights adopted at the marker
      - 16
@@ -1682,18 +1682,19 @@ standard-cell rows (66%), so detailed placement finds sites within a few
 micrometres. Fill is taken out before the placement and put back after the
 routing.
 
-Each new flop takes the gate of its X sibling, and no base leaf buffer or gate
+Each new flop is gated as its X sibling, and no base leaf buffer or gate
 output takes a new load, so that every base register and bank keeps its
-``clk`` or ``pclk`` arrival within 5 ps of release 1.6's at SS and FF. The new
-flops of a gate form groups of at most 32, the tree's cluster size, ordered
-along the rows. Each group gets a leaf buffer of the master of the nearest
-leaf of that gate, driven from the branch net that feeds that leaf. The
-receive control's weight gate drives its one leaf straight from its output,
-so the Y weights there get a twin gate on the same enable and test enable.
-The receive control's Y registers launch the paths into the odd lanes, so
-both of its gates are twinned, and each twin takes ``clk`` one buffer above
-its base gate to give the Y registers back the time that the wire to their
-new leaves costs. The run record lists every new leaf buffer and gate.
+``clk`` or ``pclk`` arrival within 5 ps of release 1.6's at SS and FF. Every
+gate of new flops gets a twin on the same enable and test enable, and the
+twin drives the new flops' leaves. A base gate's clock pin hangs on a buffer
+that drives one or two gates, which one more gate would slow, so the twin
+takes ``clk`` from a small buffer of its own beside that buffer, on the same
+branch. The new flops of a gate form groups of at most 32, the tree's
+cluster size, ordered along the rows, and each group gets a leaf buffer
+(``BUFx8`` for more than 16 flops, else the master of the gate's nearest
+leaf). The new ``pclk`` flops get two leaf buffers on the ``pclk`` branch.
+The run record lists every new gate and buffer, and the arrival that the
+base registers keep.
 
 Scan
 ~~~~
@@ -1728,17 +1729,19 @@ The ECO is a sequence of stages on the compact's routed database of release
    new cells with every base cell locked. Incremental global routing follows.
 4. A timing round at global route on the new cells and nets, with the base's
    cells kept: setup at SS with a margin of 20 ps and hold at SS, TT and FF
-   with a margin of 5 ps, then placement of the round's cells and global
+   with a margin of 10 ps, then placement of the round's cells and global
    routing again.
 5. Incremental detailed routing of every net that gained or lost a pin
    (``eco/compact_rev2/route.tcl``), and fill.
 6. The GDS merge and the hand-off views.
 
-What stays frozen is checked by sign-off against the compact's routed
-database of release 1.6: the ports, the pin shapes, the edge and order of
-every pin and the outline, the place of every base cell but those that the
-patch removes, and the clock tree's cells, places and sinks but the new
-flops, leaf buffers and gates. The spare clusters are not used, so the next
+Every base cell is locked through every stage, and only the timing round's
+own cells are placed after the first global routing, so that no net keeps a
+stale global route. What stays frozen is checked by sign-off against the
+compact's routed database of release 1.6: the ports, the pin shapes, the
+edge and order of every pin and the outline, the place of every base cell
+but those that the patch removes, and the clock tree's cells, places and
+sinks but the new flops, leaf buffers and gates. The spare clusters are not used, so the next
 change can still be made in metal only, and the spare reach check must still
 pass.
 

@@ -130,3 +130,13 @@ compact-rev2-timing-compare: compact-rev2-handoff
 	  scripts/run_stage.sh $(COMPACT_REV2)/logs flow_timing $(PLACE_ROUTE) scripts/flow_timing.tcl
 	scripts/own_check.sh compact-rev2-timing-compare python3 scripts/timing_compare.py --flow $(COMPACT_REV2)/report/flow_timing.tsv \
 	  --signoff $(COMPACT_REV2_TIMING_REPORT) --limit $(TIMING_COMPARE_LIMIT) --report $(COMPACT_REV2)/report/timing_compare.txt
+
+# clock arrival at every register and bank clock pin of the revision, at SS,
+# TT and FF, for the integration notes
+.PHONY: compact-rev2-clock-summary
+compact-rev2-clock-summary: compact-rev2-handoff
+	$(compact_rev2_make) ECO_BASE=$(COMPACT) $(COMPACT_REV2)/report/clock_arrival_SS.tsv \
+	  $(COMPACT_REV2)/report/clock_arrival_TT.tsv $(COMPACT_REV2)/report/clock_arrival_FF.tsv
+	python3 scripts/clock_arrival_summary.py $(COMPACT_REV2)/report/clock_arrival_SS.tsv \
+	  $(COMPACT_REV2)/report/clock_arrival_TT.tsv $(COMPACT_REV2)/report/clock_arrival_FF.tsv \
+	  | tee $(COMPACT_REV2)/report/clock_arrival_summary.txt

@@ -618,6 +618,34 @@ The register setup groups end on different paths: the flow's worst is
 ``g_lane[3]`` ``magnitude_q64[3]`` to ``llr[17]``, sign-off's ``g_lane[3]``
 ``low_q64[1]`` to ``triple_q64[16]``.
 
+Static IR drop of release 1.6
+-----------------------------
+
+The compact's static IR drop rose from 0.80% in release 1.5 to 1.00% in
+release 1.6. The rise is local and comes from where the new tree leaves its
+strongest buffers, not from the grid, which is not a fault. The two releases'
+routed power grids are identical, both drop runs use the same 18 M8 supply
+pins and layer resistances, and the workload power is 81.2 against 81.4 mW.
+In sign-off's drop report of the release 1.6 run the worst point is 6.98 mV
+at (184.41, 130.14) um on the M1 ground rail under ``clkbuf_macro_1``, a
+``BUFx12`` at 19.0 uW, the same cell and power as in release 1.5, in the
+sixth row from the core's top at the east end of group 0's channel. Release
+1.6 leaves it where the clock tree script puts it, 0.5 um outside its bank's
+halo, while in release 1.5 placement had moved it 3.24 um west to 0.5 um from
+the rail's via stack to M5, where it read 4.87 mV. The 12 um channel has two
+M5 ground straps (x = 175.26 and 180.66 um), so the rail runs 4.7 um past the
+last stack to the halo, and sign-off's current file of that run puts 21 uA
+of the buffer's current on that stretch: at 28 ohm/um that is the 2.2 mV by
+which the drop climbs from 4.74 mV at the stack. ``clkbuf_macro_3``, ``_5``
+and ``_7`` stand 2.8 to 3.8 um from their stacks in the same way, and such
+buffers are four of the five worst points of release 1.6, while the drop at
+the 60,354 cells that kept their place changed by a median of -0.002 mV. No
+cell or row lacks its supply: sign-off's grid check of both runs cuts off no
+pin or shape, and both drop logs find every shape connected. 1.00% is within
+the 3% limit, so nothing is changed; the bank clock buffers could stand over
+the nearest stack, or the channels could take an M5 strap pair at each halo
+edge, should a later revision need the margin.
+
 Not run
 -------
 

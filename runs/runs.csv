@@ -61,3 +61,19 @@ compact-trial-leaves_cluster32,10,compact clock tree trial leaves_cluster32 to g
 compact-trial-released_cluster32,10,compact clock tree trial released_cluster32 to global route (flow slack; overflow of the first routes),20.8,0.0,8.1,402,not routed,6305.3,43739,49.6,not recorded,compact_layout.rst
 compact-tree-groute,10,compact kept tree of release 1.6 to global route (flow slack; overflow of the first routes),20.2,0.0,8.1,640,not routed,6241.8,43039,49.3,not recorded,compact_layout.rst
 compact-tree-signoff,10,compact kept tree of release 1.6: whole sign-off of its routed layout (sign-off slack; hold at FF),34.7,0.0,7.7,640,0,6241.8,43039,not recorded,8.3,compact_layout.rst
+compact-rev2-round-1,10,compact rev 2 ECO round 1 to global route after its timing round (flow slack),-90.9,not recorded,-80.0,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-2,10,compact rev 2 ECO round 2 to global route after its timing round (flow slack),-14.6,not recorded,8.1,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-3,10,compact rev 2 ECO round 3 to global route after its timing round (flow slack),-14.5,not recorded,8.1,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-4,10,compact rev 2 ECO round 4 to global route after its timing round (flow slack),-29.6,-469.7,8.1,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-5,10,compact rev 2 ECO round 5 to global route after its timing round (flow slack),-14.7,-65.4,8.1,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-6,10,compact rev 2 ECO round 6 to global route after its timing round (flow slack),2.2,0.0,8.1,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-7,10,compact rev 2 ECO round 7 to global route after its timing round (flow slack),2.1,0.0,8.1,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-8,10,compact rev 2 ECO round 8 to global route after its timing round (flow slack),-8.9,-17.8,8.1,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-9,10,compact rev 2 ECO round 9 to global route after its timing round (flow slack),-5.2,-10.4,8.1,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-10,10,compact rev 2 ECO round 10 to global route after its timing round (flow slack),30.4,0.0,8.1,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-11,10,compact rev 2 ECO round 11 to global route after its timing round (flow slack),29.1,0.0,10.0,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-12,10,compact rev 2 ECO round 12 to global route after its timing round (flow slack),26.7,0.0,10.0,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-13,10,compact rev 2 ECO round 13 to global route after its timing round (flow slack),29.4,0.0,10.0,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-14,10,compact rev 2 ECO round 14 to global route after its timing round (flow slack),-96.9,not recorded,10.0,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-15,10,compact rev 2 ECO round 15 to global route after its timing round (flow slack),29.9,0.0,10.0,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+compact-rev2-round-16,10,compact rev 2 ECO round 16 to global route after its timing round (flow slack),27.2,0.0,10.0,not recorded,0,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst

@@ -43,6 +43,28 @@ mdm_slice_compact,synth_cells,35433
 mdm_slice_compact,timed_endpoints,28620
 mdm_slice_compact,tx_symbols_per_lane,1
 mdm_slice_compact,wire_length_um,284324
+mdm_slice_compact_rev2,bench_cycles,4324
+mdm_slice_compact_rev2,bench_lanes,10
+mdm_slice_compact_rev2,bench_rx_symbols_per_cycle,10
+mdm_slice_compact_rev2,bench_steady_from_ns,1583.6
+mdm_slice_compact_rev2,bench_steady_to_ns,3849.2
+mdm_slice_compact_rev2,bench_tx_symbols_per_cycle,10
+mdm_slice_compact_rev2,cell_area_um2,6479.82
+mdm_slice_compact_rev2,core_area_um2,27209.8
+mdm_slice_compact_rev2,die_area_um2,28695.3
+mdm_slice_compact_rev2,excepted_endpoints,1276
+mdm_slice_compact_rev2,exceptions,14
+mdm_slice_compact_rev2,hold_slack_ns,0.008922
+mdm_slice_compact_rev2,logic_power_mw,21.2535
+mdm_slice_compact_rev2,max_delays_ns,1.943
+mdm_slice_compact_rev2,period_ns,0.943
+mdm_slice_compact_rev2,power_mw,81.343
+mdm_slice_compact_rev2,rx_symbols_per_lane,1
+mdm_slice_compact_rev2,setup_slack_ns,0.037723
+mdm_slice_compact_rev2,synth_cells,35237
+mdm_slice_compact_rev2,timed_endpoints,29536
+mdm_slice_compact_rev2,tx_symbols_per_lane,1
+mdm_slice_compact_rev2,wire_length_um,316023
 mdm_slice_deep,bench_cycles,4324
 mdm_slice_deep,bench_lanes,10
 mdm_slice_deep,bench_rx_symbols_per_cycle,10
