@@ -530,10 +530,13 @@ release.
      - The Y registers are placed beside their X siblings. Each group of new
        flops gets a leaf buffer of its own with the master of the nearest
        leaf, driven from the branch net under its gate and never from a gate
-       output. The receive control's weight and constant gates get twins on
-       the same enable and test enable, so no base leaf or gate output takes
-       a new load (*Per-polarization weights (compact layout revision 2)*,
-       *Floorplan and clocks*).
+       output. Every gate of new flops gets a twin on the same enable and
+       test enable, clocked from a small buffer beside the base gate's own,
+       so no base leaf or gate output takes a new load (*Per-polarization
+       weights (compact layout revision 2)*, *Floorplan and clocks*). The
+       routed result keeps every register within 4.6 ps at FF and every bank
+       within 3.9 ps, and 457 registers move by 5 to 7.6 ps at SS, where the
+       router rebuilds the branch that feeds the twins' buffers.
      - ``make compact-rev2-clock-arrival`` (every base register and bank
        within 5 ps of release 1.6 at SS and FF) and the revision's
        ``[frozen]`` clock tree check in ``signoff/mdm_slice_compact_rev2.toml``
@@ -543,11 +546,9 @@ release.
        release 1.6) lose 24.9 ps to the loaded leaves of CR2-1, so setup at
        SS falls below the revision's +25 ps target.
      - high
-     - The clock arrangement of CR2-1. The twins of the receive control's
-       gates take ``clk`` one buffer above the base gates, which gives the Y
-       registers back the time that their leaf's wire costs, and the odd
-       lanes' sources are copies of the X sources' multiplexers and buffers
-       with the base's sizes.
+     - The clock arrangement of CR2-1, and the odd lanes' sources as copies
+       of the X sources' multiplexers, buffers and adders with the base's
+       sizes. Setup at SS is +37.7 ps.
      - the revision's whole sign-off (setup at SS) and its ECO rounds in
        ``runs/compact_rev2_eco.rst``
    * - CR2-3

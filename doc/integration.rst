@@ -396,7 +396,12 @@ whole sign-off and its own checks (``runs/compact_rev2_eco.rst``).
 Power
 ~~~~~
 
-POWER_TEXT
+On the bench's workload at TT and 1.06 GHz the revision takes 81.34 mW with
+``split_weights`` at 0 and 81.24 mW at 1: 21.25 and 21.15 mW in logic,
+registers and the clock tree (3.28 mW of it the clock network), against
+21.06 mW for the compact of release 1.6, and 60.09 mW counted for the ten
+banks at 6 mW each. The static IR drop is 1.00% (6.98 mV), against 3% a
+rail. The SRAM figures, the totals and the drop are estimates.
 
 Clock latency and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,7 +445,10 @@ compact-rev2-clock-summary``). The 242 new registers are in the counts.
 
 Against release 1.6's compact, every base register's ``clk`` arrival moved
 by +1.2 to +7.6 ps at SS (457 of 6,662 registers by more than 5 ps) and by
-+0.6 to +4.6 ps at FF, every bank's by at most +3.9 ps. TIMING_TEXT
++0.6 to +4.6 ps at FF, every bank's by at most +3.9 ps. Every port register lies within 12.6 ps of the
+mean arrival at SS (limit 30 ps), and every port budget of the compact is
+met. Setup slack is +37.7 ps at SS, the worst output path +157.5 ps
+(``tx_data[15]``), and hold slack +23.1, +15.7 and +8.9 ps at SS, TT and FF.
 
 Building
 ~~~~~~~~
