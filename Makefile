@@ -241,7 +241,8 @@ rev2-checks: $(REV2_CHECKS)
 # (JOB_THREADS), so CI_JOBS x CI_THREADS stays within the machine's 15 cores.
 # Make starts ready steps in the order listed and puts a step that waits for a
 # prerequisite behind all of them, so the rev 3 sources, which most steps
-# read, are made first and then taken as they are (-o), and each level's flow
+# read, and the compact's revision 2 sources are made first and then taken
+# as they are (-o), and each level's flow
 # is one step that runs its own stages in a make of its own. The steps are
 # listed longest first, by their lengths in the CI runs recorded in
 # tests/README.rst. The base's bench step runs alone before them, on all the
@@ -251,7 +252,7 @@ CI_JOBS := 5
 CI_THREADS := 3
 CI_ALONE_THREADS := 15
 CI_CORES = -j $(JOB_THREADS)
-CI_STEPS := fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-function signoff-deep-function compact-rev2-function \
+CI_STEPS := compact-rev2-function fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-function signoff-deep-function \
 	compact-ci-flow base-ci-flow deep-busy-half latency latency-fault fast-latency deep-latency-fault \
 	deep-latency model-check deep-model-check fast-model-check sequencer sequencer-fault deep-sequencer-fault \
 	fast-sequencer compact-design fast-sequencer-fault deep-sequencer reset-sync reset-sync-fault signoff-rev2-lock \
@@ -263,9 +264,9 @@ CI_STEPS := fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-functio
 # end means every step passed
 .PHONY: ci-steps base-ci-flow
 ci:
-	$(MAKE) --no-print-directory rev3-src
+	$(MAKE) --no-print-directory rev3-src compact-rev2-src
 	$(MAKE) --no-print-directory signoff-bench JOB_THREADS=$(CI_ALONE_THREADS)
-	$(MAKE) --no-print-directory -o $(REV3_SRC)/applied ci-steps
+	$(MAKE) --no-print-directory -o $(REV3_SRC)/applied -o $(COMPACT_REV2_SRC)/applied ci-steps
 	@echo "ci: the base's bench step alone and $(words $(CI_STEPS)) steps side by side passed, 0 failed"
 ci-steps: $(CI_STEPS)
 
