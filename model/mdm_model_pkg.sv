@@ -290,9 +290,9 @@ package mdm_model_pkg;
       return other;
     endfunction
 
-    // a step adopts the shadow pattern when it begins at or wraps past slot 0
+    // a step adopts the shadow pattern when it begins at slot 0
     function bit adopts(int lanes);
-      return slot == 0 || slot + lanes / 2 > SLOTS;
+      return slot == 0;
     endfunction
 
     function int step_bits(int lanes);

@@ -1258,6 +1258,21 @@ module mdm_slice_tb;
     enc_stall_one_in = 0;
     run_cycles(600);
     check_underruns();
+
+    // a pattern applied after the enable and before the first step, which takes it
+    enc_run = 1'b0;
+    setup.tx_enable = 1'b0;
+    apply_settings(setup);
+    run_cycles(300);
+    setup.tx_enable = 1'b1;
+    apply_settings(setup);
+    run_cycles(200);
+    setup.pattern = random_pattern();
+    apply_settings(setup);
+    run_cycles(50);
+    enc_run = 1'b1;
+    run_cycles(1500);
+    check_underruns();
   endtask
 
   task automatic run_core_reset();

@@ -34,6 +34,7 @@ module slot_sequencer #(
   logic [6:0] position_stepped;
   logic       wrap_due;
   logic       wrap_adopt;
+  logic       wait_reload;
 
   always_ff @(posedge clk) begin
     if (reset || restart) begin
@@ -49,9 +50,9 @@ module slot_sequencer #(
   logic [255:0] adopted;
 
   // The copy also loads while a wrap is due and the step has not come, which is
-  // harmless because only a step away from the wrap reads it. That keeps the late
-  // step out of the gate's enable.
-  assign pattern_load = reset || restart || wrap_due;
+  // harmless because only a step away from the wrap reads it. A step at slot 0
+  // that waits takes the shadow pattern again in each cycle, with the copy.
+  assign pattern_load = reset || restart || wrap_due || wait_reload;
 
   clock_gate u_pattern_gate (
     .clk         (clk),
@@ -104,53 +105,23 @@ module slot_sequencer #(
     end
   end
 
-  // slots of a step that adopts the pattern at the wrap, and of the step after it
-  logic [LANES-1:0] wrap_format;
-  logic [LANES-1:0] wrap_following;
-
+  // adoption at steps that begin at slot 0
   generate
     if (ADOPT_AT_WRAP) begin : g_wrap
-      logic [2*LANES-3:0] wrap_window;
-
-      // the next step starts at slot 0 or runs past slot 127
-      assign wrap_due = position_stepped == 7'd0 || position_stepped > 7'(128 - SLOTS_PER_STEP);
+      assign wrap_due = position_stepped == 7'd0;
       assign wrap_adopt = step && wrap_due;
-
-      // the last slots of the new pattern, then its first ones
-      assign wrap_window = {pattern_next[LANES-1:0], pattern_next[255 -: LANES-2]};
-
-      always_comb begin
-        wrap_format = pattern_next[LANES-1:0];
-        for (int back = 1; back < SLOTS_PER_STEP; back++) begin
-          if (position_stepped == 7'(128 - back)) begin
-            wrap_format = wrap_window[2 * (SLOTS_PER_STEP - 1 - back) +: LANES];
-          end
-        end
-      end
-
-      // the step after the wrap starts within the first step of the new pattern
-      always_comb begin
-        wrap_following = pattern_next[LANES +: LANES];
-        for (int back = 1; back < SLOTS_PER_STEP; back++) begin
-          if (position_stepped == 7'(128 - back)) begin
-            wrap_following = pattern_next[2 * (SLOTS_PER_STEP - back) +: LANES];
-          end
-        end
-      end
+      assign wait_reload = position_stepped == 7'(SLOTS_PER_STEP) && !step;
     end else begin : g_no_wrap
       assign wrap_due = 1'b0;
       assign wrap_adopt = 1'b0;
-      assign wrap_format = '0;
-      assign wrap_following = '0;
+      assign wait_reload = 1'b0;
     end
   endgenerate
 
   // slots of the next step
   always_ff @(posedge clk) begin
-    if (reset || restart) begin
+    if (reset || restart || wrap_adopt || wait_reload) begin
       next_format <= pattern_next[LANES +: LANES];
-    end else if (wrap_adopt) begin
-      next_format <= wrap_following;
     end else if (step) begin
       next_format <= following_format;
     end
@@ -159,19 +130,14 @@ module slot_sequencer #(
   // offsets of each candidate step, selected late
   logic [LANES*6+5:0] restart_place;
   logic [LANES*6+5:0] next_place;
-  logic [LANES*6+5:0] wrap_place;
 
   assign restart_place = place(pattern_next[LANES-1:0]);
   assign next_place = place(next_format);
-  assign wrap_place = place(wrap_format);
 
   always_ff @(posedge clk) begin
-    if (reset || restart) begin
+    if (reset || restart || wrap_adopt || wait_reload) begin
       format <= pattern_next[LANES-1:0];
       {total, offset} <= restart_place;
-    end else if (wrap_adopt) begin
-      format <= wrap_format;
-      {total, offset} <= wrap_place;
     end else if (step) begin
       format <= next_format;
       {total, offset} <= next_place;
