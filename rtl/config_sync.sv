@@ -37,6 +37,7 @@ module config_sync (
   logic        acknowledge_apb;
   logic        reload_apb;
   logic [15:0] underrun_gray_apb;
+  logic        underrun_zero_apb;
 
   logic        request_core;
   logic        apb_reset_core;
@@ -49,6 +50,7 @@ module config_sync (
   logic        shadow_tx_enable;
   logic [15:0] underrun_count;
   logic [15:0] underrun_gray;
+  logic        underrun_zero;
 
   // request, apb side
   always_ff @(posedge pclk) begin
@@ -171,11 +173,20 @@ module config_sync (
   always_ff @(posedge clk) begin
     if (reset) begin
       underrun_count <= 16'd0;
-      underrun_gray <= 16'd0;
-    end else begin
-      if (tx_underrun && underrun_count != 16'hffff) begin
-        underrun_count <= underrun_count + 16'd1;
-      end
+      underrun_zero <= 1'b1;
+    end else if (tx_underrun && underrun_count != 16'hffff) begin
+      underrun_count <= underrun_count + 16'd1;
+      underrun_zero <= 1'b0;
+    end
+  end
+
+  // The clear changes several bits of the Gray word at once. The word holds
+  // while the core is in reset, so it clears at least two edges after the zero
+  // flag rises, and every pclk sample that can mix old and cleared bits sees the
+  // flag set and reads zero. The flag can fall no earlier than the edge after,
+  // because underruns need transmit, which waits for the reload.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
       underrun_gray <= underrun_count ^ (underrun_count >> 1);
     end
   end
@@ -202,6 +213,13 @@ module config_sync (
     .data_out(status_tx_running)
   );
 
+  sync_cell u_underrun_zero_sync (
+    .clk     (pclk),
+    .reset   (apb_reset),
+    .data_in (underrun_zero),
+    .data_out(underrun_zero_apb)
+  );
+
   for (genvar i = 0; i < 16; i++) begin : g_underrun
     sync_cell u_sync (
       .clk     (pclk),
@@ -213,7 +231,7 @@ module config_sync (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      status_underruns[i] = ^(underrun_gray_apb >> i);
+      status_underruns[i] = ~underrun_zero_apb & ^(underrun_gray_apb >> i);
     end
   end
 
