@@ -650,6 +650,86 @@ def extract(args):
 
 # assign
 
+def matches_within(distances, limit):
+    owner = {}
+
+    def augment(row, seen):
+        for column, distance in enumerate(distances[row]):
+            if distance > limit or column in seen:
+                continue
+            seen.add(column)
+            if column not in owner or augment(owner[column], seen):
+                owner[column] = row
+                return True
+        return False
+
+    return all(augment(row, set()) for row in range(len(distances)))
+
+
+# the spare of each row of a cell-by-spare distance table, with the least worst
+# distance and then the least total
+def assign_spares(distances):
+    rows = len(distances)
+    if rows == 0:
+        return []
+    columns = len(distances[0])
+    levels = sorted({distance for row in distances for distance in row})
+    low, high = 0, len(levels) - 1
+    while low < high:
+        middle = (low + high) // 2
+        if matches_within(distances, levels[middle]):
+            high = middle
+        else:
+            low = middle + 1
+    limit = levels[low]
+    big = 1e9
+    cost = [[distance if distance <= limit else big for distance in row] for row in distances]
+
+    # least total by the Hungarian method, rows to columns
+    u = [0.0] * (rows + 1)
+    v = [0.0] * (columns + 1)
+    match = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        match[0] = row
+        column = 0
+        least = [math.inf] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column] = True
+            current = match[column]
+            delta = math.inf
+            chosen = 0
+            for other in range(1, columns + 1):
+                if used[other]:
+                    continue
+                reduced = cost[current - 1][other - 1] - u[current] - v[other]
+                if reduced < least[other]:
+                    least[other] = reduced
+                    way[other] = column
+                if least[other] < delta:
+                    delta = least[other]
+                    chosen = other
+            for other in range(columns + 1):
+                if used[other]:
+                    u[match[other]] += delta
+                    v[other] -= delta
+                else:
+                    least[other] -= delta
+            column = chosen
+            if match[column] == 0:
+                break
+        while column:
+            previous = way[column]
+            match[column] = match[previous]
+            column = previous
+    result = [0] * rows
+    for column in range(1, columns + 1):
+        if match[column]:
+            result[match[column] - 1] = column - 1
+    return result
+
+
 def assign(args):
     macros = macro_table(args.macro_lef)
     old = Netlist(args.old_netlist)
@@ -739,7 +819,8 @@ def assign(args):
     by_name = {cell["name"]: cell for cell in cells}
 
     # each cell goes to the centre of what it connects, cells already placed
-    # included; pairs are taken nearest first over all cells of a kind
+    # included, and the cells of a kind get the spares with the least worst
+    # distance, then the least total
     taken = {}
     for _ in range(4):
         targets = {}
@@ -769,14 +850,10 @@ def assign(args):
             spares = [spare for spare in free.get(kind, []) if spare[0] not in busy]
             if len(spares) < len(members):
                 fail(f"{len(members)} cells of kind {kind} but {len(spares)} spares")
-            pairs = sorted((math.hypot(spare[1] - targets[name][0], spare[2] - targets[name][1]), name, index)
-                           for name in members for index, spare in enumerate(spares))
-            used_spares = set()
-            for distance, name, index in pairs:
-                if name in taken or index in used_spares:
-                    continue
-                taken[name] = spares[index]
-                used_spares.add(index)
+            distances = [[math.hypot(spare[1] - targets[name][0], spare[2] - targets[name][1]) for spare in spares]
+                         for name in members]
+            for row, index in enumerate(assign_spares(distances)):
+                taken[members[row]] = spares[index]
 
     # a patch register with loads across a region is cloned on spare flops
     # near each group of loads, since the clones load alike from one input

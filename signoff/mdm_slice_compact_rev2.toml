@@ -17,18 +17,19 @@ gds = "build/compact_rev2/mdm_slice.gds"
 [frozen]
 start = "build/compact/routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds its cells in free sites with every base cell locked; the base cells listed first are the readback logic of prdata bits 4 and 16 to 31 and the buffer in front of the port buffer of prdata bit 4, which the patch rebuilds and leaves without loads, and the clock tree gains only the new flops, their leaf buffers and the twins of the receive control's two gates (eco/compact_rev2/patch.tcl)"
+reason = "the ECO adds its cells in free sites with every base cell locked; the base cells listed first are the readback logic of prdata bits 4 and 16 to 31 and the buffers in front of the port buffers of prdata bits 18 and 23, which the patch rebuilds and leaves without loads, and the clock tree gains only the new flops, their leaf buffers and the twins of the receive control's two gates (eco/compact_rev2/patch.tcl)"
 except = [
-  "_38466_", "_38467_", "_38471_", "_38472_", "_38473_", "_38548_", "_38549_", "_38550_",
-  "_38551_", "_38552_", "_38553_", "_38554_", "_38555_", "_38556_", "_38557_", "_38558_",
-  "_38559_", "_38560_", "_38561_", "_38562_", "_38563_", "_38564_", "_38565_", "_38566_",
-  "_38567_", "_38568_", "_38569_", "_38570_", "_38571_", "_38572_", "_38573_", "_38574_",
-  "_38575_", "_38576_", "_38577_", "_38578_", "_38579_", "_38580_", "_38581_", "_38582_",
-  "_38583_", "_38584_", "_38585_", "_38586_", "_38587_", "_38588_", "_38589_", "_38590_",
-  "_38591_", "_38592_", "_38593_", "_38594_", "_38595_", "_38596_", "_38597_", "_38598_",
-  "_38599_", "_38600_", "_38601_", "_38602_", "_38603_", "_38604_", "_38605_", "_38606_",
-  "_38607_", "_38608_", "_38609_", "_38610_", "_38611_", "_38612_", "_38613_", "_38614_",
-  "_38615_", "_38616_", "_38617_", "_38618_", "_38619_", "rebuffer2000",
+  "_38617_", "_38618_", "_38623_", "_38624_", "_38625_", "_38626_", "_38627_", "_38714_",
+  "_38715_", "_38716_", "_38717_", "_38718_", "_38719_", "_38720_", "_38721_", "_38722_",
+  "_38723_", "_38724_", "_38725_", "_38726_", "_38727_", "_38728_", "_38729_", "_38730_",
+  "_38731_", "_38732_", "_38733_", "_38734_", "_38735_", "_38736_", "_38737_", "_38738_",
+  "_38739_", "_38740_", "_38741_", "_38742_", "_38743_", "_38744_", "_38745_", "_38746_",
+  "_38747_", "_38748_", "_38749_", "_38750_", "_38751_", "_38753_", "_38754_", "_38755_",
+  "_38756_", "_38757_", "_38758_", "_38759_", "_38760_", "_38761_", "_38762_", "_38763_",
+  "_38764_", "_38765_", "_38766_", "_38767_", "_38768_", "_38769_", "_38770_", "_38771_",
+  "_38772_", "_38773_", "_38774_", "_38775_", "_38776_", "_38777_", "_38778_", "_38779_",
+  "_38780_", "_38781_", "_38782_", "_38783_", "_38784_", "_38785_", "_38786_", "rebuffer3081",
+  "rebuffer3137",
   "eco_clock_*", "u_apb_regs.*_y*", "u_apb_regs.*split_weights*", "u_config_sync.*_y*", "u_rx_control.*_y*"
 ]
 
@@ -110,8 +111,8 @@ reason = "the synchronized APB reset freezes the core's request detector through
 # status and handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.acknowledge", "u_config_sync.cfg_configured", "u_config_sync.reload_wanted", "u_config_sync.request", "u_config_sync.underrun_gray", "u_rx_control.rx_aligned", "u_tx_unpack.tx_running"]
-reason = "request and acknowledge of the four-phase handshake, the reload request and the status flags are levels; the underrun count is Gray coded"
+from = ["u_config_sync.acknowledge", "u_config_sync.cfg_configured", "u_config_sync.reload_wanted", "u_config_sync.request", "u_config_sync.underrun_gray", "u_config_sync.underrun_zero", "u_rx_control.rx_aligned", "u_tx_unpack.tx_running"]
+reason = "request and acknowledge of the four-phase handshake, the reload request and the status flags are levels; the underrun count is Gray coded and changes one bit an edge while it counts; its clear by rst_n changes several bits at once, but the word holds while the core is in reset, so the zero flag beside it is set at least two clk edges earlier and every pclk sample that can mix old and cleared bits reads zero"
 
 # shadow configuration
 [[crossing]]

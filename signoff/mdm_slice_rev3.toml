@@ -92,8 +92,8 @@ reason = "the synchronized APB reset freezes the core's request detector through
 # status and handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.acknowledge", "u_config_sync.cfg_configured", "u_config_sync.reload_wanted", "u_config_sync.request", "u_config_sync.underrun_gray", "u_rx_control.rx_aligned", "u_tx_unpack.tx_running"]
-reason = "request and acknowledge of the four-phase handshake, the reload request and the status flags are levels; the underrun count is Gray coded"
+from = ["u_config_sync.acknowledge", "u_config_sync.cfg_configured", "u_config_sync.reload_wanted", "u_config_sync.request", "u_config_sync.underrun_gray", "u_config_sync.underrun_zero", "u_rx_control.rx_aligned", "u_tx_unpack.tx_running"]
+reason = "request and acknowledge of the four-phase handshake, the reload request and the status flags are levels; the underrun count is Gray coded and changes one bit an edge while it counts; its clear by rst_n changes several bits at once, but the word holds while the core is in reset, so the zero flag beside it is set at least two clk edges earlier and every pclk sample that can mix old and cleared bits reads zero"
 
 # shadow configuration
 [[crossing]]
@@ -105,7 +105,7 @@ reason = "the applied copy is held stable from the apply until the acknowledge r
 # base: applied_rx_invert and applied_tx_invert, as the ECO assigns them
 [[crossing]]
 scheme = "qualified"
-from = ["spare_x081_y099_sdfh_3", "spare_x063_y117_sdfh_3"]
+from = ["spare_x081_y099_sdfh_3", "spare_x081_y117_sdfh_3"]
 reason = "the applied inversion bits are held stable with the rest of the applied copy, and the core loads them on the synchronized request's rising edge"
 
 # the latency test must catch a pipeline two stages longer
