@@ -64,7 +64,7 @@ $(3): $(STAMPS)/$(1)
 endef
 
 $(eval $(call stage,floorplan,$(NETLIST) flow/floorplan.tcl flow/macro_plan.tcl $(COMMON) $(SDC),$(BUILD)/floorplan.odb,flow/floorplan.tcl))
-$(eval $(call stage,pins,$(BUILD)/floorplan.odb flow/pins.tcl flow/macro_plan.tcl $(COMMON),$(BUILD)/pins.odb,flow/pins.tcl))
+$(eval $(call stage,pins,$(BUILD)/floorplan.odb flow/pins.tcl flow/macro_plan.tcl flow/pins_rev1.tcl $(COMMON),$(BUILD)/pins.odb,flow/pins.tcl))
 $(eval $(call stage,macros,$(BUILD)/pins.odb flow/macros.tcl flow/macro_plan.tcl $(COMMON),$(BUILD)/macros.odb,flow/macros.tcl))
 $(eval $(call stage,power,$(BUILD)/macros.odb flow/power.tcl $(COMMON),$(BUILD)/power.odb,flow/power.tcl))
 $(eval $(call stage,scan,$(BUILD)/power.odb flow/scan_swap.tcl $(COMMON),$(BUILD)/scan.odb,flow/scan_swap.tcl))

@@ -64,8 +64,9 @@ set spare_estimate grid
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# place_pin commands of another layout's pin sites; empty places them here
-set pin_plan {}
+# place_pin commands of rev 1's pin sites, which every layout in rev 1's
+# outline keeps; an empty plan places the pins here
+set pin_plan flow/pins_rev1.tcl
 
 # routing
 set min_routing_layer M2

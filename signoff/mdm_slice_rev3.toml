@@ -105,7 +105,7 @@ reason = "the applied copy is held stable from the apply until the acknowledge r
 # base: applied_rx_invert and applied_tx_invert, as the ECO assigns them
 [[crossing]]
 scheme = "qualified"
-from = ["spare_x081_y099_sdfh_3", "spare_x081_y117_sdfh_3"]
+from = ["spare_x081_y099_sdfh_3", "spare_x081_y099_sdfh_4"]
 reason = "the applied inversion bits are held stable with the rest of the applied copy, and the core loads them on the synchronized request's rising edge"
 
 # the latency test must catch a pipeline two stages longer
