@@ -17,19 +17,19 @@ gds = "build/compact_rev2/mdm_slice.gds"
 [frozen]
 start = "build/compact/routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds its cells in free sites with every base cell locked; the base cells listed first are the readback logic of prdata bits 4 and 16 to 31 and the buffers in front of the port buffers of prdata bits 18 and 23, which the patch rebuilds and leaves without loads, and the clock tree gains only the new flops, their leaf buffers and the twins of the receive control's two gates (eco/compact_rev2/patch.tcl)"
+reason = "the ECO adds its cells in free sites with every base cell locked; the base cells listed first are the ones that the patch removes (build/compact_rev2/patch/removed.txt), the readback logic of prdata bits 4 and 16 to 31, which the patch rebuilds and leaves without loads, and the clock tree gains only the new flops, their leaf buffers and the twins of the receive control's two gates (eco/compact_rev2/patch.tcl)"
 except = [
-  "_38617_", "_38618_", "_38623_", "_38624_", "_38625_", "_38626_", "_38627_", "_38714_",
-  "_38715_", "_38716_", "_38717_", "_38718_", "_38719_", "_38720_", "_38721_", "_38722_",
-  "_38723_", "_38724_", "_38725_", "_38726_", "_38727_", "_38728_", "_38729_", "_38730_",
-  "_38731_", "_38732_", "_38733_", "_38734_", "_38735_", "_38736_", "_38737_", "_38738_",
-  "_38739_", "_38740_", "_38741_", "_38742_", "_38743_", "_38744_", "_38745_", "_38746_",
-  "_38747_", "_38748_", "_38749_", "_38750_", "_38751_", "_38753_", "_38754_", "_38755_",
-  "_38756_", "_38757_", "_38758_", "_38759_", "_38760_", "_38761_", "_38762_", "_38763_",
-  "_38764_", "_38765_", "_38766_", "_38767_", "_38768_", "_38769_", "_38770_", "_38771_",
-  "_38772_", "_38773_", "_38774_", "_38775_", "_38776_", "_38777_", "_38778_", "_38779_",
-  "_38780_", "_38781_", "_38782_", "_38783_", "_38784_", "_38785_", "_38786_", "rebuffer3081",
-  "rebuffer3137",
+  "_38225_", "_38226_", "_38227_", "_38228_", "_38229_", "_38230_", "_38231_", "_38290_",
+  "_38291_", "_38293_", "_38296_", "_38297_", "_38299_", "_38300_", "_38301_", "_38302_",
+  "_38303_", "_38304_", "_38305_", "_38306_", "_38307_", "_38308_", "_38309_", "_38310_",
+  "_38311_", "_38312_", "_38313_", "_38314_", "_38315_", "_38316_", "_38317_", "_38318_",
+  "_38319_", "_38320_", "_38321_", "_38322_", "_38323_", "_38324_", "_38325_", "_38326_",
+  "_38327_", "_38328_", "_38329_", "_38330_", "_38331_", "_38332_", "_38333_", "_38334_",
+  "_38335_", "_38336_", "_38337_", "_38338_", "_38339_", "_38340_", "_38341_", "_38342_",
+  "_38343_", "_38344_", "_38345_", "_38346_", "_38347_", "_38348_", "_38349_", "_38350_",
+  "_38351_", "_38352_", "_38353_", "_38354_", "_38355_", "_38356_", "_38357_", "_38358_",
+  "_38359_", "_38360_", "_38361_", "remap4584", "remap4585", "remap4586", "remap5004", "remap5005",
+  "remap5006", "remap5007", "remap5008", "remap5009", "remap5010",
   "eco_clock_*", "u_apb_regs.*_y*", "u_apb_regs.*split_weights*", "u_config_sync.*_y*", "u_rx_control.*_y*"
 ]
 
