@@ -255,7 +255,8 @@ CI_CORES = -j $(JOB_THREADS)
 CI_STEPS := compact-rev2-function fast-ci-flow deep-ci-flow signoff-fast-function signoff-rev3-function signoff-deep-function \
 	compact-ci-flow base-ci-flow deep-busy-half latency latency-fault fast-latency deep-latency-fault \
 	deep-latency model-check deep-model-check fast-model-check sequencer sequencer-fault deep-sequencer-fault \
-	fast-sequencer compact-design fast-sequencer-fault deep-sequencer reset-sync reset-sync-fault signoff-rev2-lock \
+	fast-sequencer compact-design fast-sequencer-fault deep-sequencer reset-sync reset-sync-fault underrun-crossing \
+	underrun-crossing-fault signoff-rev2-lock \
 	demap-mutant-proof demap-mutant-proof-bad deep-demap-mutant-proof fast-demap-mutant-proof fast-demap-mutant-proof-bad \
 	compact-floorplan-bad spare-reach-bad \
 	deep-floorplan-bad check-floorplan-bad xprop deep-xprop fast-xprop timing-compare-bad

@@ -35,7 +35,7 @@ verilator --binary --timing --timescale 1ns/1ps -j "${JOB_THREADS:-4}" -Wno-fata
   tests/sequencer/sequencer_tb.sv > "$out/build.log" 2>&1 || { grep -m5 "%Error" "$out/build.log"; exit 2; }
 "$out/obj/sequencer" +verilator+seed+"${SEED:-1}" +cycles="${CYCLES:-200000}" > "$out/run.log" 2>&1 || true
 
-grep -m10 "^sequencer mismatch:" "$out/run.log" || true
-grep "^sequencer test:" "$out/run.log" || true
+grep -m40 "^sequencer mismatch:" "$out/run.log" || true
+grep "^sequencer \(test\|onsets\):" "$out/run.log" || true
 grep -m1 "^SEQUENCER \(PASS\|FAIL\)" "$out/run.log" || { echo "sequencer test gave no result, see $out/run.log"; exit 2; }
 grep -q "^SEQUENCER PASS" "$out/run.log" || exit 1

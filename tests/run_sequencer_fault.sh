@@ -1,7 +1,9 @@
 #!/bin/bash
-# The sequencer test must fail on a copy of the RTL whose wrapping step reads one slot off.
-# Optional argument: a build folder. With --design DESIGN_JSON [BUILD_FOLDER], the copy holds the sequencer and
-# clock gate that the design names.
+# The sequencer test must fail on each fault of the transmit sequencer's adoption: a copy whose held step at slot 0
+# keeps its pattern, and a copy whose step past slot 127 takes the new pattern. Optional argument: a build folder.
+# With --design DESIGN_JSON [BUILD_FOLDER], the copies hold the sequencer and clock gate that the design names, and a
+# sequencer of the faster grade (fast/) takes the faster grade's patches. Exit status 1 means a copy passed, 2 that
+# a run gave no result.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=
@@ -13,27 +15,48 @@ if [ "${1:-}" = "--design" ]; then
 else
   copy=$(realpath -m "${1:-$root/build/sequencer_fault}")
 fi
-rm -rf "$copy/rtl" "$copy/build"
-mkdir -p "$copy"
-if [ -n "$design" ]; then
-  mkdir -p "$copy/rtl"
-  for name in slot_sequencer.sv clock_gate.sv; do
-    file=$(cd "$root" && python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if f.endswith("/" + sys.argv[2])))' "$design" "$name" | head -1)
-    [ -n "$file" ] && cp "$root/$file" "$copy/rtl/$name" || { echo "$design names no $name"; exit 2; }
-  done
-else
-  cp -r "$root/rtl" "$copy/rtl"
-fi
-patch -s -d "$copy" -p1 < "$root/tests/faults/sequencer_wrap.patch" || exit 2
 
-"$root/tests/run_sequencer.sh" "$copy/rtl" "$copy/build"
-status=$?
-if [ "$status" -eq 0 ]; then
-  echo "the sequencer test passed on the copy with the wrap fault"
-  exit 1
+# sources of the copies
+if [ -n "$design" ]; then
+  pick() {
+    (cd "$root" && python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if f.endswith("/" + sys.argv[2])))' "$design" "$1" | head -1)
+  }
+  sequencer=$(pick slot_sequencer.sv)
+  gate=$(pick clock_gate.sv)
+  [ -n "$sequencer" ] && [ -n "$gate" ] || { echo "$design names no slot_sequencer.sv or clock_gate.sv"; exit 2; }
+  sequencer=$(realpath -m "$root/$sequencer")
+  gate=$(realpath -m "$root/$gate")
+else
+  sequencer=$root/rtl/slot_sequencer.sv
+  gate=$root/rtl/clock_gate.sv
 fi
-if [ "$status" -ne 1 ]; then
-  echo "the sequencer test gave no result on the copy with the wrap fault"
-  exit 2
-fi
-echo "the sequencer test failed on the copy with the wrap fault, as it must"
+case $sequencer in
+  "$root"/fast/*) family=fast_sequencer ;;
+  *) family=sequencer ;;
+esac
+
+failed=0
+missing=0
+for fault in held_step unaligned_wrap; do
+  patch_file=$root/tests/faults/${family}_$fault.patch
+  [ -f "$patch_file" ] || { echo "missing $patch_file"; exit 2; }
+  rm -rf "$copy/$fault"
+  mkdir -p "$copy/$fault/rtl"
+  cp "$sequencer" "$copy/$fault/rtl/slot_sequencer.sv" && cp "$gate" "$copy/$fault/rtl/clock_gate.sv" || exit 2
+  patch -s "$copy/$fault/rtl/slot_sequencer.sv" < "$patch_file" || { echo "$patch_file does not apply"; exit 2; }
+
+  echo "fault $(basename "$patch_file" .patch): $(head -1 "$patch_file")"
+  "$root/tests/run_sequencer.sh" "$copy/$fault/rtl" "$copy/$fault/build"
+  status=$?
+  if [ "$status" -eq 0 ]; then
+    echo "the sequencer test passed on the copy with fault $fault"
+    failed=1
+  elif [ "$status" -ne 1 ]; then
+    echo "the sequencer test gave no result on the copy with fault $fault"
+    missing=1
+  else
+    echo "the sequencer test failed on the copy with fault $fault, as it must"
+  fi
+done
+[ "$missing" -eq 0 ] || exit 2
+[ "$failed" -eq 0 ] || exit 1

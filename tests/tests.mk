@@ -1,6 +1,6 @@
 # the project's own checks, each run through scripts/own_check.sh
-OWN_CHECKS := latency latency-fault sequencer sequencer-fault reset-sync reset-sync-fault xprop model-check scan scan-bad \
-	demap-mutant-proof demap-mutant-proof-bad
+OWN_CHECKS := latency latency-fault sequencer sequencer-fault reset-sync reset-sync-fault underrun-crossing \
+	underrun-crossing-fault xprop model-check scan scan-bad demap-mutant-proof demap-mutant-proof-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -23,6 +23,12 @@ reset-sync:
 
 reset-sync-fault:
 	scripts/own_check.sh reset-sync-fault tests/run_reset_sync_fault.sh rtl $(BUILD)/reset_sync_fault
+
+underrun-crossing:
+	scripts/own_check.sh underrun-crossing tests/run_underrun_crossing.sh rtl $(BUILD)/underrun_crossing
+
+underrun-crossing-fault:
+	scripts/own_check.sh underrun-crossing-fault tests/run_underrun_crossing_fault.sh rtl $(BUILD)/underrun_crossing_fault
 
 xprop:
 	scripts/own_check.sh xprop tests/run_xprop.sh

@@ -11,7 +11,7 @@ module sequencer_tb;
   logic [CONFIGS-1:0] covered;
   int                 mismatches [CONFIGS];
 
-  // every lane count with both wrap rules
+  // every lane count with both adoption rules
   for (genvar lanes = 6; lanes <= 10; lanes += 2) begin : g_lanes
     for (genvar adopt = 0; adopt < 2; adopt++) begin : g_adopt
       localparam int INDEX = lanes - 6 + adopt;
@@ -112,24 +112,38 @@ module sequencer_pair #(
     return pattern;
   endfunction
 
-  // the next step starts at slot 0 or runs past slot 127
-  function automatic bit wraps(input int position);
+  // the step after the one at this slot begins at slot 0
+  function automatic bit into_slot_0(input int position);
+    return (position + SLOTS_PER_STEP) % 128 == 0;
+  endfunction
+
+  // the step after the one at this slot runs past slot 127 without beginning at slot 0
+  function automatic bit past_127(input int position);
     int stepped;
     stepped = (position + SLOTS_PER_STEP) % 128;
-    return stepped == 0 || stepped + SLOTS_PER_STEP > 128;
+    return stepped != 0 && stepped + SLOTS_PER_STEP > 128;
   endfunction
 
   // counts of the cases reached
   int steps;
-  int wrap_steps;
+  int aligned_steps;
+  int aligned_changes;
+  int early_changes;
   int unaligned_wraps;
-  int wrap_holds;
+  int unaligned_changes;
+  int due_holds;
+  int restart_holds;
+  int restart_hold_changes;
+  int underrun_holds;
+  int underrun_hold_changes;
+  int slot_0_take_changes;
   int restarts;
   int restart_changes;
-  int wrap_changes;
-  int early_changes;
   int resets;
   int compared;
+
+  // mismatches that follow a matching cycle, by what the edge before them did
+  int onsets [string];
 
   initial begin
     int    position;
@@ -137,10 +151,17 @@ module sequencer_pair #(
     int    segment;
     int    restart_run;
     int    reset_run;
+    int    hold_run;
     int    step_percent;
     int    restart_per_mille;
+    int    last_change;
     bit    armed;
+    bit    matched;
+    bit    first_onset;
     bit    changed;
+    bit    stepped_since_restart;
+    bit    slot_0_hold;
+    string event_name;
     int    cycles;
     string shortfall;
 
@@ -148,8 +169,9 @@ module sequencer_pair #(
     done = 1'b0;
     covered = 1'b0;
     mismatches = 0;
-    {steps, wrap_steps, unaligned_wraps, wrap_holds, restarts} = '0;
-    {restart_changes, wrap_changes, early_changes, resets, compared} = '0;
+    {steps, aligned_steps, aligned_changes, early_changes, unaligned_wraps, unaligned_changes, due_holds} = '0;
+    {restart_holds, restart_hold_changes, underrun_holds, underrun_hold_changes, slot_0_take_changes} = '0;
+    {restarts, restart_changes, resets, compared} = '0;
 
     reset = 1'b1;
     restart = 1'b0;
@@ -157,11 +179,16 @@ module sequencer_pair #(
     pattern_next = random_pattern();
     position = 0;
     armed = 1'b0;
+    matched = 1'b1;
     segment = 0;
     restart_run = 0;
     reset_run = 3;
+    hold_run = 0;
     step_percent = 100;
     restart_per_mille = 0;
+    last_change = -100;
+    stepped_since_restart = 1'b0;
+    event_name = "a reset";
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
@@ -170,12 +197,21 @@ module sequencer_pair #(
       armed = armed || reset;
       if (armed) compared++;
       if (armed && (format !== expected_format || offset !== expected_offset || total !== expected_total)) begin
-        mismatches++;
-        if (mismatches <= 10) begin
-          $display("sequencer mismatch: LANES=%0d ADOPT_AT_WRAP=%0d cycle %0d slot %0d: format %h offset %h total %0d, expected %h %h %0d",
-                   LANES, ADOPT_AT_WRAP, cycle, position, format, offset, total,
-                   expected_format, expected_offset, expected_total);
+        first_onset = matched && !onsets.exists(event_name);
+        if (matched) begin
+          if (first_onset) onsets[event_name] = 0;
+          onsets[event_name]++;
         end
+        matched = 1'b0;
+        mismatches++;
+        if (mismatches <= 5 || first_onset) begin
+          $display("sequencer mismatch: LANES=%0d ADOPT_AT_WRAP=%0d cycle %0d slot %0d after %s: ",
+                   LANES, ADOPT_AT_WRAP, cycle, position, event_name,
+                   "format %h offset %h total %0d, expected %h %h %0d",
+                   format, offset, total, expected_format, expected_offset, expected_total);
+        end
+      end else begin
+        matched = 1'b1;
       end
 
       // traffic segments
@@ -208,48 +244,98 @@ module sequencer_pair #(
       end else begin
         restart = $urandom_range(999) < restart_per_mille;
       end
-      step = $urandom_range(99) < step_percent;
 
-      // pattern changes at random, with a restart and around a wrap
+      // A step at slot 0 waits now and then, as for the first half after a
+      // restart or in an underrun.
+      if (hold_run == 0 && position == 0 && $urandom_range(3) == 0) hold_run = $urandom_range(30, 1);
+      if (hold_run > 0) begin
+        step = 1'b0;
+        hold_run--;
+      end else begin
+        step = $urandom_range(99) < step_percent;
+      end
+
+      // pattern changes at random, with a restart, around steps into slot 0 and past slot 127,
+      // and while a step at slot 0 waits or is taken
       changed = $urandom_range(31) == 0;
       if (restart && $urandom_range(1) == 0) changed = 1'b1;
-      if ((wraps(position) || wraps((position + SLOTS_PER_STEP) % 128)) && $urandom_range(1) == 0) changed = 1'b1;
-      if (changed) pattern_next = random_pattern();
+      if ((into_slot_0(position) || past_127(position)) && $urandom_range(1) == 0) changed = 1'b1;
+      if ((into_slot_0((position + SLOTS_PER_STEP) % 128) || past_127((position + SLOTS_PER_STEP) % 128)) &&
+          $urandom_range(1) == 0) changed = 1'b1;
+      if (position == 0 && $urandom_range(2) == 0) changed = 1'b1;
+      if (changed) begin
+        pattern_next = random_pattern();
+        last_change = cycle;
+      end
 
+      slot_0_hold = !reset && !restart && !step && position == 0;
       if (!reset && restart) begin
         restarts++;
         if (changed) restart_changes++;
       end
-      if (!reset && !restart && wraps(position)) begin
-        if (step) begin
-          wrap_steps++;
-          if ((position + SLOTS_PER_STEP) % 128 != 0) unaligned_wraps++;
-          if (changed) wrap_changes++;
-        end else begin
-          wrap_holds++;
-        end
+      if (slot_0_hold && !stepped_since_restart) begin
+        restart_holds++;
+        if (changed) restart_hold_changes++;
       end
-      if (!reset && !restart && step && wraps((position + SLOTS_PER_STEP) % 128) && changed) early_changes++;
+      if (slot_0_hold && stepped_since_restart) begin
+        underrun_holds++;
+        if (changed) underrun_hold_changes++;
+      end
+      if (!reset && !restart && step && position == 0 && changed) slot_0_take_changes++;
+      if (!reset && !restart && step && into_slot_0(position)) begin
+        aligned_steps++;
+        if (changed) aligned_changes++;
+      end
+      if (!reset && !restart && step && into_slot_0((position + SLOTS_PER_STEP) % 128) && changed) early_changes++;
+      if (!reset && !restart && step && past_127(position)) begin
+        unaligned_wraps++;
+        if (cycle - last_change <= 3) unaligned_changes++;
+      end
+      if (!reset && !restart && !step && (into_slot_0(position) || past_127(position))) due_holds++;
+
+      // what the next edge does, for the mismatch lines
+      if (reset) event_name = "a reset";
+      else if (restart) event_name = "a restart";
+      else if (slot_0_hold) event_name = "slot 0 held";
+      else if (!step) event_name = "a held step";
+      else if (position == 0) event_name = "slot 0 taken";
+      else if (into_slot_0(position)) event_name = "a step into slot 0";
+      else if (past_127(position)) event_name = "a step past slot 127";
+      else event_name = "a step";
+      if (changed) event_name = {event_name, " with a new pattern"};
 
       // slot position of the next edge
       if (reset || restart) begin
         position = 0;
+        stepped_since_restart = 1'b0;
       end else if (step) begin
         steps++;
         position = (position + SLOTS_PER_STEP) % 128;
+        stepped_since_restart = 1'b1;
       end
     end
 
-    covered = compared + 10 >= cycles && wrap_steps >= 200 && wrap_holds >= 20 && restarts >= 50 && restart_changes >= 20 &&
-              wrap_changes >= 20 && early_changes >= 20 && resets >= 3 &&
-              (128 % SLOTS_PER_STEP == 0 || unaligned_wraps >= 20);
+    covered = compared + 10 >= cycles && aligned_steps >= 100 && aligned_changes >= 20 && early_changes >= 20 &&
+              due_holds >= 20 && restarts >= 50 && restart_changes >= 20 && restart_hold_changes >= 20 &&
+              underrun_hold_changes >= 20 && slot_0_take_changes >= 20 && resets >= 3 &&
+              (128 % SLOTS_PER_STEP == 0 || (unaligned_wraps >= 200 && unaligned_changes >= 50));
     shortfall = covered ? "" : ", too few cases";
     $display("sequencer test: LANES=%0d ADOPT_AT_WRAP=%0d: %0d cycles compared, %0d steps, ",
              LANES, ADOPT_AT_WRAP, compared, steps,
-             "%0d wraps (%0d past slot 0, %0d cycles held), ", wrap_steps, unaligned_wraps, wrap_holds,
-             "%0d restarts (%0d with a new pattern), ", restarts, restart_changes,
-             "%0d new patterns at a wrap and %0d a step before, ", wrap_changes, early_changes,
-             "%0d resets, %0d mismatches%s", resets, mismatches, shortfall);
+             "%0d steps into slot 0 (%0d with a new pattern, %0d a step before), ", aligned_steps, aligned_changes, early_changes,
+             "%0d past slot 127 (%0d with a new pattern within 3 cycles), ", unaligned_wraps, unaligned_changes,
+             "%0d cycles held before either, ", due_holds,
+             "slot 0 held %0d cycles after a restart (%0d with a new pattern) and %0d after a step (%0d), ",
+             restart_holds, restart_hold_changes, underrun_holds, underrun_hold_changes,
+             "%0d new patterns as slot 0 is taken, ", slot_0_take_changes,
+             "%0d restarts (%0d with a new pattern), %0d resets, %0d mismatches%s",
+             restarts, restart_changes, resets, mismatches, shortfall);
+    if (onsets.size() > 0) begin
+      string listed;
+      listed = "";
+      foreach (onsets[name]) listed = {listed, listed == "" ? "" : ", ", $sformatf("%0d after %s", onsets[name], name)};
+      $display("sequencer onsets: LANES=%0d ADOPT_AT_WRAP=%0d: mismatches began %s", LANES, ADOPT_AT_WRAP, listed);
+    end
     done = 1'b1;
   end
 
