@@ -9,10 +9,17 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 943 ps and ``pclk`` at 10 ns, with no phase relation. Each
-reset may be asserted at any time, with no clock running, and is released
-inside the block on its own clock. The two resets are independent. The block
-needs no reset order, but traffic is accepted only once the core has loaded its
-configuration after ``rst_n``, which takes about 80 ns of ``pclk`` handshake.
+reset may be asserted at any time and is released inside the block on its own
+clock. A reset acts at the next edge of its clock. After power-up, release
+``presetn`` only after ``clk`` has had an edge with ``rst_n`` asserted. Until
+then ``STATUS``, ``UNDERRUNS`` and the apply handshake show the core's power-up
+state, and an ``APPLY`` can be refused. In service, with ``clk`` stopped, they
+show the core's state from before the reset until ``clk`` runs. The two resets
+are otherwise independent and need no order, but traffic is accepted only once
+the core has loaded its configuration after ``rst_n``, which takes about 80 ns
+of ``pclk`` handshake. Either clock may stop in service. Traffic does not need
+``pclk``, and an apply written while ``clk`` is stopped stays pending until
+``clk`` runs.
 
 The port budgets count from the mean clock arrival at the block's port
 registers. Inputs on ``rx_*`` are captured in flops at the west pins with no
@@ -485,9 +492,10 @@ Bring-up sequence
    boundary once ``enc_ready`` is high.
 
 A new pattern or weight set is written and applied the same way in service. It
-takes effect at the next frame marker on the receive side and at the next
-pattern wrap on the transmit side. To realign the FEC framing after a slip,
-clear ``rx_enable``, apply, set it again and apply.
+takes effect at the next frame marker on the receive side and at the next step
+that begins at slot 0 on the transmit side. To realign the FEC framing after a
+slip, the far transmitter must restart around a receive disable and enable
+(*mdm_slice specification*, *Alignment and frame markers*).
 
 Scan
 ----

@@ -195,8 +195,10 @@ resets to zero. ``STATUS`` and ``UNDERRUNS`` show the live state, so
 ``STATUS`` bit 1 reads 1 once the core has reloaded after its reset. ``APPLY``
 bit 0 and ``STATUS`` bit 0 also read 1 while the reload after ``rst_n`` is in
 flight. Transmit running is set while transmit is enabled and has emitted its
-first step. The status bits and the underrun count reach ``pclk`` through
-synchronizers, so they lag the core by up to three ``pclk`` cycles.
+first step. Receive aligned is set by the aligning marker and cleared while
+receive is disabled and by ``rst_n``. Bit 0 is ``APPLY`` bit 0, with no lag;
+bits 1 to 3 and ``UNDERRUNS`` reach ``pclk`` through synchronizers and lag by
+up to three ``pclk`` cycles.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -221,7 +223,9 @@ Where requests meet
    * - apply while the reload after ``rst_n`` is in flight (about 80 ns after the release)
      - ``pslverr`` high, refused as an apply while pending
    * - apply while ``rst_n`` is asserted
-     - taken; the core loads it when it leaves reset
+     - taken unless an apply is pending; the core loads it when it leaves
+       reset. Until ``clk`` has had an edge with ``rst_n`` asserted after
+       power-up, it can be refused (*Integration notes*, *Clocks and resets*)
    * - ``rx_frame`` on a cycle with ``rx_valid`` low
      - ignored
    * - marker before alignment while the fill half waits to drain
@@ -231,11 +235,13 @@ Where requests meet
    * - receive disabled in traffic
      - beats in the pipeline complete, the fill half closes with erasures and is drained
    * - transmit disabled in traffic
-     - ``enc_ready`` and ``tx_valid`` low from the next cycle, buffered bits discarded
+     - ``enc_ready`` and ``tx_valid`` low, buffered bits discarded (see the
+       specification, *Steady state and underrun*)
    * - encoder slower than the symbols
      - underrun cycles with ``tx_valid`` low, each counted in ``UNDERRUNS``
    * - ``enc_valid`` high while ``enc_ready`` is low
-     - no transfer
+     - no transfer; ``enc_valid`` may fall, and ``enc_data`` change, while
+       ``enc_ready`` is low
 
 Faster speed grade
 ------------------

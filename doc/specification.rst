@@ -116,7 +116,8 @@ the reset because they load during reset. Every gate has its test enable on
      - magnitudes and their triples, 64 bits
    * - receive and transmit sequencer, one each
      - ``clk``, transmit
-     - reset, a restart, or a wrap is due (transmit)
+     - reset or a restart; transmit also while the next step begins at slot 0
+       and while a step at slot 0 waits
      - pattern copy, 256 bits
 
 The pattern copies do not rotate. Each sequencer reads the presented slots
@@ -241,7 +242,7 @@ take either side. The scaled value *v* is then reduced to the 4-bit LLR
 by saturation. The code -8 is never produced.
 
 A positive LLR means that the bit is more likely 0. These are the max-log LLRs
-of Gray PAM, divided by 4*A* (*A* being the point spacing) and scaled by the
+of Gray PAM, divided by 2*A* (*A* being the point spacing) and scaled by the
 weight. The bits of a dimension are labelled as follows. b0 is 0 for a positive
 level. For 16QAM b1 is 0 for the outer levels (+-60). For 64QAM b1 b2 is 11,
 10, 00 and 01 for the magnitudes 16, 48, 80 and 112.
@@ -314,6 +315,14 @@ word whose stream index is at or past the number of words written before the
 close is drained as zero LLRs (erasures). The decoder has no ready, and
 ``llr_data`` is zero while ``llr_valid`` is low.
 
+The first beat of a drain is on ``llr_valid`` 10 cycles after the sample beat
+that completes the half (11 in the faster grade). After a close by a receive
+disable it comes at the later of 6 cycles after the first cycle in which the
+core's copy of ``rx_enable`` is clear and 11 cycles after the last sample beat
+accepted (12 in the faster grade), so at most 9 cycles after that first cycle
+(10 in the faster grade). A drain queued behind another starts within 4 cycles
+of the other's last beat.
+
 Filling a half takes at least 16,384 / (6 x ``LANES``) cycles (342 at 8 lanes,
 273 at 10) and draining it takes 256, so after a close by count a half is
 always drained before the stream returns to it. After a close by a receive
@@ -328,8 +337,10 @@ far transmitter neither pads nor restarts FEC words at a frame. The receive path
 is aligned by the first marker it accepts after reset or after a receive enable.
 Before that marker, beats are discarded. The alignment beat is stream word 0,
 LLR 0 of the fill half. After alignment every beat is accepted, and markers only
-restart the pattern at slot 0 and adopt the shadow configuration. Software
-realigns after a slip by clearing and setting ``rx_enable``.
+restart the pattern at slot 0 and adopt the shadow configuration. To realign
+after a slip, clear ``tx_enable`` at the far end, clear and set ``rx_enable``,
+then set ``tx_enable`` at the far end, so that the receiver aligns on the far
+end's first step.
 
 When receive is disabled (``rx_enable`` 0 in the shadow configuration), no new
 beat is accepted. Beats already in the pipeline are completed. The fill half is
@@ -338,10 +349,12 @@ half is drained with erasures from the closing count on, and the other half
 becomes the fill half. Beats accepted before the shadow load that disables
 receive are completed, and later beats are not accepted. An alignment marker is
 taken only when the previous close has been written and the fill half is
-neither queued for its drain nor draining. Markers seen earlier are ignored. A
-disable and an enable applied back to back take about 130 cycles, less than one
-drain, so after a close the first markers can be ignored for up to 512 cycles
-(a close queued behind another drain).
+neither queued for its drain nor draining. Markers seen earlier are ignored.
+While the fill half is still draining, the first marker that can align is on
+``rx_frame`` in the third cycle before that drain's last beat on
+``llr_valid``. A disable and an enable applied back to back take about 130
+cycles, less than one drain, so after a close the first markers can be ignored
+for up to 512 cycles (a close queued behind another drain).
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +425,9 @@ A full half is read once the previous half has been read completely. Chunk *c*
 (0 to 255) of a half is the word of FEC word *c* mod 8, beat *c* div 8, one SRAM
 read a chunk. The transmitted bit stream is these chunks in order, bit 0 of
 each first. A half becomes free for the encoder when its last chunk has been
-read.
+read. A step that waits for a half, the first step after reset or a transmit
+enable or the step after an underrun, is on ``tx_data`` 7 cycles after the
+cycle of that half's last encoder beat (8 in the faster grade).
 
 The unpack window holds at least 128 bits. Each cycle in which it holds enough
 bits for the step, it cuts ``LANES`` groups in lane order, 4 bits for a 16QAM
@@ -456,9 +471,12 @@ This is the labelling of the demapper, so a level sent as *y* = level x 20
 The transmit sequencer uses the receive sequencer's slot rule. It starts at slot
 0 with the first step after reset or a transmit enable, advances ``LANES``/2
 slots a step and adopts the shadow pattern at the start and at each step that
-begins at or wraps past slot 0. A step that wraps takes all its slots from the
-newly adopted pattern. At 8 lanes every step that wraps begins at slot 0. The read pointer of the unpack window is a
-one-cycle loop like the receive fill level, and is built the same way.
+begins at slot 0. Such a step takes the shadow pattern as it stands three
+cycles before the step is on ``tx_data``, also when it waits for the first
+half or in an underrun. A step that runs past slot 127 without beginning at
+slot 0 takes its slots from the pattern adopted before. The read pointer of
+the unpack window is a one-cycle loop like the receive fill level, and is
+built the same way.
 
 Steady state and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,14 +486,18 @@ first half is full ``tx_valid`` stays high in every cycle as long as the encoder
 keeps up. A cycle after the first step in which the window lacks the bits of the
 next step is an underrun: ``tx_valid`` is low, nothing is consumed, the
 sequencer holds its slot and the underrun count increases by one. The count
-saturates at 65,535 and is cleared only by ``rst_n``. Cycles after the
-``APPLY`` write that disables transmit and before the shadow load are still
-counted.
+saturates at 65,535 and is cleared only by ``rst_n``. An underrun is counted
+where the window is read, two cycles before ``tx_valid`` shows it. At a
+transmit disable, every underrun cycle up to the one before the core's copy of
+``tx_enable`` clears is counted, so the first cycle in which the disable holds
+``tx_valid`` low can count.
 
 When transmit is disabled (``tx_enable`` 0 in the shadow configuration), the path
 returns to its reset state: ``enc_ready`` and ``tx_valid`` are low from the
-next cycle on, every buffered bit is discarded and the sequencer returns to slot
-0. A later enable starts afresh, and the encoder must then start a new FEC word.
+cycle after the first cycle in which the core's copy of ``tx_enable`` is clear
+(the third cycle after the shadow load), every buffered bit is discarded and
+the sequencer returns to slot 0. A later enable starts afresh, and the encoder
+must then start a new FEC word.
 
 Configuration
 -------------
@@ -487,23 +509,26 @@ what software writes and reads. The applied copy, in the APB domain, is loaded
 from the staged copy by an accepted write to ``APPLY`` and by nothing else. The
 shadow copy, in the core, is loaded from the applied copy by a four-phase
 request and acknowledge. The request rises after an apply. The core loads the
-pattern and the weights on the request's synchronized rising edge, and the
-enables and the tree constants, derived from the loaded weights, one cycle
-later, when it also raises the acknowledge. The receive path adopts the
+pattern and the weights on the request's synchronized rising edge, at the third
+or fourth ``clk`` edge after the ``pclk`` edge that completes the ``APPLY``
+write, and the enables and the tree constants, derived from the loaded weights,
+one edge later, when it also raises the acknowledge. The receive path adopts the
 weights with its marker beat and the constants one cycle later, as that beat
 leaves the first product stage, so a load in any cycle around a marker gives
 the beat one matching set. The request falls when the
 acknowledge has been seen, and the handshake ends when the acknowledge has
-fallen. An apply is pending from the write until that end, and ``APPLY``
+fallen. An apply ends within 6 ``pclk`` cycles of the write's edge while
+``clk`` runs. It is pending from the write until that end, and ``APPLY``
 refuses a second apply while one is pending. The applied copy is held stable
 throughout, which makes the shadow load a qualified crossing of the synchronized
 request.
 
 The enables take effect when the shadow loads. The pattern, weights and
 constants are adopted by the receive path at its next accepted marker and the
-pattern by the transmit path at its next step at slot 0, so that every symbol
-uses one consistent set. ``rx_invert`` loads with the weights and is adopted
-with them. ``tx_invert`` loads with the enables and takes effect with them.
+pattern by the transmit path at its next step that begins at slot 0, so that
+every symbol uses one consistent set. ``rx_invert`` loads with the weights and
+is adopted with them. ``tx_invert`` loads with the enables and takes effect with
+them.
 
 After ``rst_n`` the core is unconfigured. It requests a reload, which the APB
 domain serves from the applied copy with the same handshake once no apply is in
@@ -513,7 +538,12 @@ staged configuration therefore never reaches the core.
 
 Status flags (core configured, receive aligned, transmit running) cross into
 ``pclk`` through two-flop synchronizers. The underrun count crosses in Gray code,
-one synchronizer a bit. The synchronized APB reset freezes the core's request
+one synchronizer a bit, beside a zero flag with a synchronizer of its own, and
+``UNDERRUNS`` reads zero while the synchronized flag is set. ``rst_n`` sets the
+flag at its first ``clk`` edge and clears the Gray word only at the first edge
+after the core leaves reset, at least two edges later, so a sample that mixes
+old and cleared bits is never shown. The flag falls with the first underrun
+counted after ``rst_n``. The synchronized APB reset freezes the core's request
 detector, so the reset of the APB domain alone never loads or unloads the
 shadow.
 
@@ -531,7 +561,9 @@ Reset outcomes
        ignored. A beat taken on ``enc_data`` at that edge is discarded. Every buffered LLR and bit, the drain in
        progress and the underrun count are lost. After release the core reloads
        the applied configuration, the receive path waits for a marker and the
-       transmit path starts at half 0 and slot 0. The APB domain is unaffected,
+       transmit path starts at half 0 and slot 0. The receive path finds the
+       FEC framing again only when the far transmitter restarts
+       (*Alignment and frame markers*). The APB domain is unaffected,
        and an apply in flight completes.
    * - first cycle after ``rst_n``
      - a beat on ``rx_data`` is discarded and ``enc_ready`` is low.
@@ -540,8 +572,14 @@ Reset outcomes
        applied copies return to their reset values, an apply in flight is
        abandoned (the core keeps what it loaded) and ``pready`` is low while the
        domain is in reset. The core keeps its configuration until the next apply.
+   * - ``presetn`` during the reload after ``rst_n``
+     - the core loads either the applied copy from before the reset or the
+       reset values, and becomes configured.
    * - first access after ``presetn``
-     - completes with no wait state and sees the reset values.
+     - completes with no wait state. The read-write registers read zero.
+       ``STATUS`` bits 1 to 3 and ``UNDERRUNS`` read zero in an access that
+       completes on the first or second ``pclk`` edge after ``pready`` rises,
+       and the live state after that.
 
 Floorplan
 ---------
@@ -904,9 +942,9 @@ Each slot sequencer keeps the slot position of the next step and that step's
 formats in registers. The formats are read from the adopted copy one cycle
 ahead, at the position of the step after the presented one, so that a step
 only adds up the lane offsets and the total from registered formats. A
-restart takes both steps from the new pattern, and so does a wrapping step,
-whose following step starts within the first slots of the newly adopted
-pattern. Format, offsets and total are those of the 1.06 GHz grade in every
+restart takes both steps from the shadow pattern. The transmit sequencer does
+the same at a step that begins at slot 0 and in every cycle in which such a
+step waits. Format, offsets and total are those of the 1.06 GHz grade in every
 cycle. The receive sequencer also gives its next step's formats to the
 receive control, for the weight select of the first lane stage.
 
@@ -943,7 +981,8 @@ Latency
    * - encoder beat to its bank write
      - 2 edges
      - 3 edges
-   * - encoder beat to the step that carries its first bit on ``tx_data``
+   * - a half's last encoder beat to a step that waits for the half, on
+       ``tx_data``
      - as in *Reads and unpack*
      - one cycle more
    * - ``APPLY`` to receive and transmit enables, ``tx_invert``
