@@ -37,7 +37,7 @@ esac
 
 failed=0
 missing=0
-for fault in held_step unaligned_wrap; do
+for fault in held_step unaligned_wrap restart_load; do
   patch_file=$root/tests/faults/${family}_$fault.patch
   [ -f "$patch_file" ] || { echo "missing $patch_file"; exit 2; }
   rm -rf "$copy/$fault"
