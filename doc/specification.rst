@@ -746,7 +746,8 @@ pins of revision 2. Its RTL and testbench are the base files with the
 patches of the ECO applied. A script synthesizes the changed RTL, compares it
 by simulation with the revision 2 netlist, takes the logic that feeds every
 changed register, output and macro pin back to nets that the base already
-has, maps it onto the spare kinds and connects the nearest free spares. No
+has, maps it onto the spare kinds and connects free spares, chosen for each
+kind so that the farthest cell from its connections is as near as it can be. No
 cell is added, removed, moved or resized, the fill stays, and only the metal
 and via layers change. Every clock pin keeps its arrival within 5 ps of
 revision 2.

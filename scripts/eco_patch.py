@@ -6,9 +6,9 @@ of the changed RTL by simulation, finds the register inputs, outputs and macro
 pins whose function changed, and writes the logic that feeds them, cut at nets
 that the base already has, as a small Verilog module.
 
-assign: takes that module after synthesis onto the spare kinds, gives each of
-its cells the nearest free spare of its kind, and writes the connections that
-the layout script makes.
+assign: takes that module after synthesis onto the spare kinds, gives its
+cells free spares of their kinds with the least worst distance, and writes the
+connections that the layout script makes.
 """
 
 import argparse
