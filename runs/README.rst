@@ -88,3 +88,9 @@ change that each record describes.
      - The derivative with ten 256-word banks: two rows of facing pairs from
        the data flow, a cluster for each 36 um of a bank channel, and its
        layout against rev 1. ``layout_deep.png`` shows it.
+   * - ``pattern_adoption_repair.rst``
+     - The transmit pattern adoption and the underrun crossing repaired on
+       every level: the faults, the tests before and after, rev 1 kept on its
+       pin sites, rev 3's spare assignment by least worst distance, and the
+       whole sign-off of all seven levels. The ``layout*.png`` pictures show
+       these layouts.

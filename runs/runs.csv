@@ -77,3 +77,11 @@ compact-rev2-round-13,10,compact rev 2 ECO round 13 to global route after its ti
 compact-rev2-round-14,10,compact rev 2 ECO round 14 to global route after its timing round (flow slack),-96.9,not recorded,10.0,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
 compact-rev2-round-15,10,compact rev 2 ECO round 15 to global route after its timing round (flow slack),29.9,0.0,10.0,not recorded,not routed,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
 compact-rev2-round-16,10,compact rev 2 ECO round 16 to global route after its timing round (flow slack),27.2,0.0,10.0,not recorded,0,not recorded,not recorded,not recorded,not recorded,compact_rev2_eco.rst
+repair-rev1,10,rev1 after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),39.0,0.0,10.0,not recorded,0,6526.8,44861,47.8,13.8,pattern_adoption_repair.rst
+repair-rev2,10,rev2 after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),27.8,0.0,10.0,not recorded,0,6526.8,44861,47.8,13.8,pattern_adoption_repair.rst
+repair-rev3,10,rev3 after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),10.1,0.0,10.0,not recorded,0,6526.8,44861,47.8,13.8,pattern_adoption_repair.rst
+repair-rev3-first-base,10,rev3 on the base whose pins were placed anew: sign-off slack run (least worst distance assignment; not kept),-1.1,-1.1,9.2,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,pattern_adoption_repair.rst
+repair-fast,10,fast after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),25.7,0.0,7.0,not recorded,0,6602.1,43877,48.1,5.8,pattern_adoption_repair.rst
+repair-deep,10,deep after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),38.2,0.0,7.3,not recorded,0,6271.5,43403,46.2,10.6,pattern_adoption_repair.rst
+repair-compact,10,compact after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),39.0,0.0,7.7,not recorded,0,6235.7,43109,49.2,10.8,pattern_adoption_repair.rst
+repair-compact-rev2,10,compact-rev2 after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),43.1,0.0,8.8,not recorded,0,6463.9,45002,50.0,12.2,pattern_adoption_repair.rst

@@ -5,153 +5,153 @@ mdm_slice,bench_rx_symbols_per_cycle,10
 mdm_slice,bench_steady_from_ns,1583.6
 mdm_slice,bench_steady_to_ns,3849.2
 mdm_slice,bench_tx_symbols_per_cycle,10
-mdm_slice,cell_area_um2,6518.03
+mdm_slice,cell_area_um2,6526.75
 mdm_slice,core_area_um2,29042.4
 mdm_slice,die_area_um2,30576.5
-mdm_slice,excepted_endpoints,1204
+mdm_slice,excepted_endpoints,1208
 mdm_slice,exceptions,14
-mdm_slice,hold_slack_ns,0.009295
-mdm_slice,logic_power_mw,22.2031
+mdm_slice,hold_slack_ns,0.010016
+mdm_slice,logic_power_mw,22.1642
 mdm_slice,max_delays_ns,1.943
 mdm_slice,period_ns,0.943
-mdm_slice,power_mw,82.5108
+mdm_slice,power_mw,82.4717
 mdm_slice,rx_symbols_per_lane,1
-mdm_slice,setup_slack_ns,0.046643
-mdm_slice,synth_cells,36730
-mdm_slice,timed_endpoints,32432
+mdm_slice,setup_slack_ns,0.038974
+mdm_slice,synth_cells,36417
+mdm_slice,timed_endpoints,32444
 mdm_slice,tx_symbols_per_lane,1
-mdm_slice,wire_length_um,315929
+mdm_slice,wire_length_um,316339
 mdm_slice_compact,bench_cycles,4324
 mdm_slice_compact,bench_lanes,10
 mdm_slice_compact,bench_rx_symbols_per_cycle,10
 mdm_slice_compact,bench_steady_from_ns,1583.6
 mdm_slice_compact,bench_steady_to_ns,3849.2
 mdm_slice_compact,bench_tx_symbols_per_cycle,10
-mdm_slice_compact,cell_area_um2,6241.81
+mdm_slice_compact,cell_area_um2,6235.66
 mdm_slice_compact,core_area_um2,27209.8
 mdm_slice_compact,die_area_um2,28695.3
-mdm_slice_compact,excepted_endpoints,1212
+mdm_slice_compact,excepted_endpoints,1216
 mdm_slice_compact,exceptions,14
-mdm_slice_compact,hold_slack_ns,0.007663
-mdm_slice_compact,logic_power_mw,21.0627
+mdm_slice_compact,hold_slack_ns,0.007686
+mdm_slice_compact,logic_power_mw,21.0626
 mdm_slice_compact,max_delays_ns,1.943
 mdm_slice_compact,period_ns,0.943
-mdm_slice_compact,power_mw,81.1521
+mdm_slice_compact,power_mw,81.1459
 mdm_slice_compact,rx_symbols_per_lane,1
-mdm_slice_compact,setup_slack_ns,0.034719
-mdm_slice_compact,synth_cells,35433
-mdm_slice_compact,timed_endpoints,28620
+mdm_slice_compact,setup_slack_ns,0.03897
+mdm_slice_compact,synth_cells,35178
+mdm_slice_compact,timed_endpoints,28632
 mdm_slice_compact,tx_symbols_per_lane,1
-mdm_slice_compact,wire_length_um,284324
+mdm_slice_compact,wire_length_um,281320
 mdm_slice_compact_rev2,bench_cycles,4324
 mdm_slice_compact_rev2,bench_lanes,10
 mdm_slice_compact_rev2,bench_rx_symbols_per_cycle,10
 mdm_slice_compact_rev2,bench_steady_from_ns,1583.6
 mdm_slice_compact_rev2,bench_steady_to_ns,3849.2
 mdm_slice_compact_rev2,bench_tx_symbols_per_cycle,10
-mdm_slice_compact_rev2,cell_area_um2,6479.82
+mdm_slice_compact_rev2,cell_area_um2,6463.87
 mdm_slice_compact_rev2,core_area_um2,27209.8
 mdm_slice_compact_rev2,die_area_um2,28695.3
-mdm_slice_compact_rev2,excepted_endpoints,1276
+mdm_slice_compact_rev2,excepted_endpoints,1280
 mdm_slice_compact_rev2,exceptions,14
-mdm_slice_compact_rev2,hold_slack_ns,0.008922
-mdm_slice_compact_rev2,logic_power_mw,21.2535
+mdm_slice_compact_rev2,hold_slack_ns,0.008752
+mdm_slice_compact_rev2,logic_power_mw,21.2399
 mdm_slice_compact_rev2,max_delays_ns,1.943
 mdm_slice_compact_rev2,period_ns,0.943
-mdm_slice_compact_rev2,power_mw,81.343
+mdm_slice_compact_rev2,power_mw,81.3232
 mdm_slice_compact_rev2,rx_symbols_per_lane,1
-mdm_slice_compact_rev2,setup_slack_ns,0.037723
-mdm_slice_compact_rev2,synth_cells,35237
-mdm_slice_compact_rev2,timed_endpoints,29536
+mdm_slice_compact_rev2,setup_slack_ns,0.043126
+mdm_slice_compact_rev2,synth_cells,35300
+mdm_slice_compact_rev2,timed_endpoints,29548
 mdm_slice_compact_rev2,tx_symbols_per_lane,1
-mdm_slice_compact_rev2,wire_length_um,316023
+mdm_slice_compact_rev2,wire_length_um,310623
 mdm_slice_deep,bench_cycles,4324
 mdm_slice_deep,bench_lanes,10
 mdm_slice_deep,bench_rx_symbols_per_cycle,10
 mdm_slice_deep,bench_steady_from_ns,1583.6
 mdm_slice_deep,bench_steady_to_ns,3849.2
 mdm_slice_deep,bench_tx_symbols_per_cycle,10
-mdm_slice_deep,cell_area_um2,6293.57
+mdm_slice_deep,cell_area_um2,6271.46
 mdm_slice_deep,core_area_um2,29042.4
 mdm_slice_deep,die_area_um2,30576.5
-mdm_slice_deep,excepted_endpoints,1212
+mdm_slice_deep,excepted_endpoints,1216
 mdm_slice_deep,exceptions,14
-mdm_slice_deep,hold_slack_ns,0.007869
-mdm_slice_deep,logic_power_mw,21.2595
+mdm_slice_deep,hold_slack_ns,0.007273
+mdm_slice_deep,logic_power_mw,21.4018
 mdm_slice_deep,max_delays_ns,1.943
 mdm_slice_deep,period_ns,0.943
-mdm_slice_deep,power_mw,81.342
+mdm_slice_deep,power_mw,81.4859
 mdm_slice_deep,rx_symbols_per_lane,1
-mdm_slice_deep,setup_slack_ns,0.033204
-mdm_slice_deep,synth_cells,35433
-mdm_slice_deep,timed_endpoints,28632
+mdm_slice_deep,setup_slack_ns,0.038195
+mdm_slice_deep,synth_cells,35178
+mdm_slice_deep,timed_endpoints,28644
 mdm_slice_deep,tx_symbols_per_lane,1
-mdm_slice_deep,wire_length_um,289845
+mdm_slice_deep,wire_length_um,285403
 mdm_slice_fast,bench_cycles,4363
 mdm_slice_fast,bench_lanes,10
 mdm_slice_fast,bench_rx_symbols_per_cycle,10
 mdm_slice_fast,bench_steady_from_ns,1487.4
 mdm_slice_fast,bench_steady_to_ns,3489
 mdm_slice_fast,bench_tx_symbols_per_cycle,10
-mdm_slice_fast,cell_area_um2,6626.73
+mdm_slice_fast,cell_area_um2,6602.14
 mdm_slice_fast,core_area_um2,29042.4
 mdm_slice_fast,die_area_um2,30576.5
-mdm_slice_fast,excepted_endpoints,1212
+mdm_slice_fast,excepted_endpoints,1216
 mdm_slice_fast,exceptions,14
-mdm_slice_fast,hold_slack_ns,0.004639
-mdm_slice_fast,logic_power_mw,26.6607
+mdm_slice_fast,hold_slack_ns,0.006953
+mdm_slice_fast,logic_power_mw,26.6521
 mdm_slice_fast,max_delays_ns,1.833
 mdm_slice_fast,period_ns,0.833
-mdm_slice_fast,power_mw,94.5706
+mdm_slice_fast,power_mw,94.5081
 mdm_slice_fast,rx_symbols_per_lane,1
-mdm_slice_fast,setup_slack_ns,0.021554
-mdm_slice_fast,synth_cells,34863
-mdm_slice_fast,timed_endpoints,35580
+mdm_slice_fast,setup_slack_ns,0.025658
+mdm_slice_fast,synth_cells,34765
+mdm_slice_fast,timed_endpoints,35592
 mdm_slice_fast,tx_symbols_per_lane,1
-mdm_slice_fast,wire_length_um,306005
+mdm_slice_fast,wire_length_um,304130
 mdm_slice_rev2,bench_cycles,4324
 mdm_slice_rev2,bench_lanes,10
 mdm_slice_rev2,bench_rx_symbols_per_cycle,10
 mdm_slice_rev2,bench_steady_from_ns,1583.6
 mdm_slice_rev2,bench_steady_to_ns,3849.2
 mdm_slice_rev2,bench_tx_symbols_per_cycle,10
-mdm_slice_rev2,cell_area_um2,6518.03
+mdm_slice_rev2,cell_area_um2,6526.75
 mdm_slice_rev2,core_area_um2,29042.4
 mdm_slice_rev2,die_area_um2,30576.5
 mdm_slice_rev2,eco_cells_touched,0
-mdm_slice_rev2,excepted_endpoints,1204
+mdm_slice_rev2,excepted_endpoints,1208
 mdm_slice_rev2,exceptions,14
-mdm_slice_rev2,hold_slack_ns,0.009295
-mdm_slice_rev2,logic_power_mw,22.2427
+mdm_slice_rev2,hold_slack_ns,0.010016
+mdm_slice_rev2,logic_power_mw,22.1859
 mdm_slice_rev2,max_delays_ns,1.943
 mdm_slice_rev2,period_ns,0.943
-mdm_slice_rev2,power_mw,82.5504
+mdm_slice_rev2,power_mw,82.4934
 mdm_slice_rev2,rx_symbols_per_lane,1
-mdm_slice_rev2,setup_slack_ns,0.038975
-mdm_slice_rev2,synth_cells,36730
-mdm_slice_rev2,timed_endpoints,32432
+mdm_slice_rev2,setup_slack_ns,0.027779
+mdm_slice_rev2,synth_cells,36417
+mdm_slice_rev2,timed_endpoints,32444
 mdm_slice_rev2,tx_symbols_per_lane,1
-mdm_slice_rev2,wire_length_um,319117
+mdm_slice_rev2,wire_length_um,319193
 mdm_slice_rev3,bench_cycles,4324
 mdm_slice_rev3,bench_lanes,10
 mdm_slice_rev3,bench_rx_symbols_per_cycle,10
 mdm_slice_rev3,bench_steady_from_ns,1583.6
 mdm_slice_rev3,bench_steady_to_ns,3849.2
 mdm_slice_rev3,bench_tx_symbols_per_cycle,10
-mdm_slice_rev3,cell_area_um2,6518.03
+mdm_slice_rev3,cell_area_um2,6526.75
 mdm_slice_rev3,core_area_um2,29042.4
 mdm_slice_rev3,die_area_um2,30576.5
 mdm_slice_rev3,eco_cells_touched,0
-mdm_slice_rev3,excepted_endpoints,1212
+mdm_slice_rev3,excepted_endpoints,1216
 mdm_slice_rev3,exceptions,14
-mdm_slice_rev3,hold_slack_ns,0.009317
-mdm_slice_rev3,logic_power_mw,22.3311
+mdm_slice_rev3,hold_slack_ns,0.010027
+mdm_slice_rev3,logic_power_mw,22.2565
 mdm_slice_rev3,max_delays_ns,1.943
 mdm_slice_rev3,period_ns,0.943
-mdm_slice_rev3,power_mw,82.6388
+mdm_slice_rev3,power_mw,82.564
 mdm_slice_rev3,rx_symbols_per_lane,1
-mdm_slice_rev3,setup_slack_ns,0.009048
-mdm_slice_rev3,synth_cells,36809
-mdm_slice_rev3,timed_endpoints,32454
+mdm_slice_rev3,setup_slack_ns,0.010111
+mdm_slice_rev3,synth_cells,36406
+mdm_slice_rev3,timed_endpoints,32468
 mdm_slice_rev3,tx_symbols_per_lane,1
-mdm_slice_rev3,wire_length_um,329933
+mdm_slice_rev3,wire_length_um,326957

@@ -22,23 +22,24 @@ The block has seven levels: `mdm_slice` (rev 1), `mdm_slice_rev2` and
 per-polarization noise weights (`WEIGHTS` bits 31:16 hold the Y
 polarization's 16QAM and 64QAM weights, `CONTROL` bit 4 `split_weights`
 selects them for the odd lanes; at 0 the function is release 1.6's), made as
-an all-layer functional ECO on release 1.6's routed compact database, keeping
-its LEF, pins, outline, base cells and spares. The first six are signed off
-in release 1.6; the seventh has passed its whole sign-off (below), and
-release 1.7, which is to hold all seven, is not declared yet. A chip of 32 slices takes the compact outline, 214.272 x 133.92
+an all-layer functional ECO on the compact's routed database, keeping
+its LEF, pins, outline, base cells and spares. Since release 1.6 the RTL of
+every level carries the repair of the transmit pattern adoption and of the
+underrun count's crossing, and all seven levels were laid out and signed off
+again (`runs/pattern_adoption_repair.rst`); no release holds them yet. A chip of 32 slices takes the compact outline, 214.272 x 133.92
 um (28,695.3 um2, 6.2% less than rev 1's), and holds 320 banks in place of
 640; a chip whose line side loses more on one polarization takes its
 revision 2 in the same place.
 
 | level | what it is | built from |
 |---|---|---|
-| `mdm_slice` | the base layers with 47 spare clusters, and its own metal | the frozen RTL in `rtl/` (RTL freeze of release 1.1, commit 25d96e9), whole flow |
+| `mdm_slice` | the base layers with 47 spare clusters, and its own metal | the RTL in `rtl/` (frozen at 25d96e9, with the repair of 1502bd5 and 702de68), whole flow on rev 1's pin sites |
 | `mdm_slice_rev2` | 613 ps sample input delay, 472 ps LLR output delay, the TX bus on the west half of the south edge; metal only | the rev 1 routed database, `eco/pins.tcl`, `eco/route.tcl` |
-| `mdm_slice_rev3` | spectral inversion (`CONTROL` bits 2 `rx_invert` and 3 `tx_invert`) on 245 spares, metal and vias only | the rev 2 routed database and `rtl/` with `eco/rev3/rtl.patch`, mapped onto spares (`scripts/eco_patch.py`, `eco/rev3/patch.tcl`) |
+| `mdm_slice_rev3` | spectral inversion (`CONTROL` bits 2 `rx_invert` and 3 `tx_invert`) on 222 spares, metal and vias only | the rev 2 routed database and `rtl/` with `eco/rev3/rtl.patch`, mapped onto spares (`scripts/eco_patch.py`, `eco/rev3/patch.tcl`) |
 | `mdm_slice_fast` | rev 3's function with four lane stages at 1.2 GHz, base layers of its own in rev 1's outline and pins, for the top level's floorplan revision 1 only (DR-24) | the rev 3 RTL with `fast/rtl/` (`make fast-diff`), `flow/settings_fast.tcl` |
 | `mdm_slice_deep` | rev 3's function with ten 256-word banks in place of twenty 128-word ones, in rev 1's outline and pins | the rev 3 RTL with `deep/rtl/` (`make deep-diff`), `flow/settings_deep.tcl`, `flow/bank_plan_deep.tcl` |
 | `mdm_slice_compact` | the derivative in a die sized by the requirements' 47% starting utilization, with pin sites of its own; since release 1.6 a new `clk` tree | the derivative's RTL, `flow/settings_compact.tcl`, `flow/pins_compact.tcl` |
-| `mdm_slice_compact_rev2` | the compact with per-polarization noise weights: 2,084 cells added in free sites and 78 removed, no base cell moved or resized | release 1.6's routed compact database and the derivative's RTL with `eco/compact_rev2/rtl.patch`, by `make compact-rev2-eco-droute` (`runs/compact_rev2_eco.rst`) |
+| `mdm_slice_compact_rev2` | the compact with per-polarization noise weights: 1,978 cells added in free sites and 85 removed, no base cell moved or resized | the compact's routed database and the derivative's RTL with `eco/compact_rev2/rtl.patch`, by `make compact-rev2-eco-droute` (`runs/compact_rev2_eco.rst`) |
 
 With both inversion bits at 0, rev 3's function is that of rev 1 and rev 2,
 which is release 1.1's. The faster grade and the derivative take no ECO.
@@ -74,49 +75,47 @@ the levels that the release added or changed.
 
 ## Targets and results
 
-Each column comes from its level's whole sign-off, recorded in
-`runs/signoff.csv`, of the build of commit c75c35b for rev 1 and rev 2
-(recorded at f961d14), 113b83a for rev 3, b8c2843 for the faster grade
-(recorded at a0cd8d2), 0004429 for the derivative (recorded at e57a9e0),
-db30937 for the compact and 866de09 for its revision 2, unless the last
-column names another source. The
-limits are those of `signoff/mdm_slice.limits.toml` (1.06 GHz),
+Each column comes from its level's whole sign-off with `--record`, in
+`runs/signoff.csv`, of the build of commit 03eb5eb
+(`runs/pattern_adoption_repair.rst`), unless the last column names another
+source. The limits are those of `signoff/mdm_slice.limits.toml` (1.06 GHz),
 `signoff/mdm_slice_fast.limits.toml`, `signoff/mdm_slice_deep.limits.toml`
-and `signoff/mdm_slice_compact.limits.toml` (also the compact's revision 2's). Figures that involve the SRAMs
-rest on their typical-only model and are estimates.
+and `signoff/mdm_slice_compact.limits.toml` (also the compact's revision
+2's). Figures that involve the SRAMs rest on their typical-only model and are
+estimates.
 
 | target | limit | rev 1 | rev 2 | rev 3 | fast | deep | compact | compact rev 2 | source |
 |---|---|---|---|---|---|---|---|---|---|
-| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | 26.7 mW (limit 29.1 mW) | 21.3 mW | 21.1 mW (21.06, clock network 3.26 mW) | 21.3 mW (21.15 mW at `split_weights` 1) | sign-off goal |
-| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +46.6 ps | +39.0 ps (`rx_data[1]`) | +9.0 ps | +21.6 ps (`rx_data[77]`) | +33.2 ps (`g_lane[3]` `triple_q64`) | +34.7 ps (`g_lane[3]` `triple_q64`) | +37.7 ps (`beat_k64_2_y` to `g_lane[9]`) | sign-off, func and shift |
-| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +25.8 / +16.7 / +9.3 ps | the same | the same | +22.1 / +12.4 / +4.6 ps | +22.7 / +12.8 / +7.9 ps | +23.1 / +12.8 / +7.7 ps | +23.1 / +15.7 / +8.9 ps | sign-off |
+| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | 26.7 mW (limit 29.1 mW) | 21.4 mW | 21.1 mW (21.06, clock network 3.27 mW) | 21.2 mW | sign-off goal |
+| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +39.0 ps (`enc_valid`) | +27.8 ps (`rx_data[58]`) | +10.1 ps (`capture_data[111]` to `g_lane[6]`) | +25.7 ps (`rx_data[115]`) | +38.2 ps (receive sequencer) | +39.0 ps (`beat_k64_6` to `g_lane[5]`) | +43.1 ps (`adopted_w64_y` to `g_lane[1]`) | sign-off, func and shift |
+| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +21.7 / +15.9 / +10.0 ps | the same | +21.4 / +15.9 / +10.0 ps | +23.5 / +12.5 / +7.0 ps | +22.0 / +12.1 / +7.3 ps | +23.9 / +13.4 / +7.7 ps | +24.6 / +14.0 / +8.8 ps | sign-off |
 | every port budget of the revision (sample inputs 547 or 613 ps, LLR outputs 396 or 472 ps, TX outputs 424 ps, encoder 377 ps, APB 40%) | met | met | met | met | met (58%, 45%, 42%, 40% of 833 ps) | met (rev 1's) | met (the derivative's) | met (the compact's) | sign-off slack, 42 of 42 items |
-| worst output path at SS | >= 0 ps | +183.9 ps (`tx_data[21]`) | +164.4 ps (`tx_data[21]`) | +29.7 ps (`tx_data[62]`, through the new negation) | +143.1 ps (`tx_data[61]`) | +166.8 ps (`tx_data[15]`) | +184.5 ps (`tx_data[32]`) | +157.5 ps (`tx_data[15]`) | sign-off |
-| registers on port paths, from their mean arrival | <= 30 ps | 17.0 ps | 17.0 ps | 17.2 ps | 13.2 ps | 19.2 ps | 10.3 ps | 12.6 ps | own script, SS |
-| `clk` insertion delay at SS, mean over registers | <= 320 ps (compact) | 336.2 ps | | | | 310.5 ps | 295.2 ps | 298.7 ps | own script (`make compact-clock-tree`) |
-| clock tree buffers of the `clk` tree builder | <= 560 (compact) | | | | | 531 | 487 | 487, and 17 ECO clock cells | flow clock stage log |
-| clock pin slew at TT | <= 60 ps | 29.4 ps | 29.4 ps | 29.4 ps | 30.7 ps | 29.0 ps | 31.1 ps | 42.6 ps | sign-off |
-| clock arrival against the revision before, SS / FF | <= 5 ps | | 0.33 / 0.18 ps, 0 pins over | 1.86 / 1.04 ps, 0 pins over |  | |  | +7.63 / +4.57 ps, 457 / 0 over (missed at SS) | own script, 7,248 clock pins |
-| instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 418 nets rerouted) |  | |  | 2,084 added, 0 moved (78 removed, 0 resized, 3,902 nets rerouted; limit 2,500) | sign-off frozen check, own script |
+| worst output path at SS | >= 0 ps | +238.3 ps (`tx_data[77]`) | +169.7 ps (`llr_data[40]`) | +62.9 ps (`tx_data[61]`, through the new negation) | +158.0 ps (`tx_data[31]`) | +131.8 ps (`tx_data[7]`) | +200.7 ps (`tx_data[7]`) | +196.2 ps (`tx_data[7]`) | sign-off |
+| registers on port paths, from their mean arrival | <= 30 ps | 14.1 ps | 14.1 ps | 13.8 ps | 16.1 ps | 10.4 ps | 17.2 ps | 15.5 ps | own script, SS |
+| `clk` insertion delay at SS, mean over registers | <= 320 ps (compact) | | | | | 315.0 ps | 343.8 ps (missed) | 349.5 ps | own script (`make compact-clock-tree`) |
+| clock tree buffers of the `clk` tree builder | <= 560 (compact) | | | | | 618 | 523 | 523, and 17 ECO clock cells | own script |
+| clock pin slew at TT | <= 60 ps | 29.8 ps | 29.8 ps | 29.8 ps | 30.7 ps | 25.9 ps | 29.5 ps | 44.3 ps | sign-off |
+| clock arrival against the revision before, SS / FF | <= 5 ps | | +0.78 / +0.39 ps, 0 pins over | +1.58 / +0.89 ps, 0 pins over |  | |  | +9.52 / +5.41 ps, 3,041 / 79 over (missed) | own script |
+| instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 389 nets rerouted) |  | |  | 1,978 added, 0 moved (85 removed, 0 resized, 3,982 nets rerouted; limit 2,500) | sign-off frozen check, own script |
 | base layers, cells and fill (rev 3) | unchanged | | | unchanged; shapes differ on M2 to M7 and V1 to V6 only |  | |  | | sign-off frozen check, own GDS layer script |
 | macros moved, clock cells changed | none | | none | none |  | |  | none; 17 clock cells added, listed | sign-off frozen check, own script |
 | TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | as rev 2 | west edge, as rev 1 | west edge, as rev 1 | west edge, in the derivative's order | as the compact | own floorplan check, sign-off frozen check (fast) |
-| SLVT cells | <= 25% | 14.0% (6,214 of 44,361) | 14.0% | 14.0% | 6.8% (2,956 of 43,790) | 10.5% (4,585 of 43,522) | 8.3% (3,555 of 43,039) | 9.9% (4,443 of 45,000) | own script on the routed DEF |
-| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.35 mV) | 0.76% | 0.76% | 0.93% (6.5 mV) | 0.78% (5.43 mV) with each bank at 6 mW | 1.00% (6.98 mV) with each bank at 6 mW | 1.00% (6.98 mV), banks at 6 mW | sign-off |
+| SLVT cells | <= 25% | 13.8% (6,176 of 44,861) | 13.8% | 13.8% | 5.8% (2,547 of 43,877) | 10.6% (4,606 of 43,403) | 10.8% (4,675 of 43,109) | 12.2% (5,511 of 45,002) | own script on the routed DEF |
+| static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.34 mV) | 0.76% | 0.76% | 1.04% (7.3 mV) | 0.81% (5.64 mV) with each bank at 6 mW | 0.81% (5.64 mV), banks at 6 mW | 0.81% (5.64 mV), banks at 6 mW | sign-off |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
 | outline | 1.6:1, <= 30,600 um2 | 221.184 x 138.24 um, 30,576 um2 | the same | the same | rev 1's, 30,576 um2 | rev 1's, 30,576 um2 | 214.272 x 133.92 um, 28,695.3 um2 (goal 28,695 to 28,696 um2) | the compact's | sign-off goal |
-| starting utilization, spares counted | 47% | 46.0% at the floorplan, 47.9% final | 47.9% | 47.9% | 46.1% at the floorplan, 48.2% final | 44.4% at the floorplan, 46.3% final | 47.3% at the floorplan, 49.2% final | the compact's, 50.1% final | flow, own floorplan check |
+| starting utilization, spares counted | 47% | 47.8% final | 47.8% | 47.8% | 48.1% final | 46.2% final | 49.2% final | 50.0% final | sign-off |
 | sample to LLR written, RTL and routed netlist | <= 10 cycles | 9 cycles | 9 cycles (routed netlist) | 9 cycles (routed netlist) | 10 cycles | 9 cycles | 9 cycles | 9 cycles | own latency test |
 | throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | bench workload |
-| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,361 placed cells | 44,361 | 44,361 | 10 lanes, 43,790 placed cells | 10 lanes, 43,522 placed cells | 10 lanes, 43,039 placed cells | 10 lanes, 45,045 placed cells | sign-off |
+| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,861 placed cells | 44,861 | 44,861 | 10 lanes, 43,877 placed cells | 10 lanes, 43,403 placed cells | 10 lanes, 43,109 placed cells | 10 lanes, 45,002 placed cells | sign-off |
 | router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
 | coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | 100%, 100% (its RTL) | 100%, 100% (its RTL) | 100%, 100% (the derivative's RTL) | 100%, 100% (changed RTL) | sign-off |
-| mutants, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (changed RTL) | 100% / 100% (30 of 30, 20 of 20); 96.7% / 100% in the release 1.5 and 1.6 runs | 100% / 100% (30 of 30, 20 of 20); 96.7% / 100% in the release 1.5 and 1.6 runs | 96.7% / 100% (29 of 30, 20 of 20) | 96.7% / 100% (29 of 30, 20 of 20) | sign-off |
+| mutants, all / control | >= 85% / 70% | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% (changed RTL) | 96.7% / 100% | 93.3% / 100% | 93.3% / 100% | 96.7% / 100% (changed RTL) | sign-off |
 | scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
-| power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM | 82.6 mW | 82.6 mW | 94.6 mW, 67.9 mW of it SRAM | 81.3 mW, 60.1 mW of it SRAM at 6 mW a bank | 81.2 mW, 60.1 mW of it SRAM at 6 mW a bank | 81.3 mW, 60.1 mW of it SRAM | sign-off |
+| power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM | 82.5 mW | 82.6 mW | 94.5 mW, 67.9 mW of it SRAM | 81.5 mW, 60.1 mW of it SRAM at 6 mW a bank | 81.1 mW, 60.1 mW of it SRAM at 6 mW a bank | 81.3 mW, 60.1 mW of it SRAM | sign-off |
 | ports, pin sites, pin order and outline of rev 1 | unchanged (fast) | | | | 0 changes of each | 0 changes of each | ports and pin order of the derivative, 0 changes of each; sites and outline its own | the compact's, 0 changes; LEF the same | sign-off frozen check against the rev 1 routed DEF |
-| a spare cluster within reach of every unit's registers and every bank channel | 25 um | 27 items beyond | | | all 7 units and 39 channels | all 7 units and 11 channels | all 7 units and 11 channels | all 7 units and 11 channels, no spare used | own script |
-| the flow's final timing against sign-off's, by path group | within 15 ps | | | | within 7.8 ps, same worst paths | within 12.7 ps | within 13.7 ps, register setup on different worst paths | within 12.6 ps | own script (`runs/port_reference.rst`) |
+| a spare cluster within reach of every unit's registers and every bank channel | 25 um | 26 items beyond | | | all 7 units and 39 channels | all 7 units and 11 channels | all 7 units and 11 channels | all 7 units and 11 channels, no spare used | own script |
+| the flow's final timing against sign-off's, by path group | within 15 ps | | | | within 3.2 ps | within 10.3 ps | within 13.0 ps | within 12.8 ps | own script (`runs/port_reference.rst`) |
 | macro area, ten `fakeram_256x64` and no other macro (deep) | 7,022 to 7,023 um2 | | | | | 7,022.4 um2 | 7,022.4 um2 | 7,022.4 um2 | sign-off goal |
 
 Rev 1 is repaired against rev 2's budgets, since rev 2 keeps every rev 1
@@ -133,11 +132,11 @@ cell. The *Integration notes* give clock latency and skew per corner.
 
 ## Open items
 
-The *mdm_slice release history* gives each item in full.
+The *mdm_slice release history* gives each earlier item in full.
 
-- Rev 3 keeps +9.0 ps of setup at SS. Its patch loads each lane's Q sign
-  sample with a spare buffer, which took the worst lane path from +46.6 to
-  +9.0 ps. Every other target holds with margin.
+- Rev 3 keeps +10.1 ps of setup at SS. Its receive patch joins the
+  demapper's capture path and loads the capture registers' Q sign outputs;
+  the spare assignment was changed for it (`runs/pattern_adoption_repair.rst`).
 - The plan's one XOR and one XNOR a cluster were too few for rev 3's 30
   XOR-type gates; rev 3 closed by taking XOR and XNOR for each other (DR-19,
   `runs/rev3_eco.rst`). A grid point beside a macro halo is dropped, so
@@ -145,42 +144,41 @@ The *mdm_slice release history* gives each item in full.
 - The patch extraction chooses its cut nets by simulation signatures. It is
   proved only through sign-off's `equiv` and `rtl` checks of the result,
   which passed.
-- `make rev3-paths` reads `tx_data[62]` at -8.8 ps where sign-off reads
-  +29.7 ps: the router times an output delay's reference pin as a capture
-  clock (`runs/port_reference.rst`). The 1.06 GHz flow keeps that way, so
-  that its layouts stay as released.
+- `make rev3-paths` reads output paths lower than sign-off: the router times
+  an output delay's reference pin as a capture clock
+  (`runs/port_reference.rst`). The 1.06 GHz flow keeps that way.
 - The bench bounds the cycle in which `tx_invert` takes effect rather than
   pinning it, and checks `rx_invert` at the first marker after the handshake
   (`tests/README.rst`).
-- The base of release 1.2 has 14.0% SLVT against 9.8% in release 1.1, and
-  0.42 mW more logic power, 0.36 mW of it spare flops and their clock tree
-  (`runs/slvt_rise.rst`). The 1.06 GHz layers are not changed for it.
-- One mutant survives (demap_lane, bit 0 of `level > 7`) in the base's, the
-  derivative's and the compact's draws, and one of its kind in the faster
-  grade's demap lane. Sign-off's proof ends at its CPU limit undecided; `make
-  demap-mutant-proof` and `make fast-demap-mutant-proof` prove each mutant
-  lane equal to its original (`tests/README.rst`). It is listed, not mended.
+- The base has 13.8% SLVT against 9.8% in release 1.1, much of it spare
+  flops and their clock tree (`runs/slvt_rise.rst`).
+- Two mutants survive and are listed, not mended. The demapper's (bit 0 of
+  `level > 7`) survives in most draws; sign-off's proof ends at its CPU limit,
+  and `make demap-mutant-proof` and `make fast-demap-mutant-proof` prove each
+  mutant lane equal to its original. The transmit sequencer's (the restart
+  term of its adopted copy's load) survives in every level's draw: the bench
+  never has a one-cycle restart followed at once by a step, and the sequencer
+  test's fault copy `sequencer_restart_load` catches it (`tests/README.rst`).
 - The plan puts clock nets on M5 and M6; the trunks run there, the leaves on
   M2 to M4. The three SPEF files of a hand-off are the same (one RC corner).
 - Scan chains are stitched by location across gated branches; their hold
   buffers switch in service (about 0.2 mW in release 1.1).
 - From random register values the busy-half assertion fires at time 0,
   before reset; every bench run passes from reset.
-- The faster grade keeps +4.6 ps of hold at FF and +21.6 ps of setup; its
-  flow reads 3.8 to 7.8 ps lower than sign-off. It has no ECO stage.
+- The faster grade keeps +7.0 ps of hold at FF and +25.7 ps of setup. It has
+  no ECO stage.
 - In the faster grade, an encoder pause with the fill half one beat short and
   the other half full can hold a beat one cycle (DR-25). No beat is lost.
 - The faster grade's `slot_sequencer` look-ahead output is unconnected in
   rev 3's `tx_unpack`; a full lint reports it.
-- Rev 1's layout leaves 27 items beyond 25 um of a spare cluster (DR-20);
-  the 1.06 GHz layers are not changed.
+- Rev 1's layout leaves 26 items beyond 25 um of a spare cluster (DR-20).
 - The derivative's SRAM power and IR drop count each bank at 6 mW, twice
   the Liberty's (`runs/deep_layout.rst`).
-- The derivative keeps +7.9 ps of hold at FF and +33.2 ps of setup. One bank
+- The derivative keeps +7.3 ps of hold at FF and +38.2 ps of setup. One bank
   plan was built; other pair orders were not tried.
-- The flow's register setup differs from sign-off's by 12.7 ps in the
-  derivative and 13.7 ps in the compact, near the 15 ps allowed, on different
-  worst paths (`runs/port_reference.rst`).
+- The flow's register setup differs from sign-off's by 10.3 ps in the
+  derivative, 13.0 ps in the compact and 12.8 ps in its revision 2, within the
+  15 ps allowed, on different worst paths (`runs/port_reference.rst`).
 - Releases 1.0 and 1.1 have hashes of their routed DEFs and GDS only since
   2026-12-22. The files of release 1.4's release run and of the compact's
   record build of release 1.5 were lost; their commits' rebuilds stand for
@@ -188,18 +186,16 @@ The *mdm_slice release history* gives each item in full.
 - One earlier CI run failed the base's bench build side by side with other
   steps; the cause was not found, and the step now runs alone first
   (`tests/README.rst`).
-- The compact's tree builder still balances under the 25 ps bound, which
-  stays for the port registers. Its IR drop of 1.00% (0.80% in release 1.5)
-  comes from bank clock buffers at a channel rail's dead end, not from the
-  grid (`runs/compact_layout.rst`).
+- The compact's `clk` tree misses its own 320 ps target for the mean
+  insertion delay at SS: 343.8 ps (295.2 ps in release 1.6), with 523 buffers
+  of the 560 allowed. Its level 2 is a BUFx4 on 177 um of wire. Its flow's
+  settings are release 1.6's, and no other arrangement was tried.
 - The compact's revision 2 moves base registers' `clk` arrival by up to
-  +7.63 ps at SS (457 of 6,662 over the 5 ps target) and +4.57 ps at FF:
-  the router rebuilds the clock branch that feeds the new gates' buffers.
-  Four arrangements were tried (`runs/compact_rev2_eco.rst`).
-- The derivative's CI runs catch 29 of 30 mutants (its record sign-off 30 of
-  30), the survivor being the demapper's mutant above.
-- The floorplan check now counts the core's top row: on rev 1's routed layout
-  it reads 47.8% where the table above gives 47.9%.
+  +9.52 ps at SS (3,041 of 6,675 over the 5 ps target) and +5.41 ps at FF
+  (79 over): the router rebuilds the clock branches that gain a pin. Four
+  arrangements were tried on release 1.6's compact (`runs/compact_rev2_eco.rst`).
+- The floorplan check counts the core's top row: on rev 1's routed layout it
+  reads 47.8% where sign-off gives 47.9%.
 
 ## Documents
 
