@@ -31,9 +31,9 @@ Clock latency and skew
 The chip's tree sees the insertion delays below, from the ``clk`` and
 ``pclk`` pins to the register clock pins, midway between early and late with
 the 5% derates, on the routed layout's extraction (``scripts/clock_arrival.tcl``
-on the base of release 1.2). The three revisions have the same tree. Rev 2's
-arrivals differ from rev 1's by 0.33 ps at most, and rev 3's from rev 2's by
-1.86 ps at most. The sinks include the 94 spare flops on ``clk`` and the 8 on
+on rev 1). The three revisions have the same tree. Rev 2's arrivals differ
+from rev 1's by 0.78 ps at most, and rev 3's from rev 2's by 1.58 ps at
+most. The sinks include the 94 spare flops on ``clk`` and the 8 on
 ``pclk``.
 
 .. list-table::
@@ -44,35 +44,35 @@ arrivals differ from rev 1's by 0.33 ps at most, and rev 3's from rev 2's by
      - mean
      - earliest to latest
      - spread
-   * - ``clk``, 6,627 registers
+   * - ``clk``, 6,628 registers
      - SS
-     - 336.2 ps
-     - 319.2 to 354.0 ps
-     - 34.9 ps
-   * - ``clk``, 6,627 registers
+     - 342.2 ps
+     - 327.5 to 356.8 ps
+     - 29.3 ps
+   * - ``clk``, 6,628 registers
      - TT
-     - 243.7 ps
-     - 227.3 to 258.0 ps
-     - 30.6 ps
-   * - ``clk``, 6,627 registers
+     - 249.8 ps
+     - 238.9 to 264.1 ps
+     - 25.2 ps
+   * - ``clk``, 6,628 registers
      - FF
-     - 191.4 ps
-     - 175.2 to 203.7 ps
-     - 28.5 ps
+     - 196.9 ps
+     - 183.8 to 211.4 ps
+     - 27.5 ps
    * - ``clk``, 20 SRAM clock pins
      - SS / TT / FF
-     - 288.2 / 210.6 / 166.7 ps
-     - 272.3 to 306.0 ps at SS
-     - 33.7 ps at SS
-   * - ``pclk``, 601 registers
+     - 290.2 / 215.1 / 171.7 ps
+     - 279.8 to 308.6 ps at SS
+     - 28.8 ps at SS
+   * - ``pclk``, 603 registers
      - SS / TT / FF
-     - 118.6 / 85.2 / 66.8 ps
-     - 116.7 to 120.2 ps at SS
-     - 3.4 ps at SS
+     - 113.7 / 83.9 / 67.2 ps
+     - 111.3 to 115.5 ps at SS
+     - 4.3 ps at SS
 
-Every port register lies within 17.0 ps of the mean arrival at SS (17.2 ps in
-rev 3, limit 30 ps), and the worst of them is a transmit bank's address
-register behind its gate. The Liberty views carry these latencies in their
+Every port register lies within 14.1 ps of the mean arrival at SS in rev 1
+and rev 2 and 13.8 ps in rev 3 (limit 30 ps), and the worst of them is an
+``llr_data`` output register. The Liberty views carry these latencies in their
 arcs.
 
 Pins
@@ -123,10 +123,10 @@ Power and IR drop
 
 On the bench's workload at TT and 1.06 GHz, rev 1 takes 82.5 mW: 22.2 mW in
 logic, registers and the clock tree, and 60.3 mW in the 20 SRAMs, each at its
-typical-only Liberty's power (2.985 to 3.004 mW) plus 0.02 mW, so that no SRAM
-counts below the 3 mW of the requirements. Rev 2 takes 82.6 mW and rev 3
+typical-only Liberty's power (2.985 to 3.006 mW) plus 0.02 mW, so that no SRAM
+counts below the 3 mW of the requirements. Rev 2 takes 82.5 mW and rev 3
 82.6 mW (22.3 mW in logic). The static IR drop at that power is 0.76%
-(5.35 mV) on the worst rail (VDD) in every revision. The SRAM figures are
+(5.34 mV) on the worst rail (VDD) in every revision. The SRAM figures are
 estimates. The drop is the block's own, fed at its M8 pins, and the chip's
 drop above them adds to it. The spare cells take 0.12 mW, almost all of it in
 the clock pins of the spare flops.
@@ -138,7 +138,7 @@ Rev 2 is built from the rev 1 routed database by the script in ``eco/``. It
 differs from rev 1 in the sample input budget (613 ps), the LLR output budget
 (472 ps) and the TX pins alone. The 81 TX nets are routed again, and no
 instance is added, moved, resized or removed. Every register and SRAM clock
-pin keeps its rev 1 arrival within 0.33 ps at SS and 0.18 ps at FF. The
+pin keeps its rev 1 arrival within 0.78 ps at SS and 0.39 ps at FF. The
 netlist and every latency in cycles are those of rev 1. The rev 1 layout is
 repaired against the rev 2 budgets, so that the ECO needs no new cell.
 
@@ -147,12 +147,12 @@ Rev 3
 
 Rev 3 is built from the rev 2 routed database by the scripts in ``eco/rev3``,
 with the budgets and pins of rev 2. It adds ``rx_invert`` and ``tx_invert``
-(``CONTROL`` bits 2 and 3) in the metal and via layers alone: 245 spare cells
+(``CONTROL`` bits 2 and 3) in the metal and via layers alone: 222 spare cells
 are connected, and no cell is added, moved, resized or removed. With both bits
 at 0 its function is that of rev 1 and rev 2. Every register and SRAM clock
-pin keeps its rev 2 arrival within 1.86 ps at SS and 1.04 ps at FF. The Q
-levels of ``tx_data`` now pass through a spare gate after their registers,
-and the transmit outputs keep 29.7 ps of setup slack at SS. Its netlist
+pin keeps its rev 2 arrival within 1.58 ps at SS and 0.89 ps at FF. The Q
+levels of ``tx_data`` pass through a spare gate after their registers, and
+the transmit outputs keep 62.9 ps of setup slack at SS (``tx_data[61]``). Its netlist
 differs from rev 2's, so its Liberty, netlist and SPEF views replace rev 2's
 for a chip that takes rev 3.
 
@@ -182,9 +182,7 @@ budgets are those of rev 1, and its top cell keeps the name ``mdm_slice``, so
 a chip takes one level's views, never both. Its function is that of rev 3
 (``rx_invert`` and ``tx_invert`` included), with every latency in cycles of
 rev 3, and the bring-up sequence below applies unchanged. It takes no ECO of
-its own. The figures below come from the derivative's record sign-off, on the
-build of commit 0004429 (*mdm_slice specification*, *Derivative with 256-word
-banks*).
+its own. The figures below come from the derivative's whole sign-off.
 
 Nothing changes at the ports. What changes for the chip is the memory: the
 slice holds 10 banks of 256 x 64 bits (``fakeram_256x64``, single port) in
@@ -213,14 +211,14 @@ encoder beat. The banks' places in the layout are given in the specification
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the bench's workload at TT and 1.06 GHz the derivative takes 81.34 mW:
-21.26 mW in logic, registers and the clock tree, and 60.08 mW counted for the
-ten banks. Each bank counts at 6 mW, its typical-only Liberty's 2.98 mW plus
-3.02 mW, so that the buffers keep the 60 mW of rev 1. The Liberty charges a
-bank for every clock edge whatever its depth, so read from it alone the ten
-banks take about 29.8 mW. That figure is the model's, not a saving, because
-the accesses are the same in number and land on half as many banks. The
-static IR drop at 81.34 mW is 0.78%. The SRAM figures, the total and the drop
+On the bench's workload at TT and 1.06 GHz the derivative takes 81.49 mW:
+21.40 mW in logic, registers and the clock tree, and 60.08 mW counted for the
+ten banks. Each bank counts at about 6 mW, its typical-only Liberty's 2.985 to
+2.992 mW plus 3.02 mW, so that the buffers keep the 60 mW of rev 1. The
+Liberty charges a bank for every clock edge whatever its depth, so read from
+it alone the ten banks take about 29.9 mW. That figure is the model's, not a
+saving, because the accesses are the same in number and land on half as many
+banks. The static IR drop at 81.49 mW is 0.81% (5.64 mV, VSS). The SRAM figures, the total and the drop
 are estimates.
 
 Clock latency and timing
@@ -228,8 +226,8 @@ Clock latency and timing
 
 The insertion delays below are taken as for rev 1 (``scripts/clock_arrival.tcl``
 on the derivative's routed layout and its own extraction). The sinks include
-the derivative's spare flops. Each bank is clocked ahead of the registers that
-write it, as in rev 1.
+the derivative's 136 spare flops on ``clk`` and 8 on ``pclk``. Each bank is
+clocked ahead of every register at each corner, as in rev 1.
 
 .. list-table::
    :header-rows: 1
@@ -239,33 +237,33 @@ write it, as in rev 1.
      - mean
      - earliest to latest
      - spread
-   * - ``clk``, 6,063 registers
+   * - ``clk``, 6,064 registers
      - SS
-     - 310.5 ps
-     - 278.4 to 321.5 ps
-     - 43.1 ps
-   * - ``clk``, 6,063 registers
+     - 315.0 ps
+     - 300.7 to 327.1 ps
+     - 26.4 ps
+   * - ``clk``, 6,064 registers
      - TT
-     - 224.3 ps
-     - 204.7 to 235.9 ps
-     - 31.2 ps
-   * - ``clk``, 6,063 registers
+     - 229.1 ps
+     - 218.9 to 238.2 ps
+     - 19.3 ps
+   * - ``clk``, 6,064 registers
      - FF
-     - 175.8 ps
-     - 161.2 to 189.7 ps
-     - 28.4 ps
+     - 180.4 ps
+     - 170.9 to 189.9 ps
+     - 19.0 ps
    * - ``clk``, 10 SRAM clock pins
      - SS / TT / FF
-     - 228.7 / 168.1 / 134.1 ps
-     - 163.8 to 254.9 ps at SS
-     - 91.1 ps at SS
-   * - ``pclk``, 605 registers
+     - 241.0 / 178.3 / 142.7 ps
+     - 154.3 to 268.0 ps at SS
+     - 113.6 ps at SS
+   * - ``pclk``, 607 registers
      - SS / TT / FF
-     - 117.0 / 86.2 / 68.9 ps
-     - 114.9 to 118.5 ps at SS
-     - 3.7 ps at SS
+     - 124.9 / 92.7 / 74.5 ps
+     - 123.6 to 126.7 ps at SS
+     - 3.0 ps at SS
 
-Every port register lies within 19.2 ps of the mean arrival at SS and 13.9 ps
+Every port register lies within 10.4 ps of the mean arrival at SS and 9.6 ps
 at FF (limit 30 ps), and every port budget of rev 1 is met.
 
 .. list-table::
@@ -274,13 +272,14 @@ at FF (limit 30 ps), and every port budget of rev 1 is met.
    * - path, setup slack at SS
      - derivative
    * - encoder input, worst path (``enc_valid`` to ``enc_ready``)
-     - +96.5 ps
-   * - ``llr_data`` outputs, and the banks' read data to the gathers (estimate)
-     - above +250 ps
+     - +67.6 ps
+   * - ``llr_data`` outputs, worst path (``llr_data[216]``)
+     - +296.4 ps
    * - whole block
-     - +33.2 ps
+     - +38.2 ps
 
-Hold slack is +22.7, +12.8 and +7.9 ps at SS, TT and FF.
+Hold slack is +22.0, +12.1 and +7.3 ps at SS, TT and FF. The banks' read
+data paths to the gathers are not reported separately for this layout.
 
 Building
 ~~~~~~~~
@@ -300,9 +299,7 @@ chains, banks and bank instances are the derivative's, its top cell keeps the
 name ``mdm_slice``, and the bring-up sequence below applies unchanged. The
 outline and the pin sites are its own, so it serves a top-level floorplan of
 its own and drops into no other level's place; it takes no ECO. The figures
-below come from the whole sign-off of release 1.6's compact layout
-(*Compact outline: the derivative in a die of its own*, *The clock tree of
-release 1.6*), whose release run repeats them.
+below come from the compact's whole sign-off.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -322,9 +319,9 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 On the bench's workload at TT and 1.06 GHz the compact takes 81.15 mW: 21.06
-mW in logic, registers and the clock tree (3.26 mW of it the clock network),
-and 60.09 mW counted for the ten banks, each at 6 mW as in the derivative.
-The static IR drop is 1.00% (6.98 mV, VSS), against 3% a rail. The SRAM
+mW in logic, registers and the clock tree (3.27 mW of it the clock network),
+and 60.08 mW counted for the ten banks, each at about 6 mW as in the
+derivative. The static IR drop is 0.81% (5.64 mV, VSS), against 3% a rail. The SRAM
 figures, the total and the drop are estimates.
 
 Clock latency and timing
@@ -332,8 +329,10 @@ Clock latency and timing
 
 The insertion delays below are taken as for rev 1 (``scripts/clock_arrival.tcl``
 on the compact's routed layout and its own extraction, ``make
-compact-clock-arrival``). The sinks include the compact's spare flops. Each
-bank is clocked ahead of every register at each corner.
+compact-clock-arrival``). The sinks include the compact's 130 spare flops on
+``clk`` and 8 on ``pclk``. Each bank is clocked ahead of every register at SS
+and TT. At FF the bank ``u_realign.g_group[3].g_bank[0]`` (177.1 ps) is
+clocked after the earliest registers (from 174.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -343,36 +342,36 @@ bank is clocked ahead of every register at each corner.
      - mean
      - earliest to latest
      - spread
-   * - ``clk``, 6,057 registers
+   * - ``clk``, 6,058 registers
      - SS
-     - 295.2 ps
-     - 284.9 to 307.2 ps
-     - 22.4 ps
-   * - ``clk``, 6,057 registers
+     - 343.8 ps
+     - 327.6 to 362.1 ps
+     - 34.5 ps
+   * - ``clk``, 6,058 registers
      - TT
-     - 214.2 ps
-     - 205.0 to 221.3 ps
-     - 16.3 ps
-   * - ``clk``, 6,057 registers
+     - 245.0 ps
+     - 229.7 to 257.6 ps
+     - 27.9 ps
+   * - ``clk``, 6,058 registers
      - FF
-     - 168.9 ps
-     - 158.9 to 178.0 ps
-     - 19.0 ps
+     - 188.9 ps
+     - 174.3 to 200.3 ps
+     - 26.0 ps
    * - ``clk``, 10 SRAM clock pins
      - SS / TT / FF
-     - 219.2 / 160.9 / 128.6 ps
-     - 162.2 to 256.3 ps at SS
-     - 94.1 ps at SS
-   * - ``pclk``, 605 registers
+     - 266.9 / 191.4 / 148.5 ps
+     - 226.9 to 313.3 ps at SS
+     - 86.3 ps at SS
+   * - ``pclk``, 607 registers
      - SS / TT / FF
-     - 115.5 / 85.4 / 68.5 ps
-     - 113.0 to 118.0 ps at SS
-     - 5.1 ps at SS
+     - 112.1 / 82.9 / 66.6 ps
+     - 110.8 to 113.2 ps at SS
+     - 2.5 ps at SS
 
-Every port register lies within 10.3 ps of the mean arrival at SS and 9.2 ps
+Every port register lies within 17.2 ps of the mean arrival at SS and 11.2 ps
 at FF (limit 30 ps), and every port budget of the derivative is met. Setup
-slack is +34.7 ps at SS, the worst output path +184.5 ps (``tx_data[32]``),
-and hold slack +23.1, +12.8 and +7.7 ps at SS, TT and FF. Slacks of paths
+slack is +39.0 ps at SS, the worst output path +200.7 ps (``tx_data[7]``),
+and hold slack +23.9, +13.4 and +7.7 ps at SS, TT and FF. Slacks of paths
 through the banks rest on their typical-only Liberty and are estimates.
 
 Building
@@ -391,24 +390,25 @@ Compact layout revision 2
 The compact's layout revision 2 (``mdm_slice_compact_rev2``) adds
 per-polarization noise weights (*mdm_slice interface*, *Compact layout
 revision 2*) to the compact outline as an all-layer ECO on its routed
-database of release 1.6. Its LEF, pins, pin order, outline, banks, ports,
+database. Its LEF, pins, pin order, outline, banks, ports,
 port budgets, clocks, modes and latencies are the compact's, so it drops into
 the compact's place in the top-level floorplan: its hand-off LEF
-(``build/compact_rev2/handoff/mdm_slice.lef``) is byte for byte the one of
-the compact's routed layout of release 1.6.
+(``build/compact_rev2/handoff/mdm_slice.lef``) is byte for byte the
+compact's.
 The top cell keeps the name ``mdm_slice``. Software of release 1.6 must
 write 0 to ``CONTROL`` bit 4. The figures below come from the revision's
-whole sign-off and its own checks (``runs/compact_rev2_eco.rst``).
+whole sign-off and its own checks.
 
 Power
 ~~~~~
 
-On the bench's workload at TT and 1.06 GHz the revision takes 81.34 mW with
-``split_weights`` at 0 and 81.24 mW at 1: 21.25 and 21.15 mW in logic,
-registers and the clock tree (3.28 mW of it the clock network), against
-21.06 mW for the compact of release 1.6, and 60.09 mW counted for the ten
-banks at 6 mW each. The static IR drop is 1.00% (6.98 mV), against 3% a
-rail. The SRAM figures, the totals and the drop are estimates.
+On the bench's workload at TT and 1.06 GHz, with ``split_weights`` at 0, the
+revision takes 81.32 mW: 21.24 mW in logic, registers and the clock tree
+(3.30 mW of it the clock network), against 21.06 mW for the compact, and
+60.08 mW counted for the ten banks at about 6 mW each. The power with
+``split_weights`` at 1 is not measured for this layout. The static IR drop
+is 0.81% (5.64 mV, VSS), against 3% a rail. The SRAM figures, the total and
+the drop are estimates.
 
 Clock latency and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,38 +424,39 @@ compact-rev2-clock-summary``). The 242 new registers are in the counts.
      - mean
      - earliest to latest
      - spread
-   * - ``clk``, 6,265 registers
+   * - ``clk``, 6,266 registers
      - SS
-     - 298.7 ps
-     - 286.1 to 322.9 ps
-     - 36.7 ps
-   * - ``clk``, 6,265 registers
+     - 349.5 ps
+     - 332.5 to 373.6 ps
+     - 41.1 ps
+   * - ``clk``, 6,266 registers
      - TT
-     - 216.5 ps
-     - 206.2 to 228.7 ps
-     - 22.4 ps
-   * - ``clk``, 6,265 registers
+     - 248.9 ps
+     - 233.2 to 261.0 ps
+     - 27.8 ps
+   * - ``clk``, 6,266 registers
      - FF
-     - 170.7 ps
-     - 160.6 to 180.2 ps
-     - 19.6 ps
+     - 191.6 ps
+     - 176.8 to 201.6 ps
+     - 24.8 ps
    * - ``clk``, 10 SRAM clock pins
      - SS / TT / FF
-     - 221.1 / 162.2 / 129.7 ps
-     - 163.4 to 257.6 ps at SS
-     - 94.2 ps at SS
-   * - ``pclk``, 639 registers
+     - 270.4 / 193.9 / 150.2 ps
+     - 230.6 to 316.3 ps at SS
+     - 85.7 ps at SS
+   * - ``pclk``, 641 registers
      - SS / TT / FF
-     - 117.7 / 87.0 / 69.8 ps
-     - 114.9 to 120.4 ps at SS
-     - 5.5 ps at SS
+     - 114.5 / 84.8 / 68.1 ps
+     - 112.8 to 115.9 ps at SS
+     - 3.0 ps at SS
 
-Against release 1.6's compact, every base register's ``clk`` arrival moved
-by +1.2 to +7.6 ps at SS (457 of 6,662 registers by more than 5 ps) and by
-+0.6 to +4.6 ps at FF, every bank's by at most +3.9 ps. Every port register lies within 12.6 ps of the
-mean arrival at SS (limit 30 ps), and every port budget of the compact is
-met. Setup slack is +37.7 ps at SS, the worst output path +157.5 ps
-(``tx_data[15]``), and hold slack +23.1, +15.7 and +8.9 ps at SS, TT and FF.
+Against the compact, every base register's ``clk`` arrival is later by
++3.0 to +9.5 ps at SS (3,041 of the 6,058 by more than 5 ps) and by +1.3
+to +5.4 ps at FF (79 of them by more than 5 ps), and every bank's by at
+most +4.1 ps at SS. Every port register lies within 15.5 ps of the mean arrival
+at SS and 9.9 ps at FF (limit 30 ps), and every port budget of the compact
+is met. Setup slack is +43.1 ps at SS, the worst output path +196.2 ps
+(``tx_data[7]``), and hold slack +24.6, +14.0 and +8.8 ps at SS, TT and FF.
 
 Building
 ~~~~~~~~
