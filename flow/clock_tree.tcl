@@ -29,6 +29,37 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}$leaf_options -apply_ndr full {*}[tool_options clock_tree_synthesis]
 
+# the balancing round on the register tree alone, where the settings ask for
+# it before the banks join (clock_balance)
+if {$clock_balance eq "before_banks"} {
+  tool_step balance_clock_tree
+} elseif {$clock_balance ne "after_banks"} {
+  fail "unknown clock_balance '$clock_balance'"
+}
+
+# output arrival of a clock cell at the slow corner, on placement estimates
+proc output_arrival {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max]
+    }
+  }
+  fail "clock cell [$inst getName] has no output"
+}
+
+# every clock buffer's and gate's output arrival before the banks join, which
+# the sizing of the tapped nets' drivers below restores
+set arrival_before {}
+if {$clock_tap_sizing} {
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      dict set arrival_before [$inst getName] [output_arrival $inst]
+    }
+  }
+}
+
 # tree walking
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -152,7 +183,55 @@ dict for {name root_name} $macro_clocks {
 close $report
 global_connect
 detailed_placement
-tool_step balance_clock_tree
+
+# A bank buffer beside its bank loads its tap with the wire to the bank, which
+# slows the tap's other loads and every register below them. The tap's driver
+# is sized up, a size at a time, until its other loads are back within
+# clock_tap_late of their output arrival before the banks joined, or it is the
+# largest of clock_tap_sizes.
+proc tap_lateness {net} {
+  global arrival_before
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set name [[$iterm getInst] getName]
+    if {![dict exists $arrival_before $name]} continue
+    set worst [expr {max($worst, [output_arrival [$iterm getInst]] - [dict get $arrival_before $name])}]
+  }
+  return $worst
+}
+if {$clock_tap_sizing} {
+  set taps {}
+  dict for {name root_name} $macro_clocks {
+    set bank_net [[[$block findInst $name] findITerm clk] getNet]
+    set tap [[[[net_driver $bank_net] getInst] findITerm A] getNet]
+    if {$tap ni $taps} { lappend taps $tap }
+  }
+  set report [open $out_dir/tap_sizing.txt w]
+  foreach tap $taps {
+    set driver [[net_driver $tap] getInst]
+    estimate_parasitics -placement
+    set late [tap_lateness $tap]
+    set line "[$tap getName] [$driver getName] [[$driver getMaster] getName] [format %.1f $late] ps"
+    set size [lsearch $clock_tap_sizes [[$driver getMaster] getName]]
+    while {$size >= 0 && $late > $clock_tap_late && $size < [llength $clock_tap_sizes] - 1} {
+      incr size
+      $driver swapMaster [[ord::get_db] findMaster [lindex $clock_tap_sizes $size]]
+      estimate_parasitics -placement
+      set late [tap_lateness $tap]
+      append line ", [lindex $clock_tap_sizes $size] [format %.1f $late] ps"
+    }
+    puts $report $line
+  }
+  close $report
+  detailed_placement
+}
+
+# the balancing round over the whole tree, banks included, where the settings
+# ask for it after the banks join
+if {$clock_balance eq "after_banks"} {
+  tool_step balance_clock_tree
+}
 
 # every clock net, the SRAM nets included, at double spacing on M5 and M6
 foreach net [$block getNets] {

@@ -93,6 +93,17 @@ set clock_leaf_buffers {}
 set clock_cluster_diameter 30
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_levels 3
+# the tree builder's balancing round: over the whole tree once the bank
+# buffers have joined it (after_banks), or over the register tree alone,
+# before they join (before_banks)
+set clock_balance after_banks
+# 1 sizes up the driver of each net that a bank buffer taps, from
+# clock_tap_sizes, until the net's other loads are back within clock_tap_late
+# (ps, slow corner, placement estimates) of their output arrival before the
+# banks joined; 0 leaves the drivers as the tree builder sized them
+set clock_tap_sizing 0
+set clock_tap_late 2.0
+set clock_tap_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # constraints of each mode
 set func_sdc constraints/mdm_slice.func.sdc

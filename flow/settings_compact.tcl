@@ -44,3 +44,11 @@ set spare_offset 10.8
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 32
+
+# Two of the bank buffers' taps stand on the transmit gate's branch, on
+# drivers that the tree builder sized for a few fF. A balancing round with the
+# banks on the tree retards the whole register tree to that branch, so the
+# register tree is balanced before the banks join, and each tap's driver is
+# sized up for the bank buffer's load (runs/compact_clock_repair.rst).
+set clock_balance before_banks
+set clock_tap_sizing 1
