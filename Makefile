@@ -259,7 +259,7 @@ CI_STEPS := compact-rev2-function fast-ci-flow deep-ci-flow signoff-fast-functio
 	underrun-crossing-fault signoff-rev2-lock \
 	demap-mutant-proof demap-mutant-proof-bad deep-demap-mutant-proof fast-demap-mutant-proof fast-demap-mutant-proof-bad \
 	compact-floorplan-bad spare-reach-bad \
-	deep-floorplan-bad check-floorplan-bad xprop deep-xprop fast-xprop timing-compare-bad
+	deep-floorplan-bad check-floorplan-bad xprop deep-xprop fast-xprop timing-compare-bad clock-tree-targets-bad
 
 # make stops starting steps at the first failure and fails, so reaching the
 # end means every step passed

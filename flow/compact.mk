@@ -104,6 +104,36 @@ compact-clock-arrival: $(REV3_SRC)/applied
 	python3 scripts/clock_arrival_summary.py $(COMPACT)/report/clock_arrival_SS.tsv $(COMPACT)/report/clock_arrival_TT.tsv \
 	  $(COMPACT)/report/clock_arrival_FF.tsv | tee $(COMPACT)/report/clock_arrival_summary.txt
 
+# the compact's clk tree against its targets (README, targets table): a mean
+# register arrival of at most 320 ps at SS, every bank ahead of the earliest
+# register at SS, TT and FF, and at most 560 clock buffers
+COMPACT_CLOCK_MEAN_LIMIT := 320
+COMPACT_CLOCK_BUFFER_LIMIT := 560
+.PHONY: compact-clock-targets clock-tree-targets-bad
+compact-clock-targets: compact-clock-arrival compact-clock-tree
+	scripts/own_check.sh compact-clock-targets python3 scripts/clock_tree_targets.py \
+	  --arrival $(COMPACT)/report/clock_arrival_SS.tsv --arrival $(COMPACT)/report/clock_arrival_TT.tsv \
+	  --arrival $(COMPACT)/report/clock_arrival_FF.tsv --mean-limit $(COMPACT_CLOCK_MEAN_LIMIT) \
+	  --tree $(COMPACT)/report/clock_tree_SS.txt --buffer-limit $(COMPACT_CLOCK_BUFFER_LIMIT) \
+	  --report $(COMPACT)/report/clock_tree_targets.txt
+
+# the targets check passes the good cases and must reject a mean over the
+# limit, a bank after the earliest register, too many buffers (exit 1) and a
+# line that does not parse (exit 2)
+CLOCK_TARGET_CASES := tests/cases/clock_tree_targets
+clock_targets = python3 scripts/clock_tree_targets.py --mean-limit 320 --buffer-limit 560
+clock-tree-targets-bad:
+	$(clock_targets) --arrival $(CLOCK_TARGET_CASES)/good_SS.tsv --arrival $(CLOCK_TARGET_CASES)/good_FF.tsv \
+	  --tree $(CLOCK_TARGET_CASES)/tree_good.txt
+	status=0; $(clock_targets) --arrival $(CLOCK_TARGET_CASES)/slow_SS.tsv --arrival $(CLOCK_TARGET_CASES)/good_FF.tsv \
+	  --tree $(CLOCK_TARGET_CASES)/tree_good.txt || status=$$?; test $$status -eq 1
+	status=0; $(clock_targets) --arrival $(CLOCK_TARGET_CASES)/good_SS.tsv --arrival $(CLOCK_TARGET_CASES)/late_bank_FF.tsv \
+	  --tree $(CLOCK_TARGET_CASES)/tree_good.txt || status=$$?; test $$status -eq 1
+	status=0; $(clock_targets) --arrival $(CLOCK_TARGET_CASES)/good_SS.tsv --arrival $(CLOCK_TARGET_CASES)/good_FF.tsv \
+	  --tree $(CLOCK_TARGET_CASES)/tree_many.txt || status=$$?; test $$status -eq 1
+	status=0; $(clock_targets) --arrival $(CLOCK_TARGET_CASES)/broken_SS.tsv --arrival $(CLOCK_TARGET_CASES)/good_FF.tsv \
+	  --tree $(CLOCK_TARGET_CASES)/tree_good.txt || status=$$?; test $$status -eq 2
+
 # the clk tree level by level, of the derivative and of the compact, at SS on
 # the routed layouts, and before routing on the clock stage's databases
 .PHONY: compact-clock-tree compact-clock-tree-clocked
