@@ -28,8 +28,8 @@ except = [
   "_38335_", "_38336_", "_38337_", "_38338_", "_38339_", "_38340_", "_38341_", "_38342_",
   "_38343_", "_38344_", "_38345_", "_38346_", "_38347_", "_38348_", "_38349_", "_38350_",
   "_38351_", "_38352_", "_38353_", "_38354_", "_38355_", "_38356_", "_38357_", "_38358_",
-  "_38359_", "_38360_", "_38361_", "remap4584", "remap4585", "remap4586", "remap5004", "remap5005",
-  "remap5006", "remap5007", "remap5008", "remap5009", "remap5010",
+  "_38359_", "_38360_", "_38361_", "remap4584", "remap4585", "remap4586", "remap5069", "remap5070",
+  "remap5071", "remap5072", "remap5073", "remap5074", "remap5075",
   "eco_clock_*", "u_apb_regs.*_y*", "u_apb_regs.*split_weights*", "u_config_sync.*_y*", "u_rx_control.*_y*"
 ]
 
