@@ -161,7 +161,10 @@ def extract(args):
                     continue
                 for load, load_pin in old_model.loads.get(net, []):
                     load_master = old.instances[load][0]
-                    if base.is_flop(load_master) or base.is_gate(load_master) or load_master in macros:
+                    if base.is_flop(load_master) and load_pin == "SI":
+                        # a scan input stays on its chain, on the base net
+                        found.add(("scan input", load))
+                    elif base.is_flop(load_master) or base.is_gate(load_master) or load_master in macros:
                         match = lane_pattern.match(load)
                         found.add(int(match.group(1)) if match else load)
                     elif load not in seen:
@@ -174,7 +177,8 @@ def extract(args):
 
     # every cell of the source domain serves the moved lanes alone (it moves
     # onto the new sources), both sides (a clone serves the moved lanes) or
-    # the other side (it stays); each moved lane pin on a domain net moves to
+    # the other side (it stays); a scan input counts as the other side, so the
+    # chains keep their base nets; each moved lane pin on a domain net moves to
     # that net's new twin
     def side(name):
         lanes = lanes_fed(name)
