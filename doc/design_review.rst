@@ -512,12 +512,29 @@ release.
        ``BUFx4`` and two more branch levels above them. A chip of 32 slices
        pays that delay in its own tree and the buffers in clock power.
      - medium
-     - The compact's tree is built of ``BUFx8`` and ``BUFx12`` only
-       (``flow/settings_compact.tcl``) and released again as 1.6.
+     - The compact's tree branches are ``BUFx8`` and ``BUFx12`` only, its
+       leaves sized by load from ``BUFx4`` up, up to 32 sinks a leaf
+       (``flow/settings_compact.tcl``), released again as 1.6.
      - ``make compact-clock-tree`` and ``make compact-clock-tree-clocked``
        (levels, leaves and arrivals of the tree), the seven trials
        ``make compact-trial-NAME-groute``, and the compact's whole sign-off
-       in the release run of release 1.6 (``runs/compact_layout.rst``)
+       in the release run of release 1.6 (``runs/compact_layout.rst``);
+       ``make compact-clock-targets`` on every build
+   * - CO-5
+     - With the transmit repair's netlist two bank buffers tap the transmit
+       gate's branch, on drivers sized for a few fF, and the balancing round
+       run with the banks on the tree retards the whole register tree to that
+       branch: 343.8 ps at SS against the 320 ps target, and a bank clocked
+       2.7 ps after the earliest register at FF.
+     - medium
+     - The register tree is balanced before the bank buffers join it, and
+       each tapped net's driver is sized up until its other loads are back
+       within 2 ps (*Compact outline of the derivative*, *Power grid and
+       clock tree*): 303.5 ps at SS, every bank ahead of every register at
+       each corner.
+     - ``make compact-clock-targets`` (fails on the earlier layout's
+       tables, ``runs/compact_clock_repair.rst``) and ``make
+       clock-tree-targets-bad`` in CI
    * - CR2-1
      - The plan of per-polarization weights joined each new ``clk`` flop to
        the nearest leaf of its gate's tree with fewer than 32 sinks. The 88
@@ -533,12 +550,14 @@ release.
        output. Every gate of new flops gets a twin on the same enable and
        test enable, clocked from a small buffer beside the base gate's own,
        so no base leaf or gate output takes a new load (*Per-polarization
-       weights (compact layout revision 2)*, *Floorplan and clocks*). The
-       routed result keeps every register within 4.6 ps at FF and every bank
-       within 3.9 ps, and 457 registers move by 5 to 7.6 ps at SS, where the
-       router rebuilds the branch that feeds the twins' buffers.
+       weights (compact layout revision 2)*, *Floorplan and clocks*). On
+       the compact's layout every bank stays within 3.0 ps, but 297 base
+       registers move by 5 to 8.9 ps at SS and 15 by 5 to 5.1 ps at FF,
+       where the revision's new wires run beside base clock nets and the
+       branches that feed the twins' buffers are routed anew; this stays
+       open (``signoff/pending``).
      - ``make compact-rev2-clock-arrival`` (every base register and bank
-       within 5 ps of release 1.6 at SS and FF) and the revision's
+       within 5 ps of the compact at SS and FF) and the revision's
        ``[frozen]`` clock tree check in ``signoff/mdm_slice_compact_rev2.toml``
    * - CR2-2
      - The constant paths that start at the receive control's constant
@@ -577,7 +596,7 @@ release.
        ``test=split_registers``, and the mutants on the changed RTL
    * - CR2-5
      - The arrival limit named only ``clk``. The 34 new ``pclk`` flops move
-       base ``pclk`` registers by up to 3.3 ps at SS, within 5 ps but
+       base ``pclk`` registers by up to 3.1 ps at SS, within 5 ps but
        unchecked.
      - low
      - The new ``pclk`` flops get leaf buffers of their own as the ``clk``
@@ -610,3 +629,14 @@ release.
        target at 21.6 mW of logic power with ``split_weights`` at 0 and at 1.
      - the revision's whole sign-off (power goal) and the power run with
        ``split_weights`` 1 in ``runs/compact_rev2_eco.rst``
+   * - CR2-9
+     - The patch counted a scan input on an X source tree as a load of its
+       lane, so a buffer that fed the next flop of a chain and odd lanes moved
+       onto the Y tree with the chain. On the compact's mended layout this
+       broke chains 2 and 5 (663 scan flops on no chain).
+     - high
+     - A scan input counts as a load of the even side: such a cell is copied
+       and the chain keeps its base net (*Per-polarization weights (compact
+       layout revision 2)*, *Registers*).
+     - the floorplan check's chain check and the scan shift test in ``make
+       compact-rev2-checks`` (``runs/compact_clock_repair.rst``)

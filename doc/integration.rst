@@ -318,10 +318,10 @@ the derivative; their places are given in the specification.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the bench's workload at TT and 1.06 GHz the compact takes 81.15 mW: 21.06
-mW in logic, registers and the clock tree (3.27 mW of it the clock network),
+On the bench's workload at TT and 1.06 GHz the compact takes 81.18 mW: 21.09
+mW in logic, registers and the clock tree (3.43 mW of it the clock network),
 and 60.08 mW counted for the ten banks, each at about 6 mW as in the
-derivative. The static IR drop is 0.81% (5.64 mV, VSS), against 3% a rail. The SRAM
+derivative. The static IR drop is 0.93% (6.53 mV, VSS), against 3% a rail. The SRAM
 figures, the total and the drop are estimates.
 
 Clock latency and timing
@@ -330,9 +330,9 @@ Clock latency and timing
 The insertion delays below are taken as for rev 1 (``scripts/clock_arrival.tcl``
 on the compact's routed layout and its own extraction, ``make
 compact-clock-arrival``). The sinks include the compact's 130 spare flops on
-``clk`` and 8 on ``pclk``. Each bank is clocked ahead of every register at SS
-and TT. At FF the bank ``u_realign.g_group[3].g_bank[0]`` (177.1 ps) is
-clocked after the earliest registers (from 174.3 ps).
+``clk`` and 8 on ``pclk``. Each bank is clocked ahead of every register at
+SS, TT and FF; the latest, ``u_realign.g_group[3].g_bank[0]``, leads the
+earliest register by 28.8, 16.9 and 5.8 ps (``make compact-clock-targets``).
 
 .. list-table::
    :header-rows: 1
@@ -344,34 +344,34 @@ clocked after the earliest registers (from 174.3 ps).
      - spread
    * - ``clk``, 6,058 registers
      - SS
-     - 343.8 ps
-     - 327.6 to 362.1 ps
-     - 34.5 ps
+     - 303.5 ps
+     - 292.5 to 312.5 ps
+     - 20.0 ps
    * - ``clk``, 6,058 registers
      - TT
-     - 245.0 ps
-     - 229.7 to 257.6 ps
-     - 27.9 ps
+     - 220.4 ps
+     - 213.1 to 227.3 ps
+     - 14.2 ps
    * - ``clk``, 6,058 registers
      - FF
-     - 188.9 ps
-     - 174.3 to 200.3 ps
-     - 26.0 ps
+     - 173.1 ps
+     - 163.6 to 181.2 ps
+     - 17.7 ps
    * - ``clk``, 10 SRAM clock pins
      - SS / TT / FF
-     - 266.9 / 191.4 / 148.5 ps
-     - 226.9 to 313.3 ps at SS
-     - 86.3 ps at SS
+     - 221.9 / 163.8 / 130.7 ps
+     - 174.8 to 263.7 ps at SS
+     - 88.9 ps at SS
    * - ``pclk``, 607 registers
      - SS / TT / FF
-     - 112.1 / 82.9 / 66.6 ps
-     - 110.8 to 113.2 ps at SS
-     - 2.5 ps at SS
+     - 112.4 / 83.1 / 66.8 ps
+     - 110.7 to 113.5 ps at SS
+     - 2.8 ps at SS
 
-Every port register lies within 17.2 ps of the mean arrival at SS and 11.2 ps
+Every port register lies within 9.2 ps of the mean arrival at SS and 8.1 ps
 at FF (limit 30 ps), and every port budget of the derivative is met. Setup
-slack is +39.0 ps at SS, the worst output path +200.7 ps (``tx_data[7]``),
-and hold slack +23.9, +13.4 and +7.7 ps at SS, TT and FF. Slacks of paths
+slack is +33.3 ps at SS, the worst output path +181.6 ps (``tx_data[7]``),
+and hold slack +23.7, +13.1 and +7.7 ps at SS, TT and FF. Slacks of paths
 through the banks rest on their typical-only Liberty and are estimates.
 
 Building
@@ -403,11 +403,11 @@ Power
 ~~~~~
 
 On the bench's workload at TT and 1.06 GHz, with ``split_weights`` at 0, the
-revision takes 81.32 mW: 21.24 mW in logic, registers and the clock tree
-(3.30 mW of it the clock network), against 21.06 mW for the compact, and
+revision takes 81.37 mW: 21.29 mW in logic, registers and the clock tree
+(3.45 mW of it the clock network), against 21.09 mW for the compact, and
 60.08 mW counted for the ten banks at about 6 mW each. The power with
 ``split_weights`` at 1 is not measured for this layout. The static IR drop
-is 0.81% (5.64 mV, VSS), against 3% a rail. The SRAM figures, the total and
+is 0.93% (6.53 mV, VSS), against 3% a rail. The SRAM figures, the total and
 the drop are estimates.
 
 Clock latency and timing
@@ -426,37 +426,40 @@ compact-rev2-clock-summary``). The 242 new registers are in the counts.
      - spread
    * - ``clk``, 6,266 registers
      - SS
-     - 349.5 ps
-     - 332.5 to 373.6 ps
-     - 41.1 ps
+     - 308.0 ps
+     - 295.3 to 336.6 ps
+     - 41.4 ps
    * - ``clk``, 6,266 registers
      - TT
-     - 248.9 ps
-     - 233.2 to 261.0 ps
-     - 27.8 ps
+     - 223.3 ps
+     - 215.4 to 238.2 ps
+     - 22.8 ps
    * - ``clk``, 6,266 registers
      - FF
-     - 191.6 ps
-     - 176.8 to 201.6 ps
-     - 24.8 ps
+     - 175.2 ps
+     - 165.0 to 183.1 ps
+     - 18.0 ps
    * - ``clk``, 10 SRAM clock pins
      - SS / TT / FF
-     - 270.4 / 193.9 / 150.2 ps
-     - 230.6 to 316.3 ps at SS
-     - 85.7 ps at SS
+     - 224.4 / 165.4 / 132.0 ps
+     - 177.3 to 265.6 ps at SS
+     - 88.3 ps at SS
    * - ``pclk``, 641 registers
      - SS / TT / FF
-     - 114.5 / 84.8 / 68.1 ps
-     - 112.8 to 115.9 ps at SS
-     - 3.0 ps at SS
+     - 114.7 / 84.9 / 68.2 ps
+     - 112.4 to 116.4 ps at SS
+     - 4.0 ps at SS
 
 Against the compact, every base register's ``clk`` arrival is later by
-+3.0 to +9.5 ps at SS (3,041 of the 6,058 by more than 5 ps) and by +1.3
-to +5.4 ps at FF (79 of them by more than 5 ps), and every bank's by at
-most +4.1 ps at SS. Every port register lies within 15.5 ps of the mean arrival
-at SS and 9.9 ps at FF (limit 30 ps), and every port budget of the compact
-is met. Setup slack is +43.1 ps at SS, the worst output path +196.2 ps
-(``tx_data[7]``), and hold slack +24.6, +14.0 and +8.8 ps at SS, TT and FF.
++1.9 to +8.9 ps at SS (297 of the 6,058 by more than 5 ps) and by +0.7
+to +5.1 ps at FF (15 of them by more than 5 ps), and every bank's by at
+most +3.0 ps at SS; the revision's own target of 5 ps is missed at both
+corners (*mdm_slice specification*, *Per-polarization weights (compact
+layout revision 2)*). Every port register lies within 10.9 ps of the mean
+arrival at SS and 7.5 ps at FF (limit 30 ps), and every port budget of the
+compact is met. Setup slack is +29.2 ps at SS, the worst output path +193.7
+ps (``tx_data[7]``), and hold slack +24.0, +14.7 and +9.2 ps at SS, TT and
+FF.
 
 Building
 ~~~~~~~~

@@ -1609,25 +1609,35 @@ The power grid is the derivative's, with M5 straps across each bank's M4
 supply bars, and static IR drop is judged at 3% per rail with each bank at
 6 mW.
 
-Since release 1.6 the compact's ``clk`` tree is built with branches of
-``BUFx8`` and ``BUFx12``, leaves sized by their load from ``BUFx4`` up, and up
-to 32 sinks a leaf (``flow/settings_compact.tcl``). With ``BUFx4`` in every
-part of the tree and 24 sinks a leaf, as in release 1.5, the tree builder gave
-the compact's denser rows 705 buffers, 380 of its 484 register leaves
-``BUFx4`` on 12.5 sinks each, and two more levels than the derivative's, for
-362.8 ps of insertion delay at SS against the derivative's 310.5 ps. The tree
-of release 1.6 has 487 buffers of the builder and the ten bank buffers, 358
-register leaves (200 ``BUFx4``, 149 ``BUFx8``, 9 ``BUFx12``) on 16.9 sinks
-each, and six or seven cells from the pin to each register. Its registers
-take ``clk`` at 295.2 ps at SS, mean over 6,057 registers (284.9 to 307.2 ps),
-and 168.9 ps at FF; its clock network takes 3.26 mW of the 21.06 mW of logic
-on the workload. These figures come from the build whose whole sign-off is
-recorded in the run record (*Compact outline: the derivative in a die of its
-own*, *The clock tree of release 1.6*). Each bank's clock pin has its own
-buffer three stages above the registers nearest to it, as in the derivative,
-so every bank is clocked ahead of every register (at SS the latest bank at
-256.3 ps), and the registers on port paths lie within 10.3 ps of their mean
-arrival at SS, against the 30 ps allowed.
+The compact's ``clk`` tree is built with branches of ``BUFx8`` and
+``BUFx12``, leaves sized by their load from ``BUFx4`` up, and up to 32 sinks
+a leaf (``flow/settings_compact.tcl``). With ``BUFx4`` in every part of the
+tree and 24 sinks a leaf, the tree builder gives the compact's denser rows
+more and weaker leaves and two more levels than the derivative's. Each bank's
+clock pin has its own buffer three stages above the registers nearest to it,
+as in the derivative. Two of those taps stand on the transmit gate's branch,
+whose drivers the builder sizes for a few fF, so the register tree is
+balanced before the bank buffers join it, and the driver of each tapped net
+is then sized up, from ``BUFx4`` to ``BUFx16f``, until the net's other loads
+are back within 2 ps of their arrival before the banks joined. A balancing
+round with the banks already on the tree retards the whole register tree to
+the slowest tapped branch.
+
+The tree has 513 buffers of the builder and the ten bank buffers, 391
+register leaves (231 ``BUFx4``, 150 ``BUFx8``, 10 ``BUFx12``) on 15.5 sinks
+each, and seven to nine cells from the pin to each register, clock gates
+counted. Its registers take ``clk`` at 303.5 ps at SS, mean over 6,058
+registers (292.5 to 312.5 ps), 220.4 ps at TT and 173.1 ps at FF, against
+the compact's target of 320 ps at SS and 560 buffers; its clock network takes
+3.43 mW of the 21.09 mW of logic on the workload. Every bank is clocked ahead
+of every register at each corner: the latest bank,
+``u_realign.g_group[3].g_bank[0]``, at 263.7, 196.2 and 157.8 ps at SS, TT
+and FF, 28.8, 16.9 and 5.8 ps before the earliest register. The registers on
+port paths lie within 9.2 ps of their mean arrival at SS and 8.1 ps at FF,
+against the 30 ps allowed. These figures come from the build whose whole
+sign-off is recorded in the run record (*The compact's clock tree and its
+revision 2's clock arrival*), and ``make compact-clock-targets`` checks the
+mean, the bank order and the buffer count on every build.
 
 Per-polarization weights (compact layout revision 2)
 ----------------------------------------------------
@@ -1637,8 +1647,8 @@ Layout revision 2 of the compact outline, signed off as
 line side can lose more on one polarization than on the other, so the two
 polarizations of a channel reach the slice at different SNR, and one weight a
 format for both gives the FEC decoder mis-scaled LLRs on one of them. The
-revision is an all-layer functional ECO on the compact's routed database of
-release 1.6. Its ports, pins, outline, bank plan, clock tree, spares and every
+revision is an all-layer functional ECO on the compact's routed database.
+Its ports, pins, outline, bank plan, clock tree, spares and every
 latency in cycles are the compact's, and every base cell keeps its place. Its
 RTL is the derivative's with the patch in ``eco/compact_rev2/``, as the RTL of
 layout revision 3 is the base's with its own patch.
@@ -1705,8 +1715,10 @@ weight and constant inputs moved from the X nets to the Y nets. The X
 sources reach the lanes through multiplexers, buffers and inverters that the
 base flow sized for all ten lanes, and each of those cells that serves lanes
 of both polarizations is copied for the odd lanes with its size, while a cell
-that serves odd lanes alone moves onto the Y sources as it is. The X nets
-then keep the even lanes alone. The whole patch, with the timing ECO's
+that serves odd lanes alone moves onto the Y sources as it is. A scan input
+on such a tree belongs to its chain and counts as the even side, so a cell
+that also feeds the next flop of a chain is copied and the chain keeps its
+base net. The X nets then keep the even lanes and the chains. The whole patch, with the timing ECO's
 cells, must stay within 2,500 cells added, resized and removed together. The
 run record lists the cells by kind.
 
@@ -1717,14 +1729,14 @@ The new cells are placed in free sites with every base cell locked. Each new
 register starts on its X sibling and each copied cell on its original, since
 the base flow chose those places for the same loads, and the other new cells
 start at the mean of the base pins they connect. In the compact's routed
-layout of release 1.6, fill takes 12,527 um2 of the 18,896 um2 of
-standard-cell rows (66%), so detailed placement finds sites within a few
-micrometres. Fill is taken out before the placement and put back after the
+layout, fill takes 12,568 um2 of the 18,896 um2 of standard-cell rows
+(66.5%), so detailed placement finds sites within a few micrometres. Fill is taken out before the placement and put back after the
 routing.
 
 Each new flop is gated as its X sibling, and no base leaf buffer or gate
-output takes a new load, so that every base register and bank keeps its
-``clk`` or ``pclk`` arrival within 5 ps of release 1.6's at SS and FF. Every
+output takes a new load, so that base registers and banks keep their ``clk``
+or ``pclk`` arrival near the compact's; the revision's target is every one
+within 5 ps of the compact's at SS and FF. Every
 gate of new flops gets a twin on the same enable and test enable, and the
 twin drives the new flops' leaves. A base gate's clock pin hangs on a buffer
 that drives one or two gates, which one more gate would slow, so the twin
@@ -1733,8 +1745,13 @@ branch. The new flops of a gate form groups of at most 32, the tree's
 cluster size, ordered along the rows, and each group gets a leaf buffer
 (``BUFx8`` for more than 16 flops, else the master of the gate's nearest
 leaf). The new ``pclk`` flops get two leaf buffers on the ``pclk`` branch.
-The run record lists every new gate and buffer, and the arrival that the
-base registers keep.
+The run record lists every new gate and buffer. The delivered layout misses
+the arrival target: base registers take ``clk`` up to 8.85 ps later than in
+the compact at SS (297 of 6,675 clock pins by more than 5 ps) and up to 5.07
+ps later at FF (15 pins), because the revision's new wires run beside base
+clock wires and the four base branch nets that gain a pin are routed again,
+which adds 0.5 to 1.7 fF to base clock nets at every level of the tree (run
+record *The compact's clock tree and its revision 2's clock arrival*).
 
 Scan
 ~~~~
@@ -1778,7 +1795,7 @@ The ECO is a sequence of stages on the compact's routed database of release
 Every base cell is locked through every stage, and only the timing round's
 own cells are placed after the first global routing, so that no net keeps a
 stale global route. What stays frozen is checked by sign-off against the
-compact's routed database of release 1.6: the ports, the pin shapes, the
+compact's routed database: the ports, the pin shapes, the
 edge and order of every pin and the outline, the place of every base cell
 but those that the patch removes, and the clock tree's cells, places and
 sinks but the new flops, leaf buffers and gates. The spare clusters are not used, so the next
@@ -1794,7 +1811,7 @@ most 25.7 mW, static IR drop, SLVT at most 25%, latency at most 9 cycles, and
 the flow's timing within 15 ps of sign-off's by path group. Its own targets
 are setup at SS of at least +25 ps, which leaves room for a later metal-only
 change, and logic power of at most 21.6 mW with ``split_weights`` at 0 and at
-1, against release 1.6's 21.063 mW.
+1, against the compact's 21.09 mW.
 
 SRAM model
 ----------

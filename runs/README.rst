@@ -93,4 +93,11 @@ change that each record describes.
        every level: the faults, the tests before and after, rev 1 kept on its
        pin sites, rev 3's spare assignment by least worst distance, and the
        whole sign-off of all seven levels. The ``layout*.png`` pictures show
-       these layouts.
+       these layouts, but for the compact's two.
+   * - ``compact_clock_repair.rst``
+     - The compact's ``clk`` tree balanced before the bank buffers join it,
+       with the tapped drivers sized for their load; the revision 2 patch's
+       scan inputs kept on their chains; five attempts at the revision 2's
+       clock arrival, which stays open; the whole sign-off of both.
+       ``layout_compact.png`` and ``layout_compact_rev2.png`` show these
+       layouts.

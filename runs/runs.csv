@@ -85,3 +85,8 @@ repair-fast,10,fast after the adoption and crossing repair: whole sign-off of it
 repair-deep,10,deep after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),38.2,0.0,7.3,not recorded,0,6271.5,43403,46.2,10.6,pattern_adoption_repair.rst
 repair-compact,10,compact after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),39.0,0.0,7.7,not recorded,0,6235.7,43109,49.2,10.8,pattern_adoption_repair.rst
 repair-compact-rev2,10,compact-rev2 after the adoption and crossing repair: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),43.1,0.0,8.8,not recorded,0,6463.9,45002,50.0,12.2,pattern_adoption_repair.rst
+clock-compact-mended,10,compact with the register tree balanced before the banks join and the tapped drivers sized: the flow's global route (estimates after repair; hold at its worst corner),20.5,0.0,8.1,0,not routed,not recorded,not recorded,not recorded,not recorded,compact_clock_repair.rst
+clock-compact-spacing,10,compact as clock-compact-mended with its clock nets at double spacing on M2 to M6: the flow's global route (attempt for the revision 2's arrival; not kept),22.8,0.0,8.1,0,not routed,not recorded,not recorded,not recorded,not recorded,compact_clock_repair.rst
+clock-compact-rev2-spacing,10,compact-rev2 on clock-compact-spacing: the ECO's own timing after detailed routing (not kept),18.5,not recorded,10.0,not recorded,0,not recorded,not recorded,not recorded,not recorded,compact_clock_repair.rst
+clock-compact,10,compact with the mended clk tree: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),33.3,0.0,7.7,not recorded,0,6200.5,42683,49.1,8.3,compact_clock_repair.rst
+clock-compact-rev2,10,compact-rev2 on the mended compact with the patch's scan fix: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),29.2,0.0,9.2,not recorded,0,6436.3,44708,49.9,10.1,compact_clock_repair.rst

@@ -27,44 +27,44 @@ mdm_slice_compact,bench_rx_symbols_per_cycle,10
 mdm_slice_compact,bench_steady_from_ns,1583.6
 mdm_slice_compact,bench_steady_to_ns,3849.2
 mdm_slice_compact,bench_tx_symbols_per_cycle,10
-mdm_slice_compact,cell_area_um2,6235.66
+mdm_slice_compact,cell_area_um2,6200.51
 mdm_slice_compact,core_area_um2,27209.8
 mdm_slice_compact,die_area_um2,28695.3
 mdm_slice_compact,excepted_endpoints,1216
 mdm_slice_compact,exceptions,14
-mdm_slice_compact,hold_slack_ns,0.007686
-mdm_slice_compact,logic_power_mw,21.0626
+mdm_slice_compact,hold_slack_ns,0.007697
+mdm_slice_compact,logic_power_mw,21.0931
 mdm_slice_compact,max_delays_ns,1.943
 mdm_slice_compact,period_ns,0.943
-mdm_slice_compact,power_mw,81.1459
+mdm_slice_compact,power_mw,81.1765
 mdm_slice_compact,rx_symbols_per_lane,1
-mdm_slice_compact,setup_slack_ns,0.03897
+mdm_slice_compact,setup_slack_ns,0.033308
 mdm_slice_compact,synth_cells,35178
 mdm_slice_compact,timed_endpoints,28632
 mdm_slice_compact,tx_symbols_per_lane,1
-mdm_slice_compact,wire_length_um,281320
+mdm_slice_compact,wire_length_um,280676
 mdm_slice_compact_rev2,bench_cycles,4324
 mdm_slice_compact_rev2,bench_lanes,10
 mdm_slice_compact_rev2,bench_rx_symbols_per_cycle,10
 mdm_slice_compact_rev2,bench_steady_from_ns,1583.6
 mdm_slice_compact_rev2,bench_steady_to_ns,3849.2
 mdm_slice_compact_rev2,bench_tx_symbols_per_cycle,10
-mdm_slice_compact_rev2,cell_area_um2,6463.87
+mdm_slice_compact_rev2,cell_area_um2,6436.31
 mdm_slice_compact_rev2,core_area_um2,27209.8
 mdm_slice_compact_rev2,die_area_um2,28695.3
 mdm_slice_compact_rev2,excepted_endpoints,1280
 mdm_slice_compact_rev2,exceptions,14
-mdm_slice_compact_rev2,hold_slack_ns,0.008752
-mdm_slice_compact_rev2,logic_power_mw,21.2399
+mdm_slice_compact_rev2,hold_slack_ns,0.009249
+mdm_slice_compact_rev2,logic_power_mw,21.2907
 mdm_slice_compact_rev2,max_delays_ns,1.943
 mdm_slice_compact_rev2,period_ns,0.943
-mdm_slice_compact_rev2,power_mw,81.3232
+mdm_slice_compact_rev2,power_mw,81.3741
 mdm_slice_compact_rev2,rx_symbols_per_lane,1
-mdm_slice_compact_rev2,setup_slack_ns,0.043126
+mdm_slice_compact_rev2,setup_slack_ns,0.029231
 mdm_slice_compact_rev2,synth_cells,35300
 mdm_slice_compact_rev2,timed_endpoints,29548
 mdm_slice_compact_rev2,tx_symbols_per_lane,1
-mdm_slice_compact_rev2,wire_length_um,310623
+mdm_slice_compact_rev2,wire_length_um,310786
 mdm_slice_deep,bench_cycles,4324
 mdm_slice_deep,bench_lanes,10
 mdm_slice_deep,bench_rx_symbols_per_cycle,10
