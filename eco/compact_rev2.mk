@@ -117,7 +117,7 @@ compact-rev2-function: $(COMPACT_REV2_SRC)/applied
 
 # the whole sign-off of the revision, after the compact's, whose routed layout
 # its frozen check reads
-signoff-compact-rev2: compact-rev2-checks | signoff-compact
+signoff-compact-rev2: compact-rev2-checks compact-rev2-clock-arrival | signoff-compact
 	signoff run $(COMPACT_REV2_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-compact-rev2
 	$(MAKE) --no-print-directory compact-rev2-timing-compare
 

@@ -28,9 +28,9 @@ compact-layout-checks: $(REV3_SRC)/applied
 	SCAN_DIR=$(COMPACT)/scan_routed SCAN_MODEL=fakeram_256x64 scripts/own_check.sh compact-scan tests/run_scan.sh \
 	  $(COMPACT)/route/$(DESIGN).v $(COMPACT)/stitch/chains.txt
 
-# the compact's layout and sign-off, after the derivative's, whose routed
-# layout its frozen check reads
-signoff-compact: deep-own-checks compact-layout-checks | signoff-deep
+# the compact's layout, its own checks and clock tree targets, and its
+# sign-off, after the derivative's, whose routed layout its frozen check reads
+signoff-compact: deep-own-checks compact-layout-checks compact-clock-targets | signoff-deep
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-compact
 	$(MAKE) --no-print-directory compact-timing-compare
 
