@@ -49,6 +49,16 @@ foreach inst [$block getInsts] {
     lappend base_placed $inst
   }
 }
+
+# The base's clock trunks run on the clock layers (min_clock_layer to
+# max_clock_layer, M5 and M6), where a new wire beside or across a trunk adds
+# to the load of every register below it. The ECO's global routes leave those
+# layers a tenth of their tracks, so the new and rerouted nets keep mostly to
+# the other layers.
+set clock_layer_share 0.1
+for {set level [string range $min_clock_layer 1 end]} {$level <= [string range $max_clock_layer 1 end]} {incr level} {
+  set_global_routing_layer_adjustment M$level [expr {1.0 - $clock_layer_share}]
+}
 global_route -start_incremental
 
 # objects of the base by the names that the netlist writes
