@@ -550,12 +550,13 @@ release.
        output. Every gate of new flops gets a twin on the same enable and
        test enable, clocked from a small buffer beside the base gate's own,
        so no base leaf or gate output takes a new load (*Per-polarization
-       weights (compact layout revision 2)*, *Floorplan and clocks*). On
-       the compact's layout every bank stays within 3.0 ps, but 297 base
-       registers move by 5 to 8.9 ps at SS and 15 by 5 to 5.1 ps at FF,
-       where the revision's new wires run beside base clock nets and the
-       branches that feed the twins' buffers are routed anew; this stays
-       open (``signoff/pending``).
+       weights (compact layout revision 2)*, *Floorplan and clocks*), and
+       the ECO's global routes leave the clock layers a tenth of their
+       tracks. On the compact's layout every bank stays within 2.4 ps and
+       every register within 4.4 ps at FF, but 272 base registers move by 5
+       to 7.0 ps at SS, where the revision's new wires cross base clock
+       trunks and the branches that feed the twins' buffers are routed anew;
+       this stays open (``signoff/pending``).
      - ``make compact-rev2-clock-arrival`` (every base register and bank
        within 5 ps of the compact at SS and FF) and the revision's
        ``[frozen]`` clock tree check in ``signoff/mdm_slice_compact_rev2.toml``

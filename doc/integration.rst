@@ -403,7 +403,7 @@ Power
 ~~~~~
 
 On the bench's workload at TT and 1.06 GHz, with ``split_weights`` at 0, the
-revision takes 81.37 mW: 21.29 mW in logic, registers and the clock tree
+revision takes 81.42 mW: 21.33 mW in logic, registers and the clock tree
 (3.45 mW of it the clock network), against 21.09 mW for the compact, and
 60.08 mW counted for the ten banks at about 6 mW each. The power with
 ``split_weights`` at 1 is not measured for this layout. The static IR drop
@@ -426,40 +426,39 @@ compact-rev2-clock-summary``). The 242 new registers are in the counts.
      - spread
    * - ``clk``, 6,266 registers
      - SS
-     - 308.0 ps
-     - 295.3 to 336.6 ps
-     - 41.4 ps
+     - 307.3 ps
+     - 294.9 to 335.1 ps
+     - 40.2 ps
    * - ``clk``, 6,266 registers
      - TT
-     - 223.3 ps
-     - 215.4 to 238.2 ps
-     - 22.8 ps
+     - 222.8 ps
+     - 215.3 to 237.4 ps
+     - 22.1 ps
    * - ``clk``, 6,266 registers
      - FF
-     - 175.2 ps
-     - 165.0 to 183.1 ps
-     - 18.0 ps
+     - 174.8 ps
+     - 164.8 to 182.6 ps
+     - 17.8 ps
    * - ``clk``, 10 SRAM clock pins
      - SS / TT / FF
-     - 224.4 / 165.4 / 132.0 ps
-     - 177.3 to 265.6 ps at SS
+     - 223.8 / 165.0 / 131.7 ps
+     - 176.8 to 265.1 ps at SS
      - 88.3 ps at SS
    * - ``pclk``, 641 registers
      - SS / TT / FF
-     - 114.7 / 84.9 / 68.2 ps
-     - 112.4 to 116.4 ps at SS
-     - 4.0 ps at SS
+     - 114.6 / 84.7 / 68.0 ps
+     - 111.5 to 115.9 ps at SS
+     - 4.4 ps at SS
 
 Against the compact, every base register's ``clk`` arrival is later by
-+1.9 to +8.9 ps at SS (297 of the 6,058 by more than 5 ps) and by +0.7
-to +5.1 ps at FF (15 of them by more than 5 ps), and every bank's by at
-most +3.0 ps at SS; the revision's own target of 5 ps is missed at both
-corners (*mdm_slice specification*, *Per-polarization weights (compact
-layout revision 2)*). Every port register lies within 10.9 ps of the mean
-arrival at SS and 7.5 ps at FF (limit 30 ps), and every port budget of the
-compact is met. Setup slack is +29.2 ps at SS, the worst output path +193.7
-ps (``tx_data[7]``), and hold slack +24.0, +14.7 and +9.2 ps at SS, TT and
-FF.
++1.4 to +7.0 ps at SS (272 of the 6,058 by more than 5 ps) and by +0.5
+to +4.4 ps at FF, and every bank's by at most +2.4 ps at SS; the revision's
+own target of 5 ps is met at FF and missed at SS (*mdm_slice
+specification*, *Per-polarization weights (compact layout revision 2)*).
+Every port register lies within 10.6 ps of the mean arrival at SS and 7.2
+ps at FF (limit 30 ps), and every port budget of the compact is met. Setup
+slack is +37.3 ps at SS, the worst output path +194.1 ps (``tx_data[7]``),
+and hold slack +26.0, +14.7 and +9.2 ps at SS, TT and FF.
 
 Building
 ~~~~~~~~

@@ -1745,13 +1745,16 @@ branch. The new flops of a gate form groups of at most 32, the tree's
 cluster size, ordered along the rows, and each group gets a leaf buffer
 (``BUFx8`` for more than 16 flops, else the master of the gate's nearest
 leaf). The new ``pclk`` flops get two leaf buffers on the ``pclk`` branch.
-The run record lists every new gate and buffer. The delivered layout misses
-the arrival target: base registers take ``clk`` up to 8.85 ps later than in
-the compact at SS (297 of 6,675 clock pins by more than 5 ps) and up to 5.07
-ps later at FF (15 pins), because the revision's new wires run beside base
-clock wires and the four base branch nets that gain a pin are routed again,
-which adds 0.5 to 1.7 fF to base clock nets at every level of the tree (run
-record *The compact's clock tree and its revision 2's clock arrival*).
+The run record lists every new gate and buffer. The ECO's global routes
+leave the clock layers, M5 and M6, where the base's clock trunks run, a tenth
+of their tracks, so that the new and rerouted nets keep mostly off the
+trunks. The delivered layout meets the arrival target at FF (4.36 ps at
+most) and misses it at SS: base registers take ``clk`` up to 6.98 ps later
+than in the compact (272 of 6,675 clock pins by more than 5 ps), from new
+wires that cross the trunks on the other layers and from the four base
+branch nets that gain a pin, which are routed anew and partly leave the
+clock layers (run record *The compact's clock tree and its revision 2's
+clock arrival*).
 
 Scan
 ~~~~

@@ -97,7 +97,8 @@ change that each record describes.
    * - ``compact_clock_repair.rst``
      - The compact's ``clk`` tree balanced before the bank buffers join it,
        with the tapped drivers sized for their load; the revision 2 patch's
-       scan inputs kept on their chains; five attempts at the revision 2's
-       clock arrival, which stays open; the whole sign-off of both.
+       scan inputs kept on their chains; nine attempts at the revision 2's
+       clock arrival, one of them kept (its global routes off the clock
+       layers), which stays open at SS; the whole sign-off of both.
        ``layout_compact.png`` and ``layout_compact_rev2.png`` show these
        layouts.

@@ -8,7 +8,8 @@ bank ``u_realign.g_group[3].g_bank[0]`` after the earliest registers at FF
 (177.1 ps against 174.3 ps). Its revision 2 moved base registers' ``clk``
 arrival by up to +9.52 ps at SS (3,041 pins over 5 ps) and +5.41 ps at FF (79
 over). This record gives the cause of the first, the change that mends it,
-what was tried on the second and what is left open.
+what was tried on the second, the change kept for it and what is left
+open.
 
 Every figure below comes from builds on this machine at four threads a tool
 run, in build folder ``b16``: the RTL, constraints and every stage up to
@@ -17,9 +18,9 @@ placed database. Figures "placed" are ``scripts/clock_arrival.tcl`` run on a
 clock stage's database with the clock stage's placement estimates (clock
 wires at M5's RC); figures "routed" are on the level's own extraction. The
 layouts that went through the whole sign-off are those of commit a1996de
-(the compact) and 157c1ce (its revision 2, with the patch script's scan
-fix); later commits change only documents, records and
-the pending list. SRAM figures rest on the typical-only model and are
+(the compact) and 057a4e3 (its revision 2, with the patch script's scan fix
+and the clock layers' capacity cut); later commits change only documents,
+records, make targets and the pending list. SRAM figures rest on the typical-only model and are
 estimates.
 
 The compact's tree: the cause
@@ -217,11 +218,12 @@ lanes alone onto the Y sources, and counted the scan input of
 load, so the buffer that fed it from ``beat_k64_6[8]``'s tree moved onto the
 Y tree and took the chain with it. A scan input now counts as a load of the
 base side: such a cell is cloned, and the chain keeps its base net. With
-that fix ``make compact-rev2-checks`` passes (1,978 cells added, 85 removed,
+that fix ``make compact-rev2-checks`` passes (2,110 cells added, 85 removed,
 none moved or resized; 16 chains shift), and the frozen check's except list
 names the 85 removed cells.
 
-``make compact-rev2-clock-arrival`` on that revision::
+``make compact-rev2-clock-arrival`` on that revision (commit 157c1ce), with
+its whole sign-off (SIGNOFF PASS, setup +29.2 ps, hold +9.2 ps at FF)::
 
     SS: largest change +8.85 ps (u_rx_control.beat_k64_12[1]), 297 of 6,675 pins over 5 ps
     FF: largest change +5.07 ps (u_rx_control.u_rx_sequencer.format[3]), 15 over
@@ -230,7 +232,7 @@ Before the scan fix the same base gave +7.72 ps (365 over) and +4.47 ps (none
 over); that layout had the broken chains and is not kept.
 
 The cause, read cell by cell on both extractions (output arrival of every
-clock buffer and gate at SS):
+clock buffer and gate at SS, with a scratch script):
 
 * 24 of the 548 base ``clk`` and ``pclk`` tree nets gain more than 0.5 fF
   in the revision, six more than 1 fF, up to +2.05 fF on
@@ -241,14 +243,16 @@ clock buffer and gate at SS):
   the same, to make way for new wires;
 * the four base branch nets that gain a pin (``clknet_1_0__f_pclk``,
   ``clknet_3_3__f_clk``, ``clknet_3_5__f_clk``, ``clknet_4_0__f_clk``, for
-  the twins' feed buffers and the new ``pclk`` leaves) are routed anew; the
+  the twins' feed buffers and the new ``pclk`` leaves) are routed anew,
+  ``clknet_3_3__f_clk`` with 28 um on M7, above the clock layers; the
   largest single steps, +3.96 and +3.66 ps, are at the loads of
   ``clknet_4_0__f_clk``;
 * on the latest register's branch (``u_rx_control.u_constant_gate``'s tree)
   each of its seven levels adds 0.8 to 1.8 ps.
 
-What was tried, each on the ECO before the scan fix (``eco/compact_rev2/route.tcl``
-or the patch, changed in a scratch copy), against +7.72 / +4.47 ps:
+What was tried, each in a scratch copy of ``eco/compact_rev2/route.tcl`` or
+of the patch. The first five ran on the ECO before the scan fix, against
++7.72 / +4.47 ps; the last four on the fixed one, against +8.85 / +5.07 ps:
 
 .. list-table::
    :header-rows: 1
@@ -273,42 +277,82 @@ or the patch, changed in a scratch copy), against +7.72 / +4.47 ps:
        (M5 and M6 only in the flow), and the ECO on it
      - the same, kept out by the base's own rule
      - +10.20 ps at SS (464 over), FF 128 over: worse; not kept
+   * - the ECO's global routes leave M5 and M6, the clock layers, a tenth of
+       their tracks
+     - new wires beside the base's clock trunks, which run on M5 and M6
+     - +6.98 ps at SS (272 over), +4.36 ps at FF (none over), 1,015 cells
+       in the timing round (746 before): kept
+   * - the same, and half of M4's and M7's tracks
+     - new wires across the trunks from the layers next to them
+     - +7.63 ps at SS (288 over), +4.18 ps at FF, 1,119 cells in the timing
+       round (2,448 added in all, limit 2,500): not kept
+   * - the kept change, then the four base clock nets that gain a pin routed
+       again with M5 and M6 at full capacity
+     - the kept change takes those nets off the clock layers (below)
+     - their routes unchanged (guides on M1 to M4 only): the second
+       incremental route did not take them up again; not kept
+   * - the functional patch routed in a first global routing session with
+       the cut, the clock edits in a second one at full capacity
+     - the same
+     - the four nets back on M5 and M6, +7.52 ps at SS (272 over), +4.26 ps
+       at FF; the first session kept old global routes of 709 nets whose
+       wires it removed: not kept
 
-None met the target. The revision's arrival figure stays open: its keys
-``compact-rev2-arrival-SS`` and ``compact-rev2-arrival-FF`` stand in
-``signoff/pending`` with this figure and cause, and the compact's revision 2
-is not signed off against its own arrival target. Before the repair the
-figures listed were +7.63 ps at SS (457 over) and +4.57 ps at FF (none
-over); the delivered revision is worse at both corners in its largest
-change, with fewer pins over at SS.
+The kept change is the sixth (commit 057a4e3). Read on its layout:
+``clknet_1_0__f_clk`` keeps its coupling to other nets (2.14 fF against
+2.10) but gains 1.55 fF to ground, from new wires that cross it on the
+other layers; 27 tree nets gain more than 0.5 fF, seven more than 1 fF, up
+to +1.59 fF; the router moves the wires of 5 base clock nets whose pins stay
+the same. The capacity cut also takes the four rerouted branch nets off
+M5 and M6: their global routes lie on M1 to M4, and ``clknet_4_0__f_clk``
+comes out with 11.6 um on M4 and 27.5 um on M7 where the base has 46.8 um
+on M5 and 64.0 um on M6. The largest single steps, +3.24 and +3.11 ps, are
+at its loads. The latest register, ``u_config_sync.cfg_k64_10[0]`` (+6.98
+ps), lies below the shadow's constant gate; the steps on its branch are 0.3
+to 1.5 ps at each of its seven levels, +1.04 ps of them at the loads of the
+rerouted ``clknet_3_3__f_clk``.
 
-Whole sign-off of the revision on the mended compact, ``signoff run
-signoff/mdm_slice_compact_rev2.toml --record``:
+``make compact-rev2-clock-arrival`` on the kept revision::
+
+    SS: largest change +6.98 ps (u_config_sync.cfg_k64_10[0]), 272 of 6,675 pins over 5 ps
+    FF: largest change +4.36 ps (u_rx_capture.capture_frame), none over
+
+The target is met at FF and missed at SS. Before the repair the figures
+listed were +7.63 ps at SS (457 over) and +4.57 ps at FF (none over); the
+kept revision is below both. The SS figure stays open: its key
+``compact-rev2-arrival-SS`` stands in ``signoff/pending`` with this figure
+and cause, and the compact's revision 2 is not signed off against its own
+arrival target.
+
+Whole sign-off of the kept revision (commit 057a4e3), ``signoff run
+signoff/mdm_slice_compact_rev2.toml --record``::
 
     SIGNOFF PASS mdm_slice_compact_rev2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Setup at SS +29.2 ps (``u_rx_control.beat_k64_6_y[8]`` to
+Setup at SS +37.3 ps (``u_rx_control.beat_k64_6_y[4]`` to
 ``g_lane[1].u_lane.llr[1]``; its own target +25 ps), the worst output path
-+193.7 ps (``tx_data[7]``), hold +24.0, +14.7 and +9.2 ps at SS, TT and FF,
-logic power 21.29 mW with ``split_weights`` at 0 (target 21.6 mW; clock
++194.1 ps (``tx_data[7]``), hold +26.0, +14.7 and +9.2 ps at SS, TT and FF,
+logic power 21.33 mW with ``split_weights`` at 0 (target 21.6 mW; clock
 network 3.45 mW), static IR drop 0.93% (6.53 mV, VSS). The frozen check
 finds no change of ports, pins, pin order, outline, placement or clock tree
-beyond its except list; sign-off counts 2,110 cells added, 85 removed, none
-moved or resized, and 4,071 nets routed again (``make compact-rev2-checks``:
-2,110 added and moved outside fill, limit 2,500). ``make
-compact-rev2-timing-compare`` passed (within 8.8 ps of 15). Against the
-compact, base ``clk`` registers move by +1.91 to +8.85 ps at SS (mean +3.72)
-and +0.73 to +5.07 ps at FF (mean +1.98), banks by at most +3.00 ps and
-``pclk`` registers by at most +3.07 ps at SS.
+beyond its except list; sign-off counts 2,339 cells added, 85 removed, none
+moved or resized, and 4,221 nets routed again (``make compact-rev2-checks``:
+2,339 added and moved outside fill, limit 2,500; SLVT 10.4%; 16 chains
+shift). ``make compact-rev2-timing-compare`` passed (within 13.0 ps of 15).
+Against the compact, base ``clk`` registers move by +1.39 to +6.98 ps at SS
+(mean +3.10) and +0.49 to +4.36 ps at FF (mean +1.60), banks by at most
++2.42 ps and ``pclk`` registers by at most +3.04 ps at SS.
 
 Not run
 -------
 
 * Other sizes of ``clock_tap_late`` than 2 ps, and taps chosen by arrival
   rather than by a count of stages.
+* Other shares of the clock layers' tracks for the ECO than a tenth.
 * An ECO clock branch of its own from the ``clk`` port for the new flops,
-  which would leave base branch nets without new pins; the coupling and the
-  moved wires, which account for most of the change on the latest branch,
-  would remain.
+  which would leave base branch nets without new pins; on the kept
+  revision the rerouted ``clknet_4_0__f_clk`` gives the largest steps on
+  the latest register's branch, and the wires across the trunks would
+  remain.
 * The whole sign-off of the other five levels: their routed DEFs are byte for
   byte those of their records (build of 03eb5eb).

@@ -89,4 +89,5 @@ clock-compact-mended,10,compact with the register tree balanced before the banks
 clock-compact-spacing,10,compact as clock-compact-mended with its clock nets at double spacing on M2 to M6: the flow's global route (attempt for the revision 2's arrival; not kept),22.8,0.0,8.1,0,not routed,not recorded,not recorded,not recorded,not recorded,compact_clock_repair.rst
 clock-compact-rev2-spacing,10,compact-rev2 on clock-compact-spacing: the ECO's own timing after detailed routing (not kept),18.5,not recorded,10.0,not recorded,0,not recorded,not recorded,not recorded,not recorded,compact_clock_repair.rst
 clock-compact,10,compact with the mended clk tree: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),33.3,0.0,7.7,not recorded,0,6200.5,42683,49.1,8.3,compact_clock_repair.rst
-clock-compact-rev2,10,compact-rev2 on the mended compact with the patch's scan fix: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),29.2,0.0,9.2,not recorded,0,6436.3,44708,49.9,10.1,compact_clock_repair.rst
+clock-compact-rev2,10,compact-rev2 on the mended compact with the patch's scan fix (not kept): whole sign-off of its routed layout (sign-off slack; hold at its worst corner),29.2,0.0,9.2,not recorded,0,6436.3,44708,49.9,10.1,compact_clock_repair.rst
+clock-compact-rev2-layers,10,compact-rev2 with the ECO's global routes leaving M5 and M6 a tenth of their tracks: whole sign-off of its routed layout (sign-off slack; hold at its worst corner),37.3,0.0,9.2,not recorded,0,6473.2,44937,50.1,10.4,compact_clock_repair.rst

@@ -49,22 +49,22 @@ mdm_slice_compact_rev2,bench_rx_symbols_per_cycle,10
 mdm_slice_compact_rev2,bench_steady_from_ns,1583.6
 mdm_slice_compact_rev2,bench_steady_to_ns,3849.2
 mdm_slice_compact_rev2,bench_tx_symbols_per_cycle,10
-mdm_slice_compact_rev2,cell_area_um2,6436.31
+mdm_slice_compact_rev2,cell_area_um2,6473.23
 mdm_slice_compact_rev2,core_area_um2,27209.8
 mdm_slice_compact_rev2,die_area_um2,28695.3
 mdm_slice_compact_rev2,excepted_endpoints,1280
 mdm_slice_compact_rev2,exceptions,14
-mdm_slice_compact_rev2,hold_slack_ns,0.009249
-mdm_slice_compact_rev2,logic_power_mw,21.2907
+mdm_slice_compact_rev2,hold_slack_ns,0.009194
+mdm_slice_compact_rev2,logic_power_mw,21.3344
 mdm_slice_compact_rev2,max_delays_ns,1.943
 mdm_slice_compact_rev2,period_ns,0.943
-mdm_slice_compact_rev2,power_mw,81.3741
+mdm_slice_compact_rev2,power_mw,81.4178
 mdm_slice_compact_rev2,rx_symbols_per_lane,1
-mdm_slice_compact_rev2,setup_slack_ns,0.029231
+mdm_slice_compact_rev2,setup_slack_ns,0.037306
 mdm_slice_compact_rev2,synth_cells,35300
 mdm_slice_compact_rev2,timed_endpoints,29548
 mdm_slice_compact_rev2,tx_symbols_per_lane,1
-mdm_slice_compact_rev2,wire_length_um,310786
+mdm_slice_compact_rev2,wire_length_um,311940
 mdm_slice_deep,bench_cycles,4324
 mdm_slice_deep,bench_lanes,10
 mdm_slice_deep,bench_rx_symbols_per_cycle,10

@@ -43,7 +43,7 @@ revision 2 in the same place.
 | `mdm_slice_fast` | rev 3's function with four lane stages at 1.2 GHz, base layers of its own in rev 1's outline and pins, for the top level's floorplan revision 1 only (DR-24) | the rev 3 RTL with `fast/rtl/` (`make fast-diff`), `flow/settings_fast.tcl` |
 | `mdm_slice_deep` | rev 3's function with ten 256-word banks in place of twenty 128-word ones, in rev 1's outline and pins | the rev 3 RTL with `deep/rtl/` (`make deep-diff`), `flow/settings_deep.tcl`, `flow/bank_plan_deep.tcl` |
 | `mdm_slice_compact` | the derivative in a die sized by the requirements' 47% starting utilization, with pin sites of its own and a `clk` tree of its own, balanced before the banks join it | the derivative's RTL, `flow/settings_compact.tcl`, `flow/pins_compact.tcl` |
-| `mdm_slice_compact_rev2` | the compact with per-polarization noise weights: 2,110 cells added in free sites and 85 removed, no base cell moved or resized | the compact's routed database and the derivative's RTL with `eco/compact_rev2/rtl.patch`, by `make compact-rev2-eco-droute` (`runs/compact_rev2_eco.rst`, `runs/compact_clock_repair.rst`) |
+| `mdm_slice_compact_rev2` | the compact with per-polarization noise weights: 2,339 cells added in free sites and 85 removed, no base cell moved or resized | the compact's routed database and the derivative's RTL with `eco/compact_rev2/rtl.patch`, by `make compact-rev2-eco-droute` (`runs/compact_rev2_eco.rst`, `runs/compact_clock_repair.rst`) |
 
 With both inversion bits at 0, rev 3's function is that of rev 1 and rev 2,
 which is release 1.1's. The faster grade and the derivative take no ECO.
@@ -82,7 +82,7 @@ the levels that the release added or changed.
 Each column comes from its level's whole sign-off with `--record`, in
 `runs/signoff.csv`: rev 1 to the derivative of the build of commit 03eb5eb
 (`runs/pattern_adoption_repair.rst`), the compact of a1996de and its
-revision 2 of 157c1ce (`runs/compact_clock_repair.rst`), unless the last
+revision 2 of 057a4e3 (`runs/compact_clock_repair.rst`), unless the last
 column names another source. The limits are those of `signoff/mdm_slice.limits.toml` (1.06 GHz),
 `signoff/mdm_slice_fast.limits.toml`, `signoff/mdm_slice_deep.limits.toml`
 and `signoff/mdm_slice_compact.limits.toml` (also the compact's revision
@@ -91,36 +91,36 @@ estimates.
 
 | target | limit | rev 1 | rev 2 | rev 3 | fast | deep | compact | compact rev 2 | source |
 |---|---|---|---|---|---|---|---|---|---|
-| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | 26.7 mW (limit 29.1 mW) | 21.4 mW | 21.1 mW (21.09, clock network 3.43 mW) | 21.3 mW (21.29, clock network 3.45 mW) | sign-off goal |
-| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +39.0 ps (`enc_valid`) | +27.8 ps (`rx_data[58]`) | +10.1 ps (`capture_data[111]` to `g_lane[6]`) | +25.7 ps (`rx_data[115]`) | +38.2 ps (receive sequencer) | +33.3 ps (`low_q64` to `triple_q64` in `g_lane[8]`) | +29.2 ps (`beat_k64_6_y` to `g_lane[1]`) | sign-off, func and shift |
-| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +21.7 / +15.9 / +10.0 ps | the same | +21.4 / +15.9 / +10.0 ps | +23.5 / +12.5 / +7.0 ps | +22.0 / +12.1 / +7.3 ps | +23.7 / +13.1 / +7.7 ps | +24.0 / +14.7 / +9.2 ps | sign-off |
+| logic power on the workload at TT, SRAMs aside | <= 25.7 mW | 22.2 mW | 22.2 mW | 22.3 mW | 26.7 mW (limit 29.1 mW) | 21.4 mW | 21.1 mW (21.09, clock network 3.43 mW) | 21.3 mW (21.33, clock network 3.45 mW) | sign-off goal |
+| setup, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | >= 0 ps | +39.0 ps (`enc_valid`) | +27.8 ps (`rx_data[58]`) | +10.1 ps (`capture_data[111]` to `g_lane[6]`) | +25.7 ps (`rx_data[115]`) | +38.2 ps (receive sequencer) | +33.3 ps (`low_q64` to `triple_q64` in `g_lane[8]`) | +37.3 ps (`beat_k64_6_y` to `g_lane[1]`) | sign-off, func and shift |
+| hold, SS / TT / FF, 8 ps uncertainty | >= 0 ps | +21.7 / +15.9 / +10.0 ps | the same | +21.4 / +15.9 / +10.0 ps | +23.5 / +12.5 / +7.0 ps | +22.0 / +12.1 / +7.3 ps | +23.7 / +13.1 / +7.7 ps | +26.0 / +14.7 / +9.2 ps | sign-off |
 | every port budget of the revision (sample inputs 547 or 613 ps, LLR outputs 396 or 472 ps, TX outputs 424 ps, encoder 377 ps, APB 40%) | met | met | met | met | met (58%, 45%, 42%, 40% of 833 ps) | met (rev 1's) | met (the derivative's) | met (the compact's) | sign-off slack, 42 of 42 items |
-| worst output path at SS | >= 0 ps | +238.3 ps (`tx_data[77]`) | +169.7 ps (`llr_data[40]`) | +62.9 ps (`tx_data[61]`, through the new negation) | +158.0 ps (`tx_data[31]`) | +131.8 ps (`tx_data[7]`) | +181.6 ps (`tx_data[7]`) | +193.7 ps (`tx_data[7]`) | sign-off |
-| registers on port paths, from their mean arrival | <= 30 ps | 14.1 ps | 14.1 ps | 13.8 ps | 16.1 ps | 10.4 ps | 9.2 ps | 10.9 ps | own script, SS |
-| `clk` insertion delay at SS, mean over registers | <= 320 ps (compact) | | | | | 315.0 ps | 303.5 ps; every bank ahead of every register at SS, TT and FF | 308.0 ps | own script (`make compact-clock-targets`) |
+| worst output path at SS | >= 0 ps | +238.3 ps (`tx_data[77]`) | +169.7 ps (`llr_data[40]`) | +62.9 ps (`tx_data[61]`, through the new negation) | +158.0 ps (`tx_data[31]`) | +131.8 ps (`tx_data[7]`) | +181.6 ps (`tx_data[7]`) | +194.1 ps (`tx_data[7]`) | sign-off |
+| registers on port paths, from their mean arrival | <= 30 ps | 14.1 ps | 14.1 ps | 13.8 ps | 16.1 ps | 10.4 ps | 9.2 ps | 10.6 ps | own script, SS |
+| `clk` insertion delay at SS, mean over registers | <= 320 ps (compact) | | | | | 315.0 ps | 303.5 ps; every bank ahead of every register at SS, TT and FF | 307.3 ps | own script (`make compact-clock-targets`) |
 | clock tree buffers of the `clk` tree builder | <= 560 (compact) | | | | | 618 | 523 | 523, and 17 ECO clock cells | own script |
-| clock pin slew at TT | <= 60 ps | 29.8 ps | 29.8 ps | 29.8 ps | 30.7 ps | 25.9 ps | 29.6 ps | 44.6 ps | sign-off |
-| clock arrival against the revision before, SS / FF | <= 5 ps | | +0.78 / +0.39 ps, 0 pins over | +1.58 / +0.89 ps, 0 pins over |  | |  | +8.85 / +5.07 ps, 297 / 15 over (missed, `signoff/pending`) | own script |
-| instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 389 nets rerouted) |  | |  | 2,110 added, 0 moved (85 removed, 0 resized, 4,071 nets rerouted; limit 2,500) | sign-off frozen check, own script |
+| clock pin slew at TT | <= 60 ps | 29.8 ps | 29.8 ps | 29.8 ps | 30.7 ps | 25.9 ps | 29.6 ps | 42.6 ps | sign-off |
+| clock arrival against the revision before, SS / FF | <= 5 ps | | +0.78 / +0.39 ps, 0 pins over | +1.58 / +0.89 ps, 0 pins over |  | |  | +6.98 / +4.36 ps, 272 / 0 over (missed at SS, `signoff/pending`) | own script |
+| instances added plus moved | <= 2,500 (rev 2), none (rev 3) | | 0 (0 resized, 0 removed, 81 nets rerouted) | 0 (0 resized, 0 removed, 389 nets rerouted) |  | |  | 2,339 added, 0 moved (85 removed, 0 resized, 4,221 nets rerouted; limit 2,500) | sign-off frozen check, own script |
 | base layers, cells and fill (rev 3) | unchanged | | | unchanged; shapes differ on M2 to M7 and V1 to V6 only |  | |  | | sign-off frozen check, own GDS layer script |
 | macros moved, clock cells changed | none | | none | none |  | |  | none; 17 clock cells added, listed | sign-off frozen check, own script |
 | TX bus on the west half of the south edge, in order | | west edge | south edge, x = 2.3 to 9.9 um | as rev 2 | west edge, as rev 1 | west edge, as rev 1 | west edge, in the derivative's order | as the compact | own floorplan check, sign-off frozen check (fast) |
-| SLVT cells | <= 25% | 13.8% (6,176 of 44,861) | 13.8% | 13.8% | 5.8% (2,547 of 43,877) | 10.6% (4,606 of 43,403) | 8.3% (3,548 of 42,683) | 10.1% (4,528 of 44,708) | own script on the routed DEF |
+| SLVT cells | <= 25% | 13.8% (6,176 of 44,861) | 13.8% | 13.8% | 5.8% (2,547 of 43,877) | 10.6% (4,606 of 43,403) | 8.3% (3,548 of 42,683) | 10.4% (4,661 of 44,937) | own script on the routed DEF |
 | static IR drop per rail, each SRAM at 3 mW | <= 3% | 0.76% (5.34 mV) | 0.76% | 0.76% | 1.04% (7.3 mV) | 0.81% (5.64 mV) with each bank at 6 mW | 0.93% (6.53 mV), banks at 6 mW | 0.93% (6.53 mV), banks at 6 mW | sign-off |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
 | outline | 1.6:1, <= 30,600 um2 | 221.184 x 138.24 um, 30,576 um2 | the same | the same | rev 1's, 30,576 um2 | rev 1's, 30,576 um2 | 214.272 x 133.92 um, 28,695.3 um2 (goal 28,695 to 28,696 um2) | the compact's | sign-off goal |
-| starting utilization, spares counted | 47% | 47.8% final | 47.8% | 47.8% | 48.1% final | 46.2% final | 49.1% final | 49.9% final | sign-off |
+| starting utilization, spares counted | 47% | 47.8% final | 47.8% | 47.8% | 48.1% final | 46.2% final | 49.1% final | 50.1% final | sign-off |
 | sample to LLR written, RTL and routed netlist | <= 10 cycles | 9 cycles | 9 cycles (routed netlist) | 9 cycles (routed netlist) | 10 cycles | 9 cycles | 9 cycles | 9 cycles | own latency test |
 | throughput, each way | 1 symbol a lane a cycle, no stall | 1.0 RX, 1.0 TX (10 lanes) | the same netlist | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | 1.0 RX, 1.0 TX | bench workload |
-| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,861 placed cells | 44,861 | 44,861 | 10 lanes, 43,877 placed cells | 10 lanes, 43,403 placed cells | 10 lanes, 42,683 placed cells | 10 lanes, 44,708 placed cells | sign-off |
+| lane count | 6 to 10, nearest to 50,000 cells | 10 lanes, 44,861 placed cells | 44,861 | 44,861 | 10 lanes, 43,877 placed cells | 10 lanes, 43,403 placed cells | 10 lanes, 42,683 placed cells | 10 lanes, 44,937 placed cells | sign-off |
 | router violations, DRC beyond stock, LVS | 0 | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
 | coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% (changed RTL) | 100%, 100% (its RTL) | 100%, 100% (its RTL) | 100%, 100% (the derivative's RTL) | 100%, 100% (changed RTL) | sign-off |
-| mutants, all / control | >= 85% / 70% | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% (changed RTL) | 96.7% / 100% | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% (changed RTL) | sign-off |
+| mutants, all / control | >= 85% / 70% | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% (changed RTL) | 96.7% / 100% | 93.3% / 100% | 93.3% / 100% | 96.7% / 100% (changed RTL) | sign-off |
 | scan chains | 16, chain 15 on pclk | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | 16 shift through | own scan simulation on the routed netlist |
 | power on the workload at TT | | 82.5 mW, 60.3 mW of it SRAM | 82.5 mW | 82.6 mW | 94.5 mW, 67.9 mW of it SRAM | 81.5 mW, 60.1 mW of it SRAM at 6 mW a bank | 81.2 mW, 60.1 mW of it SRAM at 6 mW a bank | 81.4 mW, 60.1 mW of it SRAM | sign-off |
 | ports, pin sites, pin order and outline of rev 1 | unchanged (fast) | | | | 0 changes of each | 0 changes of each | ports and pin order of the derivative, 0 changes of each; sites and outline its own | the compact's, 0 changes; LEF the same | sign-off frozen check against the rev 1 routed DEF |
 | a spare cluster within reach of every unit's registers and every bank channel | 25 um | 26 items beyond | | | all 7 units and 39 channels | all 7 units and 11 channels | all 7 units and 11 channels | all 7 units and 11 channels, no spare used | own script |
-| the flow's final timing against sign-off's, by path group | within 15 ps | | | | within 3.2 ps | within 10.3 ps | within 11.4 ps | within 8.8 ps | own script (`runs/port_reference.rst`) |
+| the flow's final timing against sign-off's, by path group | within 15 ps | | | | within 3.2 ps | within 10.3 ps | within 11.4 ps | within 13.0 ps | own script (`runs/port_reference.rst`) |
 | macro area, ten `fakeram_256x64` and no other macro (deep) | 7,022 to 7,023 um2 | | | | | 7,022.4 um2 | 7,022.4 um2 | 7,022.4 um2 | sign-off goal |
 
 Rev 1 is repaired against rev 2's budgets, since rev 2 keeps every rev 1
@@ -182,7 +182,7 @@ The *mdm_slice release history* gives each earlier item in full.
 - The derivative keeps +7.3 ps of hold at FF and +38.2 ps of setup. One bank
   plan was built; other pair orders were not tried.
 - The flow's register setup differs from sign-off's by 10.3 ps in the
-  derivative, 11.4 ps in the compact and 8.8 ps in its revision 2, within the
+  derivative, 11.4 ps in the compact and 13.0 ps in its revision 2, within the
   15 ps allowed, on different worst paths (`runs/port_reference.rst`).
 - Releases 1.0 and 1.1 have hashes of their routed DEFs and GDS only since
   2026-12-22. The files of release 1.4's release run and of the compact's
@@ -192,12 +192,12 @@ The *mdm_slice release history* gives each earlier item in full.
   steps; the cause was not found, and the step now runs alone first
   (`tests/README.rst`).
 - The compact's revision 2 is not signed off against its own clock arrival
-  target: it moves base registers' `clk` arrival by up to +8.85 ps at SS
-  (297 of 6,675 clock pins over the 5 ps target) and +5.07 ps at FF (15
-  over), worse than the +7.63 and +4.57 ps listed before the transmit
-  repair: its new wires run beside base clock nets and four base branch
-  nets are routed anew. Five attempts did not meet it; both keys stand in
-  `signoff/pending` (`runs/compact_clock_repair.rst`).
+  target: it moves base registers' `clk` arrival by up to +6.98 ps at SS
+  (272 of 6,675 clock pins over the 5 ps target; +4.36 ps at FF, none
+  over), against +7.63 and +4.57 ps listed before the transmit repair. Its
+  new wires cross base clock trunks, and four base branch nets are routed
+  anew, partly on M4 and M7. Nine attempts did not meet it; the SS key
+  stands in `signoff/pending` (`runs/compact_clock_repair.rst`).
 - In the compact's tree the transmit banks' tap stays 7.0 ps late at its
   largest driver, before routing (`runs/compact_clock_repair.rst`).
 - The floorplan check counts the core's top row: on rev 1's routed layout it
