@@ -243,10 +243,10 @@ clock buffer and gate at SS, with a scratch script):
   the same, to make way for new wires;
 * the four base branch nets that gain a pin (``clknet_1_0__f_pclk``,
   ``clknet_3_3__f_clk``, ``clknet_3_5__f_clk``, ``clknet_4_0__f_clk``, for
-  the twins' feed buffers and the new ``pclk`` leaves) are routed anew,
-  ``clknet_3_3__f_clk`` with 28 um on M7, above the clock layers; the
-  largest single steps, +3.96 and +3.66 ps, are at the loads of
-  ``clknet_4_0__f_clk``;
+  the twins' feed buffers and the new ``pclk`` leaves) are routed anew (on
+  the ECO before the scan fix ``clknet_3_3__f_clk`` came out with 29 um on
+  M7, above the clock layers); the largest single steps, +3.96 and +3.66
+  ps, are at the loads of ``clknet_4_0__f_clk``;
 * on the latest register's branch (``u_rx_control.u_constant_gate``'s tree)
   each of its seven levels adds 0.8 to 1.8 ps.
 
